@@ -1,0 +1,306 @@
+Interface
+=========
+
+ambleside-acct counts packets and bytes for 4,096 BIER forwarding-router ids
+(BFR-ids). Software sees it through a descriptor input, an AXI4-Lite control
+port and one interrupt. This document gives everything that is visible at those
+ports and in the registers, and at the ports of the hardened partition
+``acct_partition``. The timing budgets are in the specification.
+
+Counter index and BFR-id
+------------------------
+
+A descriptor carries a set identifier ``si`` (0 to 15) and a 256-bit BitString.
+Bit ``i`` of the BitString stands for BFR-id ``256*si + i + 1``. The counter
+that it updates has the counter index ``n = 256*si + i`` (0 to 4095), and all
+registers use the counter index. Each counter holds a 64-bit byte count and a
+48-bit packet count. Both wrap to zero on overflow.
+
+The counter with index ``n`` lives in partition ``n[1:0]``, bank ``n[3:2]`` of
+that partition, at SRAM address ``{n[11:8], n[7:4]}`` (that is ``{si, i[7:4]}``).
+
+Counter word
+------------
+
+============= ========================================
+bits          field
+============= ========================================
+``63:0``      byte count
+``111:64``    packet count
+``119:112``   reserved, written as zero
+``127:120``   check bits ``c[7:0]``
+============= ========================================
+
+The check bits form a (128,120) Hsiao code over bits ``119:0``. Data bit ``j``
+has an 8-bit column ``h[j]``: the 56 values of weight 3 in increasing order
+for ``j`` = 0 to 55, then the 56 values of weight 5 in increasing order, then
+the 8 values of weight 7 in increasing order. Check bit ``c[k]`` is the XOR of
+every data bit ``j`` whose column has bit ``k`` set, and check bit ``k`` has the
+column ``1 << k``. An all-zero word is a valid codeword. On a read the syndrome
+is the recomputed check bits XOR the stored ones. A zero syndrome is clean, a
+syndrome of odd weight names the one bit to invert (every odd-weight value is
+some column), and a nonzero syndrome of even weight is uncorrectable.
+
+
+Top ports
+---------
+
+=================== ===== ======= ========= =============================================
+port                dir   width   clock     function
+=================== ===== ======= ========= =============================================
+``clk``             in    1                 core clock, 909 ps
+``ctl_clk``         in    1                 control clock, ``clk`` divided by 2
+``rst_n``           in    1       async     core reset, active low
+``ctl_rst_n``       in    1       async     control reset, active low
+``desc_valid``      in    1       clk       descriptor valid
+``desc_ready``      out   1       clk       descriptor ready, a register output
+``desc_bitstring``  in    256     clk       BitString, bit ``i`` is BFR-id ``256*si+i+1``
+``desc_si``         in    4       clk       set identifier
+``desc_len``        in    14      clk       packet length in bytes
+``s_axi_awvalid``   in    1       ctl_clk   write address valid
+``s_axi_awready``   out   1       ctl_clk   write address ready
+``s_axi_awaddr``    in    12      ctl_clk   write byte address
+``s_axi_wvalid``    in    1       ctl_clk   write data valid
+``s_axi_wready``    out   1       ctl_clk   write data ready
+``s_axi_wdata``     in    32      ctl_clk   write data
+``s_axi_wstrb``     in    4       ctl_clk   write byte strobes
+``s_axi_bvalid``    out   1       ctl_clk   write response valid
+``s_axi_bready``    in    1       ctl_clk   write response ready
+``s_axi_bresp``     out   2       ctl_clk   write response, OKAY (0) or SLVERR (2)
+``s_axi_arvalid``   in    1       ctl_clk   read address valid
+``s_axi_arready``   out   1       ctl_clk   read address ready
+``s_axi_araddr``    in    12      ctl_clk   read byte address
+``s_axi_rvalid``    out   1       ctl_clk   read data valid
+``s_axi_rready``    in    1       ctl_clk   read data ready
+``s_axi_rdata``     out   32      ctl_clk   read data
+``s_axi_rresp``     out   2       ctl_clk   read response, OKAY (0) or SLVERR (2)
+``irq``             out   1       ctl_clk   uncorrectable-error interrupt, active high level
+``scan_en``         in    1                 scan shift enable
+``scan_mode``       in    1                 scan test mode, bypasses the reset synchronizers
+``scan_in``         in    SC                scan chain inputs
+``scan_out``        out   SC                scan chain outputs, held low until chains are stitched
+=================== ===== ======= ========= =============================================
+
+``SC`` is the number of scan chains, ``4*PART_SCAN_CHAINS + TOP_SCAN_CHAINS +
+CTL_SCAN_CHAINS`` from the package ``acct_pkg``. The AXI4-Lite port has no
+``awprot`` or ``arprot`` because the unit gives every access the same rights.
+
+Descriptor link
+---------------
+
+A descriptor is taken on a rising edge of ``clk`` where ``desc_valid`` and
+``desc_ready`` are both high. ``desc_valid`` may rise without waiting for
+``desc_ready``, and the payload must then stay stable until it is taken.
+``desc_ready`` is low while the core is in reset and during the init sweep
+after it, and otherwise high while the descriptor FIFO has room for every
+descriptor that the input pipeline may still hold.
+
+For each set bit ``i`` of an accepted descriptor whose set is enabled, the
+counter ``256*si + i`` gets one packet and ``desc_len`` bytes. A descriptor of a
+disabled set, or with no bit set, is consumed and changes nothing.
+
+Throughput at compactor width ``W`` (``COMPACT_WIDTH``):
+
+- a descriptor with at most ``W`` set bits takes one cycle of the compactor,
+  and one with ``n > W`` set bits takes ``ceil(n/W)`` cycles;
+- back-to-back descriptors of ``W`` set bits, in which every two consecutive
+  descriptors touch ``2W`` different banks, run at one descriptor and ``W``
+  updates a cycle;
+- back-to-back fully set BitStrings take ``ceil(256/W)`` cycles each (32 at
+  ``W = 8``);
+- random spreads of ``W`` set bits run slower, about 7 updates a cycle at
+  ``W = 8``, because the demand then meets the banks' whole capacity.
+
+Registers
+---------
+
+Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
+read as zero and ignore writes. ``s_axi_wstrb`` selects the bytes written;
+a write with a strobe of zero is answered OKAY and changes nothing, and it does
+not start a command or an injection. An address not in the table is answered
+SLVERR, and a read of it returns zero. The domain column says which reset
+clears the register and where it lives.
+
+=========== ====================== ====== ======== ==========================================
+address     name                   access domain   reset value and function
+=========== ====================== ====== ======== ==========================================
+``0x000``   ``ID``                 R      ctl      ``0x4143_0100``, unit identifier and version
+``0x004``   ``CONFIG``             R      ctl      ``[3:0]`` compactor width ``W``
+``0x008``   ``STATUS``             R      ctl      ``[0]`` core in reset, ``[1]`` init sweep done,
+                                                   ``[2]`` injection armed
+``0x010``   ``SET_ENABLE``         RW     core     ``0xFFFF``, bit ``s`` enables set ``s``
+``0x020``   ``IRQ_ENABLE``         RW     ctl      ``0``, ``[0]`` enables ``irq`` for uncorrectable errors
+``0x024``   ``IRQ_STATUS``         RW1C   ctl      ``0``, ``[0]`` an uncorrectable error was seen
+``0x030``   ``ECC_CORR_COUNT``     R, WC  core     ``0``, corrected words, saturates at ``0xFFFF_FFFF``
+``0x034``   ``ECC_UNCORR_COUNT``   R, WC  core     ``0``, uncorrectable detections, saturates
+``0x038``   ``ECC_LAST_FAIL``      R      core     ``0``, ``[12:0]`` last failing BFR-id, ``[31]`` valid
+``0x040``   ``INJ_TARGET``         RW     ctl      ``0``, ``[11:0]`` counter index to inject into
+``0x044``   ``INJ_BITS``           RW     ctl      ``0``, ``[6:0]`` first bit, ``[14:8]`` second bit,
+                                                   ``[16]`` flip both bits
+``0x048``   ``INJ_CTRL``           W      core     a write with ``[0]`` set arms the injection
+``0x050``   ``CMD``                RW     ctl      ``0``, ``[11:0]`` counter index, ``[16]`` clear;
+                                                   a write starts the command
+``0x054``   ``CMD_STATUS``         R      ctl      ``[0]`` busy, ``[1]`` done, ``[2]`` error,
+                                                   ``[3]`` corrected, ``[4]`` uncorrectable
+``0x060``   ``RESULT_BYTES_LO``    R      ctl      byte count ``[31:0]``
+``0x064``   ``RESULT_BYTES_HI``    R      ctl      byte count ``[63:32]``
+``0x068``   ``RESULT_PACKETS_LO``  R      ctl      packet count ``[31:0]``
+``0x06C``   ``RESULT_PACKETS_HI``  R      ctl      ``[15:0]`` packet count ``[47:32]``
+=========== ====================== ====== ======== ==========================================
+
+WC means that any write with a nonzero strobe clears the whole register. RW1C
+means that writing a one clears that bit.
+
+Counter commands
+~~~~~~~~~~~~~~~~
+
+A write to ``CMD`` starts a read (``[16]`` = 0) or a read-and-clear (``[16]`` =
+1) of the counter ``CMD[11:0]``. ``CMD_STATUS`` then reads busy until the
+result has been copied into the four ``RESULT`` registers, and then done.
+Corrected (``[3]``) is set when a single-bit error in the word was corrected,
+and uncorrectable (``[4]``) when the word held an uncorrectable error. For an
+uncorrectable word the result registers hold the raw stored fields, a read
+writes the word back unchanged, and a read-and-clear writes a clean zero.
+
+Error (``[2]``) is set, with no result, when the command could not run: the core
+was in reset or in its init sweep when the command was written, or the core
+reset was asserted while the command was in flight. A write to ``CMD`` while
+busy is answered SLVERR and is dropped. Only one command is in flight at a time.
+
+A read-and-clear returns the count after every update that reached the bank
+queue before the command reached the bank scheduler, and writes zero with valid
+check bits. Updates still in the FIFO, the compactor, the channel or the bank
+queue at that moment are counted after the clear, so the order of a command
+against descriptor acceptance is free, but no update is lost or counted twice.
+The sum of the returned count and the count read later is always the total.
+
+ECC errors and injection
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every counter word carries a (128,120) Hsiao SEC-DED code. A single-bit error is
+corrected on the next read from the SRAM and written back clean, and
+``ECC_CORR_COUNT`` counts it once. A word with an uncorrectable error is not
+updated: it is written back as read, ``ECC_UNCORR_COUNT`` counts it,
+``ECC_LAST_FAIL`` takes its BFR-id, and ``IRQ_STATUS[0]`` is set. While an
+operation on the same counter is still in flight, younger updates take the
+in-flight state instead of the SRAM word, ignore their own syndrome, and are
+neither counted nor logged again. An update that follows a read-and-clear of a
+bad word takes the clean zero, so the counter works again from that clear on.
+
+When several banks detect uncorrectable words in the same cycle,
+``ECC_LAST_FAIL`` takes the lowest BFR-id among them and the count grows by
+their number.
+
+A write to ``INJ_CTRL`` with ``[0]`` set arms one injection for the counter in
+``INJ_TARGET``. The next word written to that counter has bit ``INJ_BITS[6:0]``
+inverted, and bit ``INJ_BITS[14:8]`` too when ``INJ_BITS[16]`` is set. The
+injection then disarms. Arming again before the write replaces the armed one.
+The flip is seen only if the counter then stays idle until its next read from
+the SRAM, because an update issued within 6 cycles after the written one takes
+the forwarded count and writes a clean word over it.
+
+Interrupt
+~~~~~~~~~
+
+``irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both set. It
+is a register output on ``ctl_clk``. When an uncorrectable error arrives in the
+same ``ctl_clk`` cycle as a write that clears ``IRQ_STATUS[0]``, the bit stays
+set.
+
+Order where requests meet
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================================================ ===========================================
+case                                             outcome
+================================================ ===========================================
+same counter updated by consecutive descriptors  every update is counted (forwarding)
+read-and-clear against descriptors in flight     order free, none lost or counted twice
+read-and-clear against a queued update           updates already in the bank queue are
+                                                 counted after the clear
+read and write accepted in one ``ctl_clk`` cycle the read returns the value before the write
+write to ``CMD`` while busy                      SLVERR, the command is dropped
+``IRQ_STATUS`` clear against a new error         the bit stays set
+``ECC_*_COUNT`` clear against new events         events of that cycle are counted after the
+                                                 clear
+``INJ_CTRL`` arm against a write to the target   the injection takes the next write after
+                                                 the arm reaches the bank
+================================================ ===========================================
+
+Resets
+------
+
+Both resets are asserted and released synchronously through a two-stage
+synchronizer in their own domain, and both clocks must run while either reset
+is low. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
+``ctl_rst_n`` for at least 8 ``ctl_clk`` cycles.
+
+A port never accepts a transfer while the logic behind it is in reset.
+
+=========================== ================================================================
+reset                       effect
+=========================== ================================================================
+``rst_n`` alone             clears the descriptor FIFO, the compactor, the distributor, the
+                            partitions, ``SET_ENABLE``, the ECC counts and log and an armed
+                            injection. ``desc_ready`` is low until the init sweep has
+                            zeroed every counter (256 cycles after the registered reset
+                            ends). A command in flight ends with error and no result.
+                            Accesses to core-domain registers (``SET_ENABLE``,
+                            ``ECC_*``, ``INJ_CTRL``) are held, with their readies low,
+                            until the core's registered reset has ended; ``CMD``
+                            writes are answered at once and end with error.
+``ctl_rst_n`` alone         clears the AXI port and the control-domain registers, and
+                            ``irq`` falls. Counting goes on, and ``SET_ENABLE`` keeps its
+                            value. A command already sent to the core still runs (a
+                            read-and-clear still clears); its result is dropped.
+both                        everything above; the unit starts as after power-up
+=========================== ================================================================
+
+Partition ports
+---------------
+
+``acct_partition`` is placed four times as ``u_part0`` to ``u_part3`` and owns
+the counters whose index has ``n[1:0]`` equal to its number. All its ports are
+on ``clk`` and every output is a register output.
+
+==================== ===== ============ ===================================================
+port                 dir   width        function
+==================== ===== ============ ===================================================
+``clk``              in    1            core clock
+``rst_n``            in    1            registered core reset from the top, active low
+``lane_valid``       in    W            this partition's lane valids
+``lane_index``       in    6W           per lane, bit index ``i[7:2]``: bank ``i[3:2]`` in
+                                        ``[1:0]``, address ``i[7:4]`` in ``[5:2]``
+``lane_si``          in    4            set identifier of the lane group
+``lane_len``         in    14           packet length of the lane group
+``credit``           out   4            one pulse per entry taken from a bank queue
+``cmd_valid``        in    1            a command, one cycle
+``cmd_clear``        in    1            read-and-clear when set
+``cmd_bank``         in    2            bank of the command
+``cmd_addr``         in    8            SRAM address of the command
+``rsp_valid``        out   1            high for the four beats of a result
+``rsp_data``         out   32           beat 0 bytes ``[31:0]``, beat 1 bytes ``[63:32]``,
+                                        beat 2 packets ``[31:0]``, beat 3 packets
+                                        ``[47:32]`` in ``[15:0]``, corrected in ``[16]``,
+                                        uncorrectable in ``[17]``
+``inj_valid``        in    1            arm an injection, one cycle
+``inj_bank``         in    2            bank of the injection
+``inj_addr``         in    8            address of the injection
+``inj_bits``         in    15           ``[6:0]`` first bit, ``[13:7]`` second bit,
+                                        ``[14]`` flip both
+``inj_armed``        out   1            an injection is armed here
+``ecc_corr``         out   4            per bank, a corrected word this cycle
+``ecc_uncorr``       out   4            per bank, an uncorrectable detection this cycle
+``ecc_fail_bank``    out   2            lowest bank with ``ecc_uncorr`` set
+``ecc_fail_addr``    out   8            its address
+``init_done``        out   1            the init sweep has ended
+``scan_en``          in    1            scan shift enable
+``scan_mode``        in    1            scan test mode
+``scan_in``          in    PSC          scan chain inputs (``PART_SCAN_CHAINS``)
+``scan_out``         out   PSC          scan chain outputs
+==================== ===== ============ ===================================================
+
+The distributor sends at most as many entries to a bank queue as it holds
+credits for. Each queue has 16 entries and starts with 16 credits. A command
+goes to a one-entry command register in the bank scheduler and returns no
+credit; the top sends at most one command at a time, and never during the init
+sweep.
