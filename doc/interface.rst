@@ -154,11 +154,15 @@ means that writing a one clears that bit.
 Counter commands
 ~~~~~~~~~~~~~~~~
 
-A write to ``CMD`` starts a read (``[16]`` = 0) or a read-and-clear (``[16]`` =
-1) of the counter ``CMD[11:0]``. ``CMD_STATUS`` then reads busy until the
-result has been copied into the four ``RESULT`` registers, and then done.
-Corrected (``[3]``) is set when a single-bit error in the word was corrected,
-and uncorrectable (``[4]``) when the word held an uncorrectable error. For an
+A write to ``CMD`` with any strobe bit set starts a read (``[16]`` = 0) or a
+read-and-clear (``[16]`` = 1) of the counter ``CMD[11:0]``. Bytes whose strobe
+is clear keep their old value. Starting a command clears done, error,
+corrected and uncorrectable. ``CMD_STATUS`` then reads busy until the result
+has been copied into the four ``RESULT`` registers, and then done. Corrected
+(``[3]``) is set when the command itself read the word from the SRAM and
+corrected a single-bit error in it, and uncorrectable (``[4]``) when the word
+held an uncorrectable error, read by the command or inherited from an
+operation in flight. For an
 uncorrectable word the result registers hold the raw stored fields, a read
 writes the word back unchanged, and a read-and-clear writes a clean zero.
 
@@ -167,8 +171,8 @@ was in reset or in its init sweep when the command was written, or the core
 reset was asserted while the command was in flight. A write to ``CMD`` while
 busy is answered SLVERR and is dropped. Only one command is in flight at a time.
 
-A read-and-clear returns the count after every update that reached the bank
-queue before the command reached the bank scheduler, and writes zero with valid
+A read-and-clear returns the count after every update that was issued from the
+bank queue before the command reached the bank scheduler, and writes zero with valid
 check bits. Updates still in the FIFO, the compactor, the channel or the bank
 queue at that moment are counted after the clear, so the order of a command
 against descriptor acceptance is free, but no update is lost or counted twice.
@@ -181,7 +185,11 @@ Every counter word carries a (128,120) Hsiao SEC-DED code. A single-bit error is
 corrected on the next read from the SRAM and written back clean, and
 ``ECC_CORR_COUNT`` counts it once. A word with an uncorrectable error is not
 updated: it is written back as read, ``ECC_UNCORR_COUNT`` counts it,
-``ECC_LAST_FAIL`` takes its BFR-id, and ``IRQ_STATUS[0]`` is set. While an
+``ECC_LAST_FAIL`` takes its BFR-id, and ``IRQ_STATUS[0]`` is set. Every
+operation that reads a bad word from the SRAM counts one detection, so a bad
+counter that keeps being updated is counted again at each such read until it
+is cleared. A detection during a control reset is counted, but cannot set
+``IRQ_STATUS[0]``. While an
 operation on the same counter is still in flight, younger updates take the
 in-flight state instead of the SRAM word, ignore their own syndrome, and are
 neither counted nor logged again. An update that follows a read-and-clear of a
@@ -194,7 +202,8 @@ their number.
 A write to ``INJ_CTRL`` with ``[0]`` set arms one injection for the counter in
 ``INJ_TARGET``. The next word written to that counter has bit ``INJ_BITS[6:0]``
 inverted, and bit ``INJ_BITS[14:8]`` too when ``INJ_BITS[16]`` is set. The
-injection then disarms. Arming again before the write replaces the armed one.
+injection then disarms. Arming again before the write replaces the armed one, also when the new
+target lies in another partition.
 The flip is seen only if the counter then stays idle until its next read from
 the SRAM, because an update issued within 6 cycles after the written one takes
 the forwarded count and writes a clean word over it.
@@ -234,7 +243,10 @@ synchronizer in their own domain, and both clocks must run while either reset
 is low. ``rst_n`` must be held low for at least 16 ``clk`` cycles and
 ``ctl_rst_n`` for at least 8 ``ctl_clk`` cycles.
 
-A port never accepts a transfer while the logic behind it is in reset.
+A port never accepts a transfer while the logic behind it is in reset. A
+domain counts as in reset from the cycle its registered reset asserts, up to
+three cycles after the pin falls. A transfer accepted in those cycles may be
+lost, and the reset clears its effect.
 
 =========================== ================================================================
 reset                       effect
@@ -242,8 +254,9 @@ reset                       effect
 ``rst_n`` alone             clears the descriptor FIFO, the compactor, the distributor, the
                             partitions, ``SET_ENABLE``, the ECC counts and log and an armed
                             injection. ``desc_ready`` is low until the init sweep has
-                            zeroed every counter (256 cycles after the registered reset
-                            ends). A command in flight ends with error and no result.
+                            zeroed every counter (a few cycles more than 256 after
+                            the registered reset ends, so wait for ``desc_ready`` or
+                            ``STATUS[1]``). A command in flight ends with error and no result.
                             Accesses to core-domain registers (``SET_ENABLE``,
                             ``ECC_*``, ``INJ_CTRL``) are held, with their readies low,
                             until the core's registered reset has ended; ``CMD``
@@ -251,7 +264,9 @@ reset                       effect
 ``ctl_rst_n`` alone         clears the AXI port and the control-domain registers, and
                             ``irq`` falls. Counting goes on, and ``SET_ENABLE`` keeps its
                             value. A command already sent to the core still runs (a
-                            read-and-clear still clears); its result is dropped.
+                            read-and-clear still clears); its result is dropped. A
+                            write to a core-domain register in flight may or may not
+                            take effect.
 both                        everything above; the unit starts as after power-up
 =========================== ================================================================
 
@@ -282,7 +297,8 @@ port                 dir   width        function
                                         beat 2 packets ``[31:0]``, beat 3 packets
                                         ``[47:32]`` in ``[15:0]``, corrected in ``[16]``,
                                         uncorrectable in ``[17]``
-``inj_valid``        in    1            arm an injection, one cycle
+``inj_valid``        in    1            arm or disarm, one cycle, sent to every partition
+``inj_select``       in    1            with ``inj_valid``: arm here, else disarm
 ``inj_bank``         in    2            bank of the injection
 ``inj_addr``         in    8            address of the injection
 ``inj_bits``         in    15           ``[6:0]`` first bit, ``[13:7]`` second bit,
@@ -290,7 +306,8 @@ port                 dir   width        function
 ``inj_armed``        out   1            an injection is armed here
 ``ecc_corr``         out   4            per bank, a corrected word this cycle
 ``ecc_uncorr``       out   4            per bank, an uncorrectable detection this cycle
-``ecc_fail_bank``    out   2            lowest bank with ``ecc_uncorr`` set
+``ecc_fail_bank``    out   2            bank of the lowest counter index (address,
+                                        then bank) with ``ecc_uncorr`` set
 ``ecc_fail_addr``    out   8            its address
 ``init_done``        out   1            the init sweep has ended
 ``scan_en``          in    1            scan shift enable

@@ -11,6 +11,8 @@ package acct_pkg;
   localparam int BYTE_COUNT_BITS = 64;
   localparam int PACKET_COUNT_BITS = 48;
   localparam int CHECK_BITS = 8;
+  localparam int DATA_BITS = WORD_BITS - CHECK_BITS;
+  localparam int BANK_ADDR_BITS = 8;
   localparam int QUEUE_DEPTH = 16;
 
   // descriptor
@@ -28,5 +30,29 @@ package acct_pkg;
   localparam int TOP_SCAN_CHAINS = 4;
   localparam int CTL_SCAN_CHAINS = 1;
   localparam int SCAN_CHAINS = PARTITIONS * PART_SCAN_CHAINS + TOP_SCAN_CHAINS + CTL_SCAN_CHAINS;
+
+  // Hsiao columns of the data bits: weight 3, then 5, then 7, each in increasing order
+  function automatic logic [DATA_BITS-1:0][CHECK_BITS-1:0] hsiao_columns();
+    logic [DATA_BITS-1:0][CHECK_BITS-1:0] columns;
+    logic [CHECK_BITS-1:0] value;
+    int index;
+    int weight;
+    columns = '0;
+    index = 0;
+    for (int target = 3; target <= 7; target += 2) begin
+      for (int candidate = 0; candidate < 256; candidate++) begin
+        value = CHECK_BITS'(candidate);
+        weight = 0;
+        for (int position = 0; position < CHECK_BITS; position++) begin
+          weight += int'(value[position]);
+        end
+        if (weight == target) begin
+          columns[index] = value;
+          index++;
+        end
+      end
+    end
+    return columns;
+  endfunction
 
 endpackage
