@@ -1,0 +1,579 @@
+Specification
+=============
+
+ambleside-acct is the BIER accounting unit of one egress pipeline. It takes
+one packet descriptor a cycle (a set identifier, a 256-bit BitString and a
+byte length), and for each set bit it adds one to that BFR-id's packet counter
+and the length to its byte counter. The 4,096 counters are kept in sixteen
+single-port 256x128 SRAMs, four in each of four identical hardened partitions
+(``acct_partition``, placed as ``u_part0`` to ``u_part3``). The top level
+(``ambleside_acct``) holds the descriptor FIFO, the set-bit compactor, the
+distributor and the AXI4-Lite control port.
+
+The block is built on ASAP7 with the approved cell list and runs at 1.1 GHz
+(909 ps) at the SS corner. It has about 120,000 placed instances and 21 SRAM
+macros. What software and the neighboring logic see at the ports and in the
+registers is fixed in the Interface document. The counter word, its ECC code
+and the mapping of a bit to its partition, bank and address are given there,
+in the sections Counter word and Counter index and BFR-id. Note that any 16
+consecutive bit positions land in 16 different banks, which the throughput
+figures below rely on.
+
+Units
+-----
+
+A descriptor enters at the west pins, waits in the FIFO, and is turned by the
+compactor into lane groups of at most ``W`` set-bit indices a cycle
+(``W`` is ``COMPACT_WIDTH`` in the package ``acct_pkg``). The distributor
+sends each lane to the partition that owns its bit, where it joins the queue
+of its bank. Each bank then runs a read-modify-write on its SRAM word.
+
+================================ ============================================================= =============
+top unit                         function                                                      instances
+================================ ============================================================= =============
+descriptor input and FIFO        input registers at the west pins, a 64-entry FIFO of          2,000
+                                 274-bit descriptors in five ``fakeregfile_64x64`` behind
+                                 one wrapper, registered ``desc_ready``
+compactor                        one packet a cycle up to ``W`` set bits, otherwise            7,000
+                                 ``W`` set bits a cycle
+distributor                      16 credit counters, per-bank demand check, lane valids        2,500
+                                 for each partition, one relay stage in the channel
+control port                     AXI4-Lite slave and registers on ``ctl_clk``, command path    3,500
+                                 to the core, result and error log, ``irq``
+infrastructure                   reset synchronizers, clock gates, scan-mode reset bypass      1,000
+total                                                                                          16,000
+================================ ============================================================= =============
+
+================================ ============================================================= =============
+partition unit                   function                                                      instances
+================================ ============================================================= =============
+lane input                       input registers at the north edge                             600
+bank queues                      four queues of 16 entries, each taking up to ``W`` writes     7,000
+                                 a cycle
+scheduler                        read and write slots and a command register for each bank     800
+read-modify-write                read, correct, forward, add, encode and write back, for       16,000
+                                 each bank
+init, errors, response           zero-fill after reset, ECC event reporting, results in        1,600
+                                 four 32-bit beats
+total                                                                                          26,000
+================================ ============================================================= =============
+
+Instance counts are estimates. The trial synthesis replaces them when the
+outline is frozen.
+
+Descriptor input and FIFO
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor (256 + 4 + 14 = 274 bits) is registered at the west pins and
+written into a FIFO of 64 entries, built from five 64x64 register-file macros
+side by side (320 bits, 46 of them unused). The clock of each macro port is
+gated by that port's enable, and a descriptor that finds the FIFO empty
+bypasses the macros. In steady traffic the macros therefore draw little power.
+``desc_ready`` is a register output. It falls while the FIFO has no room left
+for the descriptors that the input pipeline may still hold behind it.
+
+Compactor
+~~~~~~~~~
+
+A chain of ``W`` find-first-set units over 256 bits does not fit 909 ps
+without fractional drives and complex gates. The compactor is a feed-forward
+rank pipeline instead. In one or two stages it computes, for each set bit, its
+rank among the set bits of the packet (segment popcounts, then a prefix sum).
+In cycle ``j`` of a packet, lane ``k`` carries the bit whose rank is
+``j*W + k``. The only loop left is the cycle counter ``j``. A lane group never
+mixes two packets, so a packet of ``n`` set bits takes ``ceil(n/W)`` cycles,
+and a packet with at most ``W`` set bits takes one. A packet with no set bit,
+or of a disabled set, takes one cycle and raises no lane valid.
+
+``W`` is planned at 8. The trial synthesis sets it between 6 and 8 so that the
+top comes nearest its 16,000 instances, and ``CONFIG`` reports it.
+
+Distributor and lane bus
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the next lane group the distributor counts the demand on each of the 16
+banks, and it issues the group only when all 16 banks have credits for their
+shares. Each bank queue starts with 16 credits and returns one credit pulse for
+each entry it dequeues. The lane payload is common to the four partitions:
+``W`` six-bit indices (``i[7:2]``), the set identifier and the length, which
+is ``6W + 18`` wires (66 at ``W`` = 8). Each partition also gets a separate
+set of ``W`` lane valids.
+
+Payload, valids and credits pass one relay register stage in the channel. P3
+needs it because it lies about 390 um of wire from the distributor, and we
+give the other partitions the same stage so that all four credit loops have
+one length. The loop takes about 8 to 10 cycles. A bank drains at most one
+entry every two cycles, so no more than 5 of its 16 entries are tied up in the
+loop, and the rest absorb the uneven demand of random traffic.
+
+Control port
+~~~~~~~~~~~~
+
+The AXI4-Lite slave and the control-domain registers run on ``ctl_clk``. The
+core-domain registers (``SET_ENABLE``, the ECC counts and log, ``INJ_CTRL``)
+live on ``clk`` and are reached through a request and response path between
+the domains. A counter command is sent to the owning partition's bank
+scheduler, one at a time, and its 112-bit result comes back on ``rsp_data`` in
+four beats (the Interface document, section Partition ports).
+
+The two clocks are a synchronous 2:1 pair, so signals cross between them
+through plain registers. A control-domain signal is stable for two ``clk``
+cycles, and the core acts on a request once. The core holds its signals to
+the control domain for at least two ``clk`` cycles, so that a ``ctl_clk`` edge
+takes it whichever phase it starts in.
+
+Bank queues and scheduler
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each bank queue holds 16 entries of 22 bits (set identifier, ``i[7:4]`` and
+length) and takes up to ``W`` writes a cycle, because all ``W`` lanes of a
+group can fall into one bank. Inside a partition all banks share one slot
+phase, which starts with the partition's registered reset. Even cycles are
+read slots and odd cycles are write slots.
+
+A counter command goes to a one-entry command register in the owning bank's
+scheduler, not into the queue. It is taken at the next read slot, ahead of the
+queue, and returns no credit. Order is decided here: a read-and-clear sees
+all operations issued to the bank before it, and updates still in the queue
+or upstream are counted after the clear.
+
+Read-modify-write pipeline
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An operation is issued in a read slot and writes its word back exactly 7
+cycles later, which is always a write slot. A bank issues at most one
+operation in two cycles, so it has at most four in flight.
+
+===== ================================================================
+cycle step
+===== ================================================================
+-1    the scheduler picks the command register, else the queue head
+0     read slot, the request register drives the SRAM
+1     SRAM read, the word goes straight into the SRAM output register
+2     syndrome, and the forwarding hit select is computed and registered
+3     correction, and the mux of the own word against the in-flight states
+4     add (length into the byte count, one into the packet count)
+5     encode the check bits
+6     write word (raw when bad), an armed injection flips its bits here
+7     write slot, the word is written at the end of the cycle
+===== ================================================================
+
+The stage boundaries are the RTL's to tune. The read-to-write distance of 7
+cycles and the slot parity are fixed, because the forwarding below depends on
+them.
+
+Forwarding and ECC
+~~~~~~~~~~~~~~~~~~
+
+An operation read at cycle ``t`` cannot see in the SRAM the writes of the
+operations issued at ``t-2``, ``t-4`` and ``t-6``, which land at ``t+5``,
+``t+3`` and ``t+1``. The one issued at ``t-8`` wrote at ``t-1`` and is seen.
+So a read that finds an older operation on the same address still in flight,
+or written back too late for it to see, takes the newest such operation's new
+state instead of the SRAM data. The forwarded state is the state of the word
+that the older operation writes:
+
+* An update forwards its new count and its uncorrectable flag.
+* A read forwards the count that it writes back.
+* A read-and-clear forwards a zero count and a cleared uncorrectable flag.
+  Its flag goes only to its response.
+
+A forwarded operation ignores its own syndrome, because the SRAM word it read
+is stale. An update behind a bad word inherits the flag, and it is neither
+updated nor logged. A corrected error is therefore counted once for each
+corrupted word, by the operation that read that word from the SRAM and wrote
+it back clean. An uncorrectable word is written back as read, and each
+operation that reads it from the SRAM counts a detection and sets
+``IRQ_STATUS``. For example, a bad counter that gets one update every 20
+cycles counts one detection per update until a read-and-clear writes it clean.
+
+An injected flip is seen only if the counter stays idle until its next SRAM
+read. Operations issued 2, 4 or 6 cycles after the one that carried the flip
+take its forwarded count and write a clean word over it.
+
+The forwarding loop runs from the newest in-flight state through a mux and
+the add back into that state. The plan closed it in one cycle (hit select
+register, two-level mux, 64-bit add, result register). Because operations on
+a bank start only every other cycle, and the in-flight states do not shift
+between cycles 3 and 4, we give it two: the mux (own corrected word against
+the three in-flight states, by a hit select registered in cycle 2) ends in a
+register at cycle 3, and the 64-bit byte add and the 48-bit packet add beside
+it fill cycle 4 alone. The newest state an operation can need is that of the
+operation two cycles ahead, which leaves its add at the end of cycle 2 of the
+younger one and is in place before the mux. A saturating
+add would lengthen the add stage, which is why the counters wrap.
+
+Throughput
+----------
+
+A bank's SRAM is single-port, and one read-modify-write takes a read slot and
+a write slot. Each bank therefore does one update every two cycles, and the 16
+banks give 8 updates a cycle at most.
+
+At compactor width ``W`` the unit takes one packet a cycle if it has at most
+``W`` set bits. The throughput workload is defined exactly as back-to-back
+packets of ``W`` set bits in which every two consecutive packets touch ``2W``
+different banks. Such a workload runs at one packet and ``W`` updates a cycle,
+because no bank gets more than one update in two cycles. At ``W`` = 8, packets
+with bits 0 to 7 set alternating with packets with bits 8 to 15 set touch all
+16 banks in each pair of cycles. A stream of identical packets with bits 0 to
+7 set reaches only 8 banks and runs at 4 updates a cycle.
+
+====== ============================ ==================== ======================= ==============
+``W``  packet a cycle up to         fully set BitString  even workload           random spread
+                                                         (updates a cycle)       (expected)
+====== ============================ ==================== ======================= ==============
+8      8 set bits                   32 cycles            8                       about 7
+7      7 set bits                   37 cycles            7                       a little under 7
+6      6 set bits                   43 cycles            6                       about 6
+====== ============================ ==================== ======================= ==============
+
+A fully set BitString takes ``ceil(256/W)`` cycles. The sign-off goals hold
+the measured updates a cycle at 0.99 ``W`` or more, the fully set cycles times
+``W`` at 259.5 or less (256, 259 and 258 for ``W`` = 8, 7 and 6), and ``W``
+between 6 and 8. The workload run of the testbench prints these figures and
+the random-spread rate.
+
+The random-spread figure is an estimate. With bits at random positions, each
+update falls into any of the 16 banks with probability 1/16. At ``W`` = 8 two
+packets bring 16 updates in the two cycles in which each bank can serve one,
+so demand meets the banks' whole capacity and nothing is left to absorb the
+uneven spread. Without queues, the 16 updates of a two-cycle window would
+occupy 16(1 - (15/16)^16), about 10.3 banks, and the rate would be about 5.2
+updates a cycle. The queues let a bank carry its surplus to later slots. With
+4 or 5 of its 16 entries tied up in the credit loop, a bank evens out its
+load over about 12 read slots. In such a window a bank receives ``X``
+updates, ``X`` binomial with 192 trials and mean 12, and serves ``min(X, 12)``
+of them. ``E[min(X, 12)] / 12`` is about 0.89, which gives about 7.1 updates a
+cycle. At ``W`` of 6 or 7 the demand stays below the capacity and random
+spreads run close to ``W``.
+
+Resets
+------
+
+``rst_n`` resets the core domain (``clk``) and ``ctl_rst_n`` the control
+domain (``ctl_clk``). Both are asynchronous at the pins, and each is asserted
+and released through a two-stage synchronizer in its domain, followed by a
+registered reset that fans out to the domain. The core's registered reset
+reaches each partition through one more register stage (the partition's
+``rst_n`` port). Every register resets synchronously. Each domain keeps a
+registered view of the other's reset and ignores requests from the other
+while that view is active. Both clocks must run during either reset.
+
+A domain is in reset while its registered reset is active. The registered
+reset holds ``desc_ready``, the AXI readies and all valids low, so no port
+accepts a transfer while the logic behind it is in reset. Note that the
+registered reset follows the pin by three or four cycles of its clock, and a
+transfer taken in that window is cleared with the rest of the domain.
+
+Minimum lengths
+~~~~~~~~~~~~~~~
+
+``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``ctl_rst_n``
+for at least 8 ``ctl_clk`` cycles. Both are 16 ``clk`` cycles (about 14.5 ns),
+so one pulse of that length on both pins meets both.
+
+Each copy of the reset is asserted for the pin's low time, give or take one
+cycle, because release passes the same stages as assertion. The length must
+cover the whole chain, so that there is a stretch in which both sides of each
+handshake are in reset together. The chain for ``rst_n``, counted in ``clk``
+edges from the first edge after the pin falls, is as follows. The first stage
+takes the pin one edge late if the pin falls close to an edge.
+
+================================================================ ===========
+step                                                             latest edge
+================================================================ ===========
+first synchronizer stage takes the pin                           2
+second synchronizer stage                                        3
+registered reset                                                 4
+top registers and valids cleared, partition reset register set   5
+partition registers cleared                                      6
+control domain's registered view set (next ``ctl_clk`` edge)     6
+control-side command and result state cleared                    8
+================================================================ ===========
+
+The whole core and the control domain's view of it are in reset by edge 8, so
+16 cycles gives about twice what the chain needs. For ``ctl_rst_n``, counted
+in ``ctl_clk`` edges, the synchronizer takes edges 2 and 3 and the registered
+reset edge 4. The AXI port, the readies and ``irq`` are cleared at edge 5. The
+core's registered view is set half a ``ctl_clk`` cycle after edge 4, and the
+core side of the command and result crossing is cleared by edge 5. With 8
+cycles, both sides of that crossing are in reset together for about three
+cycles.
+
+Init sweep
+~~~~~~~~~~
+
+When the partition's registered reset ends, each bank writes zero to all 256
+of its words, one a cycle, with no reads. The sweep takes 256 cycles, and the
+16 banks run it in parallel. Counters therefore start from zero after each
+core reset (an all-zero word is a valid codeword).
+
+Until all four partitions report ``init_done``, ``desc_ready`` stays low and a
+counter command ends with error. The exact cycle in which ``desc_ready`` rises
+depends on the RTL's register stages, so the testbench waits for
+``desc_ready`` or ``STATUS[1]`` rather than counting cycles.
+
+One reset alone
+~~~~~~~~~~~~~~~
+
+The outcomes are listed in the Interface document, section Resets. The design
+gets them as follows.
+
+``rst_n`` alone clears the FIFO, the compactor, the distributor, the
+partitions and the core-domain registers, and the sweep then zeroes all
+counters. A command in flight ends with error and no result, because the
+control domain sees the core's reset through its registered view and closes
+the command there. ``SET_ENABLE`` follows ``rst_n`` only. An access to a
+core-domain register during a core-only reset is held with its readies low
+until the core is out of reset, and it is then performed. A ``CMD`` write in
+that time is answered at once and ends with error.
+
+``ctl_rst_n`` alone clears the AXI port and the control-domain registers, and
+``irq`` falls with ``IRQ_STATUS``. Counting goes on. A command already sent to
+the core still runs, so a read-and-clear still clears, but its result is
+dropped because the control side that would take it is in reset. The set
+enable mask is kept, so a control reset does not change what is counted.
+
+Clocks
+------
+
+``clk`` has a period of 909 ps. Setup is signed off at SS (0.63 V, 100 C), and
+hold at SS and at FF (0.77 V, 0 C). ``ctl_clk`` has a separate port. It is
+``clk`` divided by 2 from the same source, rising on every other rising edge
+of ``clk``, and it is declared as a generated clock of ``clk``. The two are
+timed as a synchronous 2:1 pair with no synchronizer between them. In scan
+shift both clock ports carry the 10 ns (100 MHz) tester clock.
+
+Because the two clocks enter on separate ports, the skew between the pins is
+not seen by our timing, and nothing between them can absorb it. Chip
+integration must keep that skew within 20 ps at every corner (the Integration
+notes, section Clocks and resets), and the constraints add those 20 ps to the
+uncertainty between the two clocks. A hold path at zero slack would otherwise
+fail by the unshared skew. As an example, 200 ps of unshared clock branch on
+the chip at 5% OCV is 20 ps.
+
+Margins and budgets
+-------------------
+
+==================================================== ===========================================
+margin                                               value
+==================================================== ===========================================
+setup uncertainty                                    27 ps
+hold uncertainty                                     8 ps
+setup uncertainty between ``clk`` and ``ctl_clk``    27 + 20 = 47 ps
+hold uncertainty between ``clk`` and ``ctl_clk``     8 + 20 = 28 ps
+on-chip variation                                    5% late and early derate
+SRAM timing arcs                                     10% derate, because the views are typical only
+hold at the SRAM inputs                              about 50 ps of slack at all corners
+port driver and load                                 ``BUFx2_ASAP7_75t_R`` and 5 fF at all ports
+==================================================== ===========================================
+
+The 256x128 SRAM gives its read data 218 ps after the clock. With the 10%
+derate that is about 240 ps into the register beside it, which leaves more
+than half the cycle. The same typical view stands in at SS and FF, so we keep
+about 50 ps of hold slack at the SRAM inputs at both corners. The 200 um2 of
+hold buffers in the partition's area budget pay for it.
+
+Port budgets
+~~~~~~~~~~~~
+
+The port budgets are external delays, measured against the mean clock arrival
+at the port registers, so our insertion delay neither adds to nor takes from
+the chip's share. The minimum external delay is zero at all ports.
+
+============================== ========= ============ ================ =====================
+ports                          mode      clock        external delay   left inside
+============================== ========= ============ ================ =====================
+``desc_*`` inputs              func      ``clk``      360 ps input     522 ps to the input
+                                                                       registers
+``desc_ready``                 func      ``clk``      410 ps output    472 ps from its
+                                                                       register
+``s_axi_*`` inputs             func      ``ctl_clk``  900 ps input     891 ps
+``s_axi_*`` outputs, ``irq``   func      ``ctl_clk``  900 ps output    891 ps
+all ports                      shift     tester       4.0 ns in and    about 6 ns
+                                                      out
+============================== ========= ============ ================ =====================
+
+The inside figures take the 27 ps setup uncertainty off the rest of the
+period. The AXI pins are on the south edge, about 200 um of M7 from the
+control port (estimate), which fits 891 ps with room to spare.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+All the partition's ports are registered on both sides. Its constraints give
+each input and output an external delay of 60% of the period, 545 ps, which
+is the top's share for its wiring through the channel. Inside the partition
+that leaves 909 - 545 - 27 = 337 ps between a pin and its register, enough for
+a register placed at the pin.
+
+Sizes
+-----
+
+A partition's area is the sum of its cells, taps, hold buffers and SRAMs,
+divided by the 54% utilization. Utilization counts standard cells, taps and
+macros over the core area, as the sign-off tool and the router report it.
+
+============================================================ ================
+item (estimate)                                              area (um2)
+============================================================ ================
+standard cells after the clock tree and repair               4,500
+taps                                                         90
+hold buffers at the SRAM inputs                              200
+four ``fakeram_256x128`` (16.72 x 84 um each)                5,618
+total                                                        10,408
+core area at 54%                                             about 19,300
+outline, 105 x 184 um                                        19,320
+============================================================ ================
+
+The 184 um height holds two SRAMs (168 um) in a column, and the 105 um width
+leaves about 71 um between the two SRAM columns for the bank logic.
+
+The block's bounding box follows from the partitions. Four partitions and
+three 12 um channels make the width, 4 x 105 + 3 x 12 = 456 um. The height is
+the partition row, the 12 um channel above it and the 72 um upper arm,
+184 + 12 + 72 = 268 um. The notch at the northeast is 339 x 72 um, 24,408 um2,
+which is a fifth of the 122,208 um2 box. The 16,000 top-level instances, at
+the partition's density of about 0.17 um2 an instance, need about 2,800 um2,
+and the five FIFO macros add 1,170 um2. Together they fill about 47% of the
+117 x 72 um upper arm.
+
+The outline is fixed at RTL freeze from the trial synthesis. Until then the
+figures in this section are estimates.
+
+Floorplan
+---------
+
+The outline is an L. The partitions stand in one row along the south edge,
+with 12 um channels between them and a 12 um channel over the whole width
+above the row. The top-level logic and the FIFO sit in the upper arm at the
+northwest.
+
+::
+
+           x=0          117                                              456
+    y=268  +--------------+ . . . . . . . . . . . . . . . . . . . . . . . +
+           | FIFO macros  |                                               .
+           | compactor    |           notch (not part of the block)       .
+           | distributor  |                                               .
+           | control port |                                               .
+    y=196  |              +-----------------------------------------------+
+           |        channel: lane bus, relay stage, clock trunk           |
+    y=184  +-------------+--+-------------+--+-------------+--+-----------+
+           |     P0      |  |     P1      |  |     P2      |  |    P3     |
+           |             |  |             |  |             |  |           |
+    y=0    +-------------+--+-------------+--+-------------+--+-----------+
+                        105              222              339
+
+Data flow
+~~~~~~~~~
+
+Descriptors enter at the west pins of the upper arm and the channel, and pass
+the input registers, the FIFO, the compactor and the distributor from west to
+east within the arm. The lane bus then goes through the relay stage in the
+channel, down into P0 below, and east along the channel to P1, P2 and P3. P3
+lies across the bend, about 390 um of wire from the distributor. The FIFO
+macros stand in a row along the north edge of the upper arm with their pins
+facing the descriptor input registers. The control port is at the south side
+of the arm, above P0, and its AXI pins are on the south edge below P0.
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+The four SRAMs of a partition stand in two columns, two high, at the west and
+east edges. The kit's 256x128 has all its pins on its own west edge (M4), and
+we turn them to face the middle. The west column is therefore mirrored (MY)
+and the east column stands as drawn (R0). Each bank's queue and
+read-modify-write logic sit beside its SRAM, so the 128-bit words stay within
+one quadrant.
+
+::
+
+    +---------+--------- pins: lanes, clock, scan -----------+---------+
+    |  SRAM   |                     |                        |  SRAM   |
+    |  (MY)   |  bank queue and     |   bank queue and       |  (R0)   |
+    |  pins ->|  read-modify-write  |   read-modify-write    |<- pins  |
+    +---------+---------------------+------------------------+---------+
+    |  SRAM   |                     |                        |  SRAM   |
+    |  (MY)   |  bank queue and     |   bank queue and       |  (R0)   |
+    |  pins ->|  read-modify-write  |   read-modify-write    |<- pins  |
+    +---------+---------------------+------------------------+---------+
+
+All partition pins are on the north edge, facing the channel. The lane
+inputs, the clock pin and the scan pins are at its middle. At ``W`` = 8 a
+partition has 185 pins besides its supplies, on a 105 um edge.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+A partition routes on M1 to M6. The top routes signals on M1 to M7, and only
+M7 (vertical) passes over a partition, so all horizontal top wiring runs in the
+channels or the upper arm. The AXI wires reach the control port by running
+north over P0 on M7. M8 and M9 carry the top's power mesh, and M7 straps tie
+it down to the partitions' M6 supply pins.
+
+Clock tree
+----------
+
+At each level all registers and SRAMs of the core domain hang on one
+balanced tree. The SRAM clock pins join the register tree and have no separate
+macro tree. At the top, each partition's clock pin is driven early by that
+partition's insertion delay, so that its registers line up with the top's.
+``ctl_clk`` gets a short tree matched in insertion to the top's ``clk`` tree,
+which keeps the 2:1 paths close to the relation at the pins.
+
+Clock gates sit on the pipeline stage registers, the queue entries, the
+compactor stages and the FIFO ports, always through the clock gate wrapper,
+with their test enable tied to ``scan_en``. The SRAM clocks are not gated,
+because the banks run a slot every cycle.
+
+Scan
+----
+
+The design uses full scan with ``SDFH`` flops. These have no asynchronous
+reset, which is why all registers reset synchronously. Each clock domain has
+separate chains, at most 1,500 flops long, which is 15 us a load at 100 MHz.
+
+================================ ============ ==========================
+level                            domain       chains
+================================ ============ ==========================
+``acct_partition``               ``clk``      ``PART_SCAN_CHAINS`` = 6
+``ambleside_acct``               ``clk``      ``TOP_SCAN_CHAINS`` = 4
+``ambleside_acct``               ``ctl_clk``  ``CTL_SCAN_CHAINS`` = 1
+whole block                                   4 x 6 + 4 + 1 = 29
+================================ ============ ==========================
+
+The reset synchronizers stay off the chains, and ``scan_mode`` bypasses them
+so that the tester drives the domain resets from the pins. The flow times
+shift with ``scan_en`` and ``scan_mode`` left free, and only the sign-off
+constraints hold them by case analysis. With ``scan_en`` held at one, the
+timer passes no clock edge through the kit's clock gate, and the flow would
+repair no chain hold behind the gates.
+
+Power and IR drop
+-----------------
+
+Each 256x128 SRAM is taken at 3 mW, active every cycle. Its Liberty already
+charges 2.96 mW of clock power at 1.1 GHz (1.345 pJ on each clock edge) plus
+0.13 mW of leakage, so nothing is added, and its clock is not gated. Each
+64x64 FIFO macro is charged 1 mW on top of its Liberty, because its gated and
+bypassed ports draw little in the workload.
+
+The static IR limit is 3% on VDD and on VSS, shared between the levels
+because their drops add. The top gets 2.5% (from the bump sources to the
+partition supply pins) and each partition 0.5% (from its M6 supply pins to
+its cells), because the drop over a partition's short grid is small.
+
+A partition's grid is M1 and M2 rails with M5 and M6 straps, and M5 crosses
+the SRAMs' M4 supply pins. At the top, M8 and M9 form the mesh, with its pitch
+set from a power map, and M7 straps tie it to the partitions' M6 supply pins.
+Supplies come from the chip's bump array. Each rail's bumps are 50 um apart and
+staggered against the other rail's, and each bump is given as source points on
+the straps under its 16 um pad.
+
+In the top's IR run each partition instance is charged the power of its
+sign-off workload, SRAMs included, drawn at its M6 supply pins. The sign-off
+command charges a hardened block the power of its own run by default, and the
+top's run must fail if that load is absent. Without it the mesh would be judged
+on the FIFO macros and the top's 16,000 instances alone.
