@@ -97,7 +97,9 @@ descriptor that the input pipeline may still hold.
 
 For each set bit ``i`` of an accepted descriptor whose set is enabled, the
 counter ``256*si + i`` gets one packet and ``desc_len`` bytes. A descriptor of a
-disabled set, or with no bit set, is consumed and changes nothing.
+disabled set, or with no bit set, is consumed and changes nothing. The set
+enable mask is applied as a descriptor enters the compactor, so a change of
+``SET_ENABLE`` also applies to descriptors still waiting in the FIFO.
 
 Throughput at compactor width ``W`` (``COMPACT_WIDTH``):
 
