@@ -1,0 +1,17 @@
+# First global placement, timing-driven
+source [file join [file dirname [info script]] setup.tcl]
+
+load_stage pdn 1
+read_constraints
+set_wire_values
+set_routing_layers -signal [dict get $settings routing signal_layers] \
+  -clock [dict get $settings routing clock_layers]
+check_unconstrained global_place
+check_supplies
+
+global_placement -timing_driven -density [dict get $settings place density]
+
+estimate_parasitics -placement
+report_stage global_place
+check_macros
+save_stage global_place

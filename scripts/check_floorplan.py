@@ -1,0 +1,413 @@
+#!/usr/bin/env python3
+"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+
+import argparse
+import fnmatch
+import glob
+import json
+import os
+import re
+import sys
+import tomllib
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import planlib  # noqa: E402
+
+# Targets of the specification's floorplan and scan plan
+UTILIZATION = 0.54
+CHANNEL_MAX_UM = 12.0
+NOTCH_SHARE = 0.2
+CHAIN_MAX = 1500
+SRAM_ORIENTATION = {"west": "MY", "east": "R0"}
+DEF_ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
+TOLERANCE_UM = 0.1
+
+
+class Def:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        self.unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+        points = re.search(r"DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", text).group(1)
+        self.die = [(int(x) / self.unit, int(y) / self.unit) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points)]
+        if len(self.die) == 2:
+            (x0, y0), (x1, y1) = self.die
+            self.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        self.components = {}
+        for name, master, status, x, y, orient in re.findall(
+                r"^\s*- (\S+) (\S+) .*?\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)",
+                section(text, "COMPONENTS"), re.M):
+            self.components[unescape(name)] = (master, status, int(x) / self.unit, int(y) / self.unit, orient)
+        self.pins = {}
+        for statement in section(text, "PINS").split(";"):
+            match = re.search(r"- (\S+) \+ NET (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            if not match or not place:
+                continue
+            layers = re.findall(r"\+ LAYER (\S+)", statement)
+            use = re.search(r"\+ USE (\w+)", statement)
+            self.pins[unescape(match.group(1))] = {
+                "x": int(place.group(1)) / self.unit,
+                "y": int(place.group(2)) / self.unit,
+                "layers": layers,
+                "use": use.group(1) if use else "SIGNAL",
+            }
+        self.nets = {}
+        for statement in section(text, "NETS").split(";"):
+            match = re.match(r"\s*- (\S+)", statement)
+            if match:
+                pairs = re.findall(r"\( (\S+) (\S+) \)", statement.split("+")[0])
+                self.nets[unescape(match.group(1))] = [(unescape(a), b) for a, b in pairs]
+        special = section(text, "SPECIALNETS")
+        self.supply_layers = set(re.findall(r"(?:ROUTED|NEW) (\w+)", special))
+        self.supply_points = [(int(x) / self.unit, int(y) / self.unit)
+                              for x, y in re.findall(r"\( (-?\d+) (-?\d+)", special)]
+
+
+def section(text, name):
+    match = re.search(rf"^{name} \d+ ;(.*?)^END {name}", text, re.S | re.M)
+    return match.group(1) if match else ""
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def check(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def polygon_area(points):
+    area = 0.0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        area += x0 * y1 - x1 * y0
+    return abs(area) / 2
+
+
+def box_of(component, lefs):
+    master, _, x, y, orient = component
+    width, height = lefs.size(master)
+    if orient in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] - 1e-6 and b[0] < a[2] - 1e-6 and a[1] < b[3] - 1e-6 and b[1] < a[3] - 1e-6
+
+
+def inside(point, box):
+    return box[0] + 1e-6 < point[0] < box[2] - 1e-6 and box[1] + 1e-6 < point[1] < box[3] - 1e-6
+
+
+def layer_number(layer):
+    match = re.fullmatch(r"M(\d+)", layer)
+    return int(match.group(1)) if match else 0
+
+
+def package_value(path, name):
+    with open(path) as handle:
+        match = re.search(rf"localparam\s+int\s+{name}\s*=\s*(\d+)\s*;", handle.read())
+    if not match:
+        raise SystemExit(f"check_floorplan: no {name} in {path}")
+    return int(match.group(1))
+
+
+def check_settings(report, settings, limits, level):
+    macros = settings["macros"]
+    if level == "acct_partition":
+        for side, target in SRAM_ORIENTATION.items():
+            value = macros[f"{side}_orientation"]
+            report.check(f"settings:{side}_orientation", value == target,
+                         f"{value}, the {side} SRAM column needs {target} so that its pins face the middle")
+        value = settings["floorplan"]["utilization"]
+        report.check("settings:utilization", abs(value - UTILIZATION) < 1e-6, f"{value} against {UTILIZATION}")
+    else:
+        floor = settings["floorplan"]
+        report.check("settings:partition_orientation", floor["partition_orientation"] == "R0",
+                     f"{floor['partition_orientation']} against R0")
+        report.check("settings:channel", floor["channel_um"] <= CHANNEL_MAX_UM,
+                     f"{floor['channel_um']} um against at most {CHANNEL_MAX_UM}")
+        report.check("settings:fifo_orientation", macros["orientation"] in ("R0", "MX"),
+                     f"{macros['orientation']}, the FIFO pins must face west")
+    top = limits["routing"]["top_layer"]
+    signal_top = settings["routing"]["signal_layers"].split("-")[1]
+    report.check("settings:signal_layers", signal_top == top,
+                 f"{settings['routing']['signal_layers']}, the top routing layer is {top}")
+    pin_layers = settings["pins"]["layers"]["horizontal"] + settings["pins"]["layers"]["vertical"]
+    report.check("settings:pin_layers", all(layer_number(x) <= layer_number(top) for x in pin_layers),
+                 f"{' '.join(pin_layers)} at or under {top}")
+
+
+def check_partition(report, design, plan, settings, lefs):
+    width, height = plan["width"], plan["height"]
+    halo = settings["macros"]["halo_um"]
+    master = settings["macros"]["master"]
+    srams = {name: c for name, c in design.components.items() if c[0] == master}
+    report.check("macros:count", len(srams) == len(plan["macros"]), f"{len(srams)} {master}")
+    for name, component in sorted(srams.items()):
+        x0, y0, x1, y1 = box_of(component, lefs)
+        side = "west" if (x0 + x1) / 2 < width / 2 else "east"
+        orient = DEF_ORIENTATION[component[4]]
+        flush_x = abs(x0) < TOLERANCE_UM if side == "west" else abs(x1 - width) < TOLERANCE_UM
+        flush_y = abs(y0) < TOLERANCE_UM or abs(y1 - height) < TOLERANCE_UM
+        report.check(f"macros:orientation:{name}", orient == SRAM_ORIENTATION[side],
+                     f"{orient} in the {side} column, pins {'to the middle' if orient == SRAM_ORIENTATION[side] else 'to the edge'}")
+        report.check(f"macros:flush:{name}", flush_x and flush_y,
+                     f"at {x0:.3f} {y0:.3f} to {x1:.3f} {y1:.3f} in a {width} x {height} core")
+        check_keepout(report, design, lefs, name, (x0, y0, x1, y1), halo)
+
+
+def check_keepout(report, design, lefs, name, box, halo):
+    grown = (box[0] - halo, box[1] - halo, box[2] + halo, box[3] + halo)
+    intruders = [other for other, component in design.components.items()
+                 if other != name and overlaps(grown, box_of(component, lefs))]
+    report.check(f"keepout:{name}", not intruders,
+                 f"{len(intruders)} cells within {halo} um" + (f", such as {intruders[0]}" if intruders else ""))
+
+
+def check_top(report, design, plan, settings, lefs):
+    part_w, part_h = plan["partition_size"]
+    notch = plan["notch"]
+    die = design.die
+    expected = [tuple(point) for point in plan["die"]]
+    same = len(die) == len(expected) and all(
+        any(abs(x - ex) < 1e-3 and abs(y - ey) < 1e-3 for ex, ey in expected) for x, y in die)
+    report.check("outline:polygon", same, f"DIEAREA has {len(die)} corners, the plan's L has {len(expected)}")
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    box_area = (max(xs) - min(xs)) * (max(ys) - min(ys))
+    share = 1 - polygon_area(die) / box_area
+    report.check("outline:notch_share", abs(share - NOTCH_SHARE) < 0.01, f"{share:.3f} of the box, target {NOTCH_SHARE}")
+
+    blocks = {name: c for name, c in design.components.items() if c[0] == plan["partition_master"]}
+    report.check("partitions:count", len(blocks) == len(plan["partitions"]), f"{len(blocks)} placed")
+    boxes = sorted(box_of(c, lefs) for c in blocks.values())
+    for name, component in sorted(blocks.items()):
+        orient = DEF_ORIENTATION[component[4]]
+        report.check(f"partitions:orientation:{name}", orient == "R0", orient)
+        box = box_of(component, lefs)
+        report.check(f"partitions:row:{name}", abs(box[1]) < TOLERANCE_UM, f"south edge at {box[1]:.3f}")
+        check_keepout(report, design, lefs, name, box, 0.0)
+    gaps = [b[0] - a[2] for a, b in zip(boxes, boxes[1:])]
+    report.check("partitions:channels", all(0 < gap <= CHANNEL_MAX_UM + 1e-6 for gap in gaps),
+                 "channels " + " ".join(f"{gap:.3f}" for gap in gaps) + f" um, at most {CHANNEL_MAX_UM}")
+    above = plan["notch"][1] - part_h
+    report.check("partitions:channel_above", 0 < above <= CHANNEL_MAX_UM + 1e-6, f"{above:.3f} um")
+
+    master = settings["macros"]["master"]
+    fifo = {name: c for name, c in design.components.items() if c[0] == master}
+    report.check("macros:count", len(fifo) == len(plan["macros"]), f"{len(fifo)} {master}")
+    for name, component in sorted(fifo.items()):
+        box = box_of(component, lefs)
+        orient = DEF_ORIENTATION[component[4]]
+        report.check(f"macros:orientation:{name}", orient in ("R0", "MX"), f"{orient}, pins to the west")
+        report.check(f"macros:north_edge:{name}", max(ys) - box[3] < TOLERANCE_UM and box[2] <= notch[0] + 1e-6,
+                     f"top at {box[3]:.3f}, east side at {box[2]:.3f}")
+        check_keepout(report, design, lefs, name, box, settings["macros"]["halo_um"])
+
+    in_notch = [name for name, c in design.components.items() if overlaps(box_of(c, lefs), notch)]
+    report.check("notch:cells", not in_notch, f"{len(in_notch)} cells in the notch")
+    pins_in = [name for name, pin in design.pins.items() if inside((pin["x"], pin["y"]), notch)
+               or (abs(pin["x"] - notch[0]) < 1e-3 and pin["y"] > notch[1]) or (abs(pin["y"] - notch[1]) < 1e-3 and pin["x"] > notch[0])]
+    report.check("notch:pins", not pins_in, f"{len(pins_in)} pins in the notch or on its edges")
+    wires = [point for point in design.supply_points if inside(point, notch)]
+    report.check("notch:supply", not wires, f"{len(wires)} supply wire points in the notch")
+
+
+def check_pins(report, design, plan, settings, level):
+    pins = [(name, pin) for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")]
+    top_layer = settings["routing"]["signal_layers"].split("-")[1]
+    allowed = settings["pins"]["layers"]["horizontal"] + settings["pins"]["layers"]["vertical"]
+    wrong_layer = [name for name, pin in pins if not set(pin["layers"]) <= set(allowed)]
+    report.check("pins:layers", not wrong_layer, f"{len(wrong_layer)} pins off {' '.join(allowed)}")
+    report.check("pins:top_layer", all(layer_number(layer) <= layer_number(top_layer) for _, p in pins for layer in p["layers"]),
+                 f"every pin at or under {top_layer}")
+    width, height = plan["width"], plan["height"]
+    if level == "acct_partition":
+        stray = [name for name, pin in pins
+                 if abs(pin["y"] - height) > TOLERANCE_UM or not width / 4 <= pin["x"] <= 3 * width / 4]
+        report.check("pins:north_middle", not stray,
+                     f"{len(pins) - len(stray)} of {len(pins)} in the middle half of the north edge"
+                     + (f", {stray[0]} is not" if stray else ""))
+        return
+    part_w, part_h = plan["partition_size"]
+    rules = settings["pins"]
+    stray = []
+    for name, pin in pins:
+        port = re.sub(r"\[\d+\]$", "", name)
+        if any(fnmatch.fnmatch(port, p) for p in rules["west"]):
+            ok = abs(pin["x"]) < TOLERANCE_UM and pin["y"] >= part_h - TOLERANCE_UM
+        elif any(fnmatch.fnmatch(port, p) for p in rules["south"]):
+            ok = abs(pin["y"]) < TOLERANCE_UM and pin["x"] <= part_w + TOLERANCE_UM and pin["layers"] == ["M7"]
+        else:
+            ok = False
+        if not ok:
+            stray.append(name)
+    report.check("pins:sides", not stray, f"{len(pins) - len(stray)} of {len(pins)} on their edge"
+                 + (f", {stray[0]} is not" if stray else ""))
+
+
+def check_supplies(report, design, settings, limits):
+    pin_layer = settings["pdn"]["pin_layer"]
+    supply_pins = [pin for pin in design.pins.values() if pin["use"] in ("POWER", "GROUND")]
+    report.check("pdn:pins", supply_pins and all(pin_layer in pin["layers"] for pin in supply_pins),
+                 f"{len(supply_pins)} supply pins on {pin_layer}")
+    top = limits["routing"]["top_supply_layer"]
+    above = sorted(layer for layer in design.supply_layers if layer_number(layer) > layer_number(top))
+    report.check("pdn:layers", not above, f"grid on {' '.join(sorted(design.supply_layers))}, at most {top}")
+
+
+def check_utilization(report, design, plan, lefs, level):
+    area = sum(lefs.area(c[0]) for c in design.components.values()
+               if not c[0].startswith(("FILLER", "DECAP")))
+    core = plan["area"]["core_um2"]
+    value = area / core
+    if level == "acct_partition":
+        report.check("utilization", value <= UTILIZATION + 0.005,
+                     f"{100 * value:.1f} % placed, {100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, target {100 * UTILIZATION:.0f} %")
+    else:
+        report.check("utilization", value < 1.0, f"{100 * value:.1f} % of the L-shaped core, partitions counted as macros")
+
+
+def check_chains(report, design, settings, lefs, package):
+    scan = settings["scan"]
+    exclude = scan["exclude_pattern"]
+    flops = {name for name, c in design.components.items() if c[0].startswith("SDFH")}
+    kept = {name for name, c in design.components.items() if re.search(exclude, name) and c[0].startswith(("DFF", "SDFH"))}
+    report.check("scan:synchronizers", not (kept & flops), f"{len(kept)} synchronizer flops, none swapped")
+
+    driver = {}
+    loads = {}
+    for net, pairs in design.nets.items():
+        for inst, pin in pairs:
+            if inst == "PIN":
+                port = design.pins.get(pin)
+                if pin.startswith("scan_in") or pin.startswith("clk") or pin.startswith("ctl_clk") or port is None:
+                    driver.setdefault(net, ("PIN", pin))
+                loads.setdefault(net, []).append(("PIN", pin))
+                continue
+            master = design.components.get(inst, (None,))[0]
+            direction = lefs.directions.get(master, {}).get(pin)
+            if direction == "OUTPUT":
+                driver[net] = (inst, pin)
+            else:
+                loads.setdefault(net, []).append((inst, pin))
+    net_of = {}
+    for net, pairs in design.nets.items():
+        for inst, pin in pairs:
+            net_of[(inst, pin)] = net
+
+    def source(inst, pin):
+        """Flop or port behind an input pin, through buffers and inverters."""
+        for _ in range(64):
+            net = net_of.get((inst, pin))
+            if net is None or net not in driver:
+                return None
+            inst, pin = driver[net]
+            if inst == "PIN":
+                return ("PIN", pin)
+            master = design.components[inst][0]
+            if re.match(r"(BUF|INV|HB)", master):
+                pin = "A"
+                continue
+            if master.startswith("ICG"):
+                pin = "CLK"
+                continue
+            return (inst, pin)
+        return None
+
+    previous = {flop: source(flop, "SI") for flop in flops}
+    following = {}
+    for flop, before in previous.items():
+        if before and before[0] != "PIN":
+            following.setdefault(before[0], []).append(flop)
+    starts = sorted((before[1], flop) for flop, before in previous.items() if before and before[0] == "PIN")
+    domains = scan["domains"]
+    expected = sum(package_value(package, parameter) for parameter in domains.values())
+    report.check("scan:chains", len(starts) == expected, f"{len(starts)} chains, the package asks for {expected}")
+
+    seen = set()
+    worst = 0
+    mixed = []
+    for port, first in starts:
+        chain = [first]
+        while len(following.get(chain[-1], [])) == 1 and len(chain) <= len(flops):
+            chain.append(following[chain[-1]][0])
+        seen.update(chain)
+        worst = max(worst, len(chain))
+        clocks = {source(flop, "CLK") for flop in chain}
+        if len(clocks) != 1:
+            mixed.append(port)
+    report.check("scan:length", worst <= min(CHAIN_MAX, scan["max_length"]), f"longest chain {worst} flops, at most {CHAIN_MAX}")
+    report.check("scan:coverage", seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    report.check("scan:domains", not mixed, "each chain on one clock" + (f", {mixed[0]} mixes clocks" if mixed else ""))
+    on_chain = {flop for flop in seen if re.search(exclude, flop)}
+    report.check("scan:exclusions", not on_chain, f"{len(on_chain)} synchronizer flops on chains")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("level", choices=["acct_partition", "ambleside_acct"])
+    parser.add_argument("--settings", help="default flow/LEVEL.json")
+    parser.add_argument("--build", help="default build/LEVEL")
+    parser.add_argument("--def", dest="def_path", help="default BUILD/place.def")
+    parser.add_argument("--limits", help="default signoff/LEVEL.limits.toml")
+    parser.add_argument("--package", default="rtl/acct_pkg.sv")
+    parser.add_argument("--partition-lef", default="build/acct_partition/acct_partition.lef")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    args = parser.parse_args()
+
+    level = args.level
+    build = args.build or f"build/{level}"
+    paths = {
+        "settings": args.settings or f"flow/{level}.json",
+        "plan": os.path.join(build, "plan.json"),
+        "def": args.def_path or os.path.join(build, "place.def"),
+        "limits": args.limits or f"signoff/{level}.limits.toml",
+        "package": args.package,
+    }
+    lef_paths = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
+    if level == "ambleside_acct":
+        paths["partition LEF"] = args.partition_lef
+        lef_paths.append(args.partition_lef)
+    missing = [f"{what} ({path})" for what, path in paths.items() if not os.path.isfile(path)]
+    if not lef_paths or missing:
+        print("FAIL inputs: missing " + ", ".join(missing or ["platform LEFs"]))
+        print("0 passed, 1 failed")
+        return 1
+
+    with open(paths["settings"]) as handle:
+        settings = json.load(handle)
+    with open(paths["plan"]) as handle:
+        plan = json.load(handle)
+    with open(paths["limits"], "rb") as handle:
+        limits = tomllib.load(handle)
+    lefs = planlib.Lefs(lef_paths)
+    design = Def(paths["def"])
+
+    report = Report()
+    check_settings(report, settings, limits, level)
+    if level == "acct_partition":
+        check_partition(report, design, plan, settings, lefs)
+    else:
+        check_top(report, design, plan, settings, lefs)
+    check_pins(report, design, plan, settings, level)
+    check_supplies(report, design, settings, limits)
+    check_utilization(report, design, plan, lefs, level)
+    check_chains(report, design, settings, lefs, paths["package"])
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
