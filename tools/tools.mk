@@ -1,0 +1,36 @@
+# Commands of the synthesis and equivalence tools, for the top-level Makefile
+
+SYNTH_VERSION := $(shell gatesyn --version)
+EQUIV_VERSION := $(shell eqcheck --version)
+SYNTH_THREADS := 8
+SYNTH_EFFORT := medium
+EQUIV_THREADS := 4
+EQUIV_BUDGET := 1800
+EQUIV_SCRIPTS := tools/equiv/job.py tools/equiv/drop_ports.py
+
+# synthesis of one level
+# $(1) top, $(2) output folder, $(3) SDC, $(4) sources, $(5) black boxes
+define synthesize
+printf '%s\n' $(4) > $(2)/sources.f
+gatesyn tools/synth.tcl top $(1) out $(2) sdc $(3) sources $(2)/sources.f blackboxes "$(5)" \
+  cells $(CELLS)/dont_use.txt libs "$(SYNTH_LIBS)" macros "$(MACRO_LIBS)" \
+  threads $(SYNTH_THREADS) effort $(SYNTH_EFFORT) > $(2)/synth.log 2>&1 || { tail -20 $(2)/synth.log; exit 1; }
+grep -h "FLOW-040" $(2)/synth.log
+endef
+
+# equivalence of a netlist with the RTL, run in the real path of its folder
+# with the inputs one folder below, since the checker refuses links
+# $(1) top, $(2) netlist, $(3) stages, $(4) run folder, $(5) clocks,
+# $(6) inputs held constant (PORT=VALUE), $(7) outputs the netlist lacks
+define prove_equivalence
+rm -rf $(4)
+mkdir -p $(4)/in
+gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --hierarchical \
+  $(addprefix --remove-port ,$(7)) -o $(4)/in/ref.v --findings $(4)/in/ref.findings $(RTL) > $(4)/ref.log 2>&1
+$(PYTHON) tools/equiv/drop_ports.py $(2) $(4)/in/netlist.v --top $(1) $(addprefix --port ,$(7))
+cp -r $(3) $(4)/in/stages
+$(PYTHON) tools/equiv/job.py --top $(1) --reference in/ref.v --netlist in/netlist.v --stages in/stages \
+  $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(5)) $(addprefix --constant ,$(6)) \
+  --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $(4)/job.yaml
+cd $$(realpath $(4)) && { eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; } && grep -h "Verdict" run.txt && exit $${status:-0}
+endef
