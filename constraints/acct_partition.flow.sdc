@@ -1,0 +1,40 @@
+# acct_partition, functional timing with the scan controls free
+
+# core clock
+create_clock -name clk -period 909 [get_ports clk]
+set_clock_uncertainty -setup 27 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# derates
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The counter SRAM has a typical view only, so it gets 10% on its own delays.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# port loads and drivers
+set_load 5 [all_outputs]
+# The step that writes the partition's timing views sets port_drivers to 0,
+# because a driver on clk would be counted into every arc of the views.
+if {![info exists ::port_drivers] || $::port_drivers} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
+
+# port budgets
+# Every port is a register on both sides, and the inside needs only a
+# clock-to-output or a setup time and a port buffer (about 150 ps at SS).
+# The top's wiring and relay stage get 545 ps (60% of the period) each way.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set inputs [get_ports -filter "direction == input" {lane_* cmd_* inj_* scan_en scan_in*}]
+set_input_delay {*}$outside -max 545 $inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max 545 [all_outputs]
+set_output_delay {*}$outside -min 0 [all_outputs]
+
+# reset and test mode
+# rst_n is the top's registered reset, timed as data. In test mode it bypasses
+# the local reset register and reaches the whole partition through scan_mode's
+# mux and the reset tree, so both get 300 ps.
+set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_mode}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_mode}]

@@ -1,0 +1,9 @@
+# ambleside_acct, functional mode
+
+# test controls
+# Scan shift is off in functional mode.
+set_case_analysis 0 [get_ports scan_en]
+# Functional mode runs with the reset synchronizers in use.
+set_case_analysis 0 [get_ports scan_mode]
+
+source [file join [file dirname [info script]] ambleside_acct.flow.sdc]
