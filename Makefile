@@ -12,6 +12,9 @@ endif
 BUILD := build
 PYTHON := python3
 RTL := $(sort $(wildcard rtl/*.sv))
+PARTITION_RTL := rtl/acct_pkg.sv rtl/acct_clock_gate.sv rtl/acct_ecc_encode.sv rtl/acct_ecc_decode.sv \
+  rtl/acct_counter_ram.sv rtl/acct_lane_input.sv rtl/acct_bank_queue.sv rtl/acct_bank_sched.sv \
+  rtl/acct_bank_rmw.sv rtl/acct_part_response.sv rtl/acct_partition.sv
 
 # ASAP7 kit
 KIT := $(FLOW_HOME)/platforms/asap7
@@ -63,11 +66,11 @@ synth-acct_partition: $(PARTITION_SYNTH)/netlist.v
 synth-ambleside_acct: $(TOP_SYNTH)/netlist.v
 
 $(PARTITION_SYNTH)/inputs.stamp: FORCE $(CELLS)/dont_use.txt
-	@$(PYTHON) scripts/stamp.py $@ $(RTL) tools/synth.tcl constraints/acct_partition.flow.sdc \
+	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) tools/synth.tcl constraints/acct_partition.flow.sdc \
 	  $(CELLS)/dont_use.txt --text "$(SYNTH_SETTINGS)"
 
 $(PARTITION_SYNTH)/netlist.v: $(PARTITION_SYNTH)/inputs.stamp
-	$(call synthesize,acct_partition,$(PARTITION_SYNTH),constraints/acct_partition.flow.sdc,$(RTL),)
+	$(call synthesize,acct_partition,$(PARTITION_SYNTH),constraints/acct_partition.flow.sdc,$(PARTITION_RTL),)
 
 # The partition is a black box here; the top's own cells are built alone.
 $(TOP_SYNTH)/inputs.stamp: FORCE $(CELLS)/dont_use.txt
@@ -117,10 +120,92 @@ equiv: equiv-acct_partition
 equiv-acct_partition: $(PARTITION_EQUIV).proved
 
 $(PARTITION_EQUIV).stamp: FORCE $(PARTITION_SYNTH)/netlist.v
-	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(PARTITION_SYNTH)/netlist.v $(EQUIV_SCRIPTS) \
+	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) $(PARTITION_SYNTH)/netlist.v $(EQUIV_SCRIPTS) \
 	  --text "$(EQUIV_VERSION) $(EQUIV_BUDGET) $(SYNTH_LIBS)"
 
 $(PARTITION_EQUIV).proved: $(PARTITION_EQUIV).stamp
 	rm -f $@
-	$(call prove_equivalence,acct_partition,$(PARTITION_SYNTH)/netlist.v,$(PARTITION_SYNTH)/stages,$(PARTITION_EQUIV),clk,,)
+	$(call prove_equivalence,acct_partition,$(PARTITION_SYNTH)/netlist.v,$(PARTITION_SYNTH)/stages,$(PARTITION_EQUIV),clk,,,$(PARTITION_RTL))
 	touch $@
+
+
+# ---------------------------------------------------------------- layout
+
+# Each stage reads the database of the one before it and writes its own. A
+# stage is redone when its script, the shared set-up, the plan, the
+# constraints or the database before it change in content.
+FLOW_SHARED := flow/setup.tcl constraints/checks.tcl rtl/acct_pkg.sv $(CELLS)/dont_use.txt
+PLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/planlib.py
+PARTITION_VIEWS := $(BUILD)/acct_partition/acct_partition.lef \
+  $(BUILD)/acct_partition/acct_partition_ss.lib $(BUILD)/acct_partition/acct_partition_ff.lib
+TOP_VIEW_ENV := PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB_SS=$(word 2,$(PARTITION_VIEWS)) \
+  PARTITION_LIB_FF=$(word 3,$(PARTITION_VIEWS))
+
+# $(1) level, $(2) netlist, $(3) extra inputs, $(4) extra environment, $(5) extra plan arguments
+define layout_level
+$(BUILD)/$(1)/plan.stamp: FORCE $(2) $(3)
+	@$$(PYTHON) scripts/stamp.py $$@ $(PLAN_SCRIPTS) flow/$(1).json $(2) $(3)
+
+$(BUILD)/$(1)/plan.tcl: $(BUILD)/$(1)/plan.stamp
+	$$(PYTHON) flow/floorplan.py --settings flow/$(1).json --netlist $(2) $(5) --out $(BUILD)/$(1)
+	$$(PYTHON) flow/pins.py --settings flow/$(1).json --netlist $(2) --plan $(BUILD)/$(1)/plan.json --out $(BUILD)/$(1)
+
+$(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/plan.tcl
+	@$$(PYTHON) scripts/stamp.py $$@ flow/floorplan.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(2) \
+	  constraints/$(1).flow.sdc $(3) --text "$$(PNR_VERSION)"
+
+$(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
+	LEVEL=$(1) NETLIST=$(2) $(4) $$(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
+
+.PHONY: place-$(1)
+place-$(1): $(BUILD)/$(1)/place.odb
+endef
+
+# $(1) level, $(2) stage, $(3) stage before, $(4) extra inputs, $(5) extra environment
+define layout_stage
+$(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).odb
+	@$$(PYTHON) scripts/stamp.py $$@ flow/$(2).tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/$(3).odb \
+	  constraints/$(1).flow.sdc $(4) --text "$$(PNR_VERSION)"
+
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
+	LEVEL=$(1) $(5) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+endef
+
+$(eval $(call layout_level,acct_partition,$(PARTITION_SYNTH)/netlist.v,,,))
+# stage and the stage before it
+STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pins:taps pdn:pins \
+  global_place:pdn scan_stitch:global_place place:scan_stitch
+$(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),,)))
+
+# Partition views for the top, one corner a session
+$(BUILD)/acct_partition/views.stamp: FORCE $(BUILD)/acct_partition/place.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/abstract.tcl $(FLOW_SHARED) $(BUILD)/acct_partition/place.odb \
+	  constraints/acct_partition.flow.sdc --text "$(PNR_VERSION)"
+
+$(PARTITION_VIEWS) &: $(BUILD)/acct_partition/views.stamp
+	for corner in ss ff; do \
+	  LEVEL=acct_partition CORNER=$$corner $(PNR) flow/abstract.tcl > $(BUILD)/acct_partition/abstract_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/acct_partition/abstract_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: views-acct_partition
+views-acct_partition: $(PARTITION_VIEWS)
+
+$(eval $(call layout_level,ambleside_acct,$(TOP_SYNTH)/netlist.v,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--partition-plan $(BUILD)/acct_partition/plan.json))
+$(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,ambleside_acct,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(PARTITION_VIEWS),$(TOP_VIEW_ENV))))
+
+.PHONY: place
+place: place-acct_partition place-ambleside_acct
+
+
+# ---------------------------------------------------------------- pictures
+
+PICTURE_WIDTH := 360
+
+doc/images/%.png: $(BUILD)/%/place.odb
+	LEVEL=$* $(if $(filter ambleside_acct,$*),$(TOP_VIEW_ENV)) QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+	convert $(BUILD)/$*/picture.png -resize $(PICTURE_WIDTH)x $@
+
+.PHONY: pictures
+pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png

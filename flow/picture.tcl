@@ -2,7 +2,7 @@
 set level $::env(LEVEL)
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
-set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "doc/images/$level.png"}]
+set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/picture.png"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -16,10 +16,10 @@ if {$level eq "ambleside_acct"} {
 }
 read_def $build_dir/place.def
 
-# Cells, macros and pins; the grid would hide them at this size
-set die [[ord::get_db_block] getDieArea]
-set width_um [expr {[$die dx] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+# Cells, macros and pins. The viewer leaves out cells under a few pixels, so
+# the picture is drawn at 40 nm a pixel and scaled down afterwards.
 file mkdir [file dirname $image]
-save_image -resolution [expr {$width_um / 320.0}] \
+save_image -resolution 0.04 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Blockages/Placement false} -display_option {Misc/Regions false} \
   [file normalize $image]

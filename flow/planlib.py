@@ -87,42 +87,52 @@ def track_offsets(path):
 
 
 class Netlist:
-    """Instances and ports of one module of a flat gate netlist."""
+    """Leaf instances and ports of one module of a gate netlist, hierarchy flattened."""
 
     def __init__(self, path, module):
-        self.instances = {}
-        self.ports = {}
-        inside = False
+        self.modules = {}
+        name = None
         statement = ""
         with open(path) as handle:
             for line in handle:
                 stripped = line.strip()
-                if stripped.startswith("module "):
-                    inside = re.match(r"module\s+\\?([\w$]+)", stripped).group(1) == module
-                    continue
-                if not inside:
+                if name is None:
+                    if stripped.startswith("module "):
+                        name = re.match(r"module\s+\\?([\w$]+)", stripped).group(1)
+                        self.modules[name] = ({}, {})
+                        statement = ""
                     continue
                 if stripped.startswith("endmodule"):
-                    inside = False
+                    name = None
                     continue
                 statement += " " + stripped
                 if not statement.rstrip().endswith((";", "(")):
                     continue
-                self._statement(statement.strip())
+                self._statement(statement.strip(), *self.modules[name])
                 statement = ""
-        if not self.instances and not self.ports:
+        if module not in self.modules:
             raise SystemExit(f"netlist: module {module} not found in {path}")
+        self.ports = self.modules[module][0]
+        self.instances = {}
+        self._flatten(module, "")
 
-    def _statement(self, text):
+    def _statement(self, text, ports, instances):
         port = re.match(r"(input|output|inout)\s+(?:wire\s+|logic\s+)?(?:\[(\d+):(\d+)\]\s*)?(.+);", text)
         if port:
             width = abs(int(port.group(2)) - int(port.group(3))) + 1 if port.group(2) else 1
             for name in port.group(4).split(","):
-                self.ports[name.strip()] = (port.group(1), width)
+                ports[name.strip()] = (port.group(1), width)
             return
         cell = re.match(r"([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*(?:#\(.*\))?\s*\($", text)
         if cell and cell.group(1) not in ("module", "assign", "wire", "reg"):
-            self.instances[cell.group(2).lstrip("\\")] = cell.group(1)
+            instances[cell.group(2).lstrip("\\")] = cell.group(1)
+
+    def _flatten(self, module, prefix):
+        for name, master in self.modules[module][1].items():
+            if master in self.modules:
+                self._flatten(master, f"{prefix}{name}/")
+            else:
+                self.instances[prefix + name] = master
 
     def cell_area(self, lefs, exclude_pattern):
         """Standard-cell area, and what swapping flops for scan flops adds."""

@@ -1,0 +1,52 @@
+include = "signoff/acct_partition.limits.toml"
+design = "designs/acct_partition.json"
+
+[files]
+synth = "build/acct_partition/synth/netlist.v"
+def = "build/acct_partition/place.def"
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/acct_partition.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/acct_partition.shift.sdc"]
+
+# Port budgets of the partition, derived in the specification (Margins and
+# budgets): every port is registered on both sides, and the top's wiring
+# gets 60% of the period. The reset and the test-mode input reach logic
+# through the scan-mode bypass, so the top must deliver them earlier.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "scan_mode"
+modes = ["func"]
+input_ns = [0.0, 0.300]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.545]
+output_ns = [0.0, 0.545]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
