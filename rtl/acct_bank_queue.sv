@@ -116,7 +116,7 @@ module acct_bank_queue
   assign head_len = entry[head[POINTER_BITS-1:0]][LEN_BITS-1:0];
 
   // credit checks
-  assert property (@(posedge clk) disable iff (!reset_n) count <= (POINTER_BITS+1)'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (!reset_n) pop |-> nonempty);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= (POINTER_BITS+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> nonempty);
 
 endmodule

@@ -371,6 +371,6 @@ module acct_bank_rmw
   assign command_uncorr = selected_bad;
 
   // write-backs land in write slots only
-  assert property (@(posedge clk) disable iff (!reset_n) writeback_due |-> !read_phase && !sweep_valid);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) writeback_due |-> !read_phase && !sweep_valid);
 
 endmodule

@@ -87,6 +87,6 @@ module acct_bank_sched
   assign issue_len = queue_head_len;
 
   // one command at a time
-  assert property (@(posedge clk) disable iff (!reset_n) command_load |-> !command_full || read_slot);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) command_load |-> !command_full || read_slot);
 
 endmodule

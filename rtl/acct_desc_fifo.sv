@@ -137,13 +137,19 @@ module acct_desc_fifo
     end
   end
 
+  logic ready_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      desc_ready <= 1'b0;
+      ready_q <= 1'b0;
     end else begin
-      desc_ready <= core_ready && (accept ? room_for_two : room_for_one);
+      ready_q <= core_ready && (accept ? room_for_two : room_for_one);
     end
   end
+
+  // The registered reset also gates the port, so that no descriptor is taken
+  // in the first cycle of a reset, before ready_q has cleared.
+  assign desc_ready = ready_q & rst_n;
 
   // output to the compactor
   assign pkt_valid = head_valid || (input_valid && fifo_empty);

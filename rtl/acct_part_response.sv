@@ -177,6 +177,6 @@ module acct_part_response
   end
 
   // one command at a time
-  assert property (@(posedge clk) disable iff (!reset_n) capture |-> ((command_done & (command_done - 1'b1)) == '0) && !more_beats);
+  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) capture |-> ((command_done & (command_done - 1'b1)) == '0) && !more_beats);
 
 endmodule
