@@ -24,17 +24,18 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 # Every port is a register on both sides, and the inside needs only a
 # clock-to-output or a setup time and a port buffer (about 150 ps at SS).
 # The top's wiring and relay stage get 545 ps (60% of the period) each way.
+# rst_n is the relay's registered copy of the core reset, so it is timed as data.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set inputs [get_ports -filter "direction == input" {lane_* cmd_* inj_* scan_en scan_in*}]
+set inputs [get_ports -filter "direction == input" {rst_n lane_* cmd_* inj_* scan_in*}]
 set_input_delay {*}$outside -max 545 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 545 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# reset and test mode
-# rst_n is the top's registered reset, timed as data. In test mode it bypasses
-# the local reset register and reaches the whole partition through scan_mode's
-# mux and the reset tree, so both get 300 ps.
-set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_mode}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_mode}]
+# scan enable
+# scan_en reaches every scan flop and clock gate of the partition through one
+# buffer tree. The top brings it from its own port, 100 ps after the clock,
+# in about 200 ps, so the partition keeps the rest of the period for its tree.
+set_input_delay {*}$outside -max 300 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]

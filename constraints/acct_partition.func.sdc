@@ -3,7 +3,5 @@
 # test controls
 # Scan shift is off in functional mode.
 set_case_analysis 0 [get_ports scan_en]
-# Functional mode runs with the reset synchronizers in use.
-set_case_analysis 0 [get_ports scan_mode]
 
 source [file join [file dirname [info script]] acct_partition.flow.sdc]

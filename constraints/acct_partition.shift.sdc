@@ -15,8 +15,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 # test controls
 # The chains shift in this mode.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode bypasses the reset synchronizers, as the tester drives the reset.
-set_case_analysis 1 [get_ports scan_mode]
 
 # port loads and drivers
 set_load 5 [all_outputs]

@@ -62,11 +62,12 @@ set_input_delay {*}$outside -max 100 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside_ctl -max 100 [get_ports scan_mode]
 set_input_delay {*}$outside_ctl -min 0 [get_ports scan_mode]
-# The chain ends carry no traffic in functional mode, and half a core period
-# each way keeps their wires bounded in the flow.
-set_input_delay {*}$outside -max 455 [get_ports scan_in*]
+# The chain ends carry no traffic in functional mode, and the tester drives
+# and samples them only at the 10 ns shift clock. They take 100 ps each way, so
+# that the chains of the far partition can cross the block to the south pins.
+set_input_delay {*}$outside -max 100 [get_ports scan_in*]
 set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 455 [get_ports scan_out*]
+set_output_delay {*}$outside -max 100 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 
 # resets

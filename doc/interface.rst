@@ -283,7 +283,7 @@ on ``clk`` and every output is a register output.
 port                 dir   width        function
 ==================== ===== ============ ===================================================
 ``clk``              in    1            core clock
-``rst_n``            in    1            registered core reset from the top, active low
+``rst_n``            in    1            core reset, registered in the relay stage, active low
 ``lane_valid``       in    W            this partition's lane valids
 ``lane_index``       in    6W           per lane, bit index ``i[7:2]``: bank ``i[3:2]`` in
                                         ``[1:0]``, address ``i[7:4]`` in ``[5:2]``
@@ -313,7 +313,6 @@ port                 dir   width        function
 ``ecc_fail_addr``    out   8            its address
 ``init_done``        out   1            the init sweep has ended
 ``scan_en``          in    1            scan shift enable
-``scan_mode``        in    1            scan test mode
 ``scan_in``          in    PSC          scan chain inputs (``PART_SCAN_CHAINS``)
 ``scan_out``         out   PSC          scan chain outputs
 ==================== ===== ============ ===================================================

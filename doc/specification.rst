@@ -284,9 +284,9 @@ takes the pin one edge late if the pin falls close to an edge.
 step                                                             latest edge
 ================================================================ ===========
 first synchronizer stage takes the pin                           2
-second synchronizer stage                                        3
-registered reset                                                 4
-top registers and valids cleared, partition reset register set   5
+second stage, which is the registered reset                      3
+top registers and valids cleared, relay reset register set       4
+partition reset register set                                     5
 partition registers cleared                                      6
 control domain's registered view set (next ``ctl_clk`` edge)     6
 control-side command and result state cleared                    8
@@ -294,10 +294,11 @@ control-side command and result state cleared                    8
 
 The whole core and the control domain's view of it are in reset by edge 8, so
 16 cycles gives about twice what the chain needs. For ``ctl_rst_n``, counted
-in ``ctl_clk`` edges, the synchronizer takes edges 2 and 3 and the registered
-reset edge 4. The AXI port, the readies and ``irq`` are cleared at edge 5. The
-core's registered view is set half a ``ctl_clk`` cycle after edge 4, and the
-core side of the command and result crossing is cleared by edge 5. With 8
+in ``ctl_clk`` edges, the synchronizer takes edges 2 and 3, and its second
+stage is the registered reset. The readies are gated by it at once, and the
+AXI port and ``irq`` are cleared at edge 4. The core's registered view is set
+half a ``ctl_clk`` cycle after edge 3, and the core side of the command and
+result crossing is cleared by edge 4. With 8
 cycles, both sides of that crossing are in reset together for about three
 cycles.
 

@@ -4,6 +4,7 @@ module acct_lane_relay
 (
   input  logic                                     clk,
   input  logic                                     rst_n,
+  output logic                                     out_rst_n,
   input  logic [COMPACT_WIDTH-1:0]                 in_lane_valid,
   input  logic [LANE_INDEX_BITS*COMPACT_WIDTH-1:0] in_lane_index,
   input  logic [SI_BITS-1:0]                       in_lane_si,
@@ -24,6 +25,11 @@ module acct_lane_relay
       out_lane_valid <= in_lane_valid;
       out_credit <= in_credit;
     end
+  end
+
+  // reset copy for the partition, so that its wire starts in the channel
+  always_ff @(posedge clk) begin
+    out_rst_n <= rst_n;
   end
 
   always_ff @(posedge clk) begin

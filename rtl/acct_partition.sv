@@ -30,7 +30,6 @@ module acct_partition
   output logic [7:0]                               ecc_fail_addr,
   output logic                                     init_done,
   input  logic                                     scan_en,
-  input  logic                                     scan_mode,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PART_SCAN_CHAINS-1:0]              scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -40,15 +39,13 @@ module acct_partition
   // chains are stitched after synthesis
   assign scan_out = '0;
 
-  // local reset register, bypassed in scan mode
-  logic reset_held_n;
+  // Local reset register. It is no synchronizer, since rst_n comes registered
+  // from the relay stage, so it sits on a scan chain and needs no bypass.
   logic reset_n;
 
   always_ff @(posedge clk) begin
-    reset_held_n <= rst_n;
+    reset_n <= rst_n;
   end
-
-  assign reset_n = scan_mode ? rst_n : reset_held_n;
 
   // north-edge registers
   logic [COMPACT_WIDTH-1:0]                 lane_valid_q;

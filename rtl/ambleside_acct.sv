@@ -74,6 +74,7 @@ module ambleside_acct
   logic [11:0] injection_target;
   logic [14:0] injection_bits;
   logic        core_ready;
+  logic [3:0]  part_rst_n;
   logic        injection_armed;
   logic        uncorr_event;
   logic        command_busy;
@@ -291,6 +292,7 @@ module ambleside_acct
   acct_lane_relay u_relay0 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .out_rst_n      (part_rst_n[0]),
     .in_lane_valid  (lane_valid[0 +: COMPACT_WIDTH]),
     .in_lane_index  (lane_index),
     .in_lane_si     (lane_si),
@@ -305,7 +307,7 @@ module ambleside_acct
 
   acct_partition u_part0 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[0]),
     .lane_valid    (part_lane_valid[0 +: COMPACT_WIDTH]),
     .lane_index    (part_lane_index[0 +: 6*COMPACT_WIDTH]),
     .lane_si       (part_lane_si[0 +: 4]),
@@ -329,7 +331,6 @@ module ambleside_acct
     .ecc_fail_addr (ecc_fail_addr[0 +: 8]),
     .init_done     (init_done[0]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[0 +: PART_SCAN_CHAINS]),
     .scan_out      (scan_out[0 +: PART_SCAN_CHAINS])
   );
@@ -338,6 +339,7 @@ module ambleside_acct
   acct_lane_relay u_relay1 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .out_rst_n      (part_rst_n[1]),
     .in_lane_valid  (lane_valid[COMPACT_WIDTH*1 +: COMPACT_WIDTH]),
     .in_lane_index  (lane_index),
     .in_lane_si     (lane_si),
@@ -352,7 +354,7 @@ module ambleside_acct
 
   acct_partition u_part1 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[1]),
     .lane_valid    (part_lane_valid[COMPACT_WIDTH*1 +: COMPACT_WIDTH]),
     .lane_index    (part_lane_index[6*COMPACT_WIDTH*1 +: 6*COMPACT_WIDTH]),
     .lane_si       (part_lane_si[4*1 +: 4]),
@@ -376,7 +378,6 @@ module ambleside_acct
     .ecc_fail_addr (ecc_fail_addr[8*1 +: 8]),
     .init_done     (init_done[1]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[PART_SCAN_CHAINS*1 +: PART_SCAN_CHAINS]),
     .scan_out      (scan_out[PART_SCAN_CHAINS*1 +: PART_SCAN_CHAINS])
   );
@@ -385,6 +386,7 @@ module ambleside_acct
   acct_lane_relay u_relay2 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .out_rst_n      (part_rst_n[2]),
     .in_lane_valid  (lane_valid[COMPACT_WIDTH*2 +: COMPACT_WIDTH]),
     .in_lane_index  (lane_index),
     .in_lane_si     (lane_si),
@@ -399,7 +401,7 @@ module ambleside_acct
 
   acct_partition u_part2 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[2]),
     .lane_valid    (part_lane_valid[COMPACT_WIDTH*2 +: COMPACT_WIDTH]),
     .lane_index    (part_lane_index[6*COMPACT_WIDTH*2 +: 6*COMPACT_WIDTH]),
     .lane_si       (part_lane_si[4*2 +: 4]),
@@ -423,7 +425,6 @@ module ambleside_acct
     .ecc_fail_addr (ecc_fail_addr[8*2 +: 8]),
     .init_done     (init_done[2]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[PART_SCAN_CHAINS*2 +: PART_SCAN_CHAINS]),
     .scan_out      (scan_out[PART_SCAN_CHAINS*2 +: PART_SCAN_CHAINS])
   );
@@ -432,6 +433,7 @@ module ambleside_acct
   acct_lane_relay u_relay3 (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .out_rst_n      (part_rst_n[3]),
     .in_lane_valid  (lane_valid[COMPACT_WIDTH*3 +: COMPACT_WIDTH]),
     .in_lane_index  (lane_index),
     .in_lane_si     (lane_si),
@@ -446,7 +448,7 @@ module ambleside_acct
 
   acct_partition u_part3 (
     .clk           (clk),
-    .rst_n         (core_rst_n),
+    .rst_n         (part_rst_n[3]),
     .lane_valid    (part_lane_valid[COMPACT_WIDTH*3 +: COMPACT_WIDTH]),
     .lane_index    (part_lane_index[6*COMPACT_WIDTH*3 +: 6*COMPACT_WIDTH]),
     .lane_si       (part_lane_si[4*3 +: 4]),
@@ -470,7 +472,6 @@ module ambleside_acct
     .ecc_fail_addr (ecc_fail_addr[8*3 +: 8]),
     .init_done     (init_done[3]),
     .scan_en       (scan_en),
-    .scan_mode     (scan_mode),
     .scan_in       (scan_in[PART_SCAN_CHAINS*3 +: PART_SCAN_CHAINS]),
     .scan_out      (scan_out[PART_SCAN_CHAINS*3 +: PART_SCAN_CHAINS])
   );

@@ -19,21 +19,14 @@ sdc = ["constraints/acct_partition.shift.sdc"]
 
 # Port budgets of the partition, derived in the specification (Margins and
 # budgets): every port is registered on both sides, and the top's wiring
-# gets 60% of the period. The reset and the test-mode input reach logic
-# through the scan-mode bypass, so the top must deliver them earlier.
+# gets 60% of the period. The scan enable's tree inside needs more of it.
 [[timing.port]]
-name = "rst_n"
+name = "scan_en"
 modes = ["func"]
 input_ns = [0.0, 0.300]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
-[[timing.port]]
-name = "scan_mode"
-modes = ["func"]
-input_ns = [0.0, 0.300]
-driver = "BUFx2_ASAP7_75t_R"
-load_ff = 5
 
 [[timing.port]]
 name = "*"

@@ -26,13 +26,13 @@ sdc = ["constraints/ambleside_acct.func.sdc"]
 name = "shift"
 sdc = ["constraints/ambleside_acct.shift.sdc"]
 
-# Scan ports in func carry no traffic (scan_en is held low by case analysis),
-# so they get half the period for the tester's wiring.
+# Scan ports carry no traffic in func (scan_en is held low by case analysis),
+# and the tester uses them only at the shift clock, so they get 100 ps each way.
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.455]
-output_ns = [0.0, 0.455]
+input_ns = [0.0, 0.100]
+output_ns = [0.0, 0.100]
 
 [[timing.port]]
 name = "*"
