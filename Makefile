@@ -137,7 +137,8 @@ $(PARTITION_EQUIV).proved: $(PARTITION_EQUIV).stamp
 FLOW_SHARED := flow/setup.tcl constraints/checks.tcl rtl/acct_pkg.sv $(CELLS)/dont_use.txt
 PLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/planlib.py
 PARTITION_VIEWS := $(BUILD)/acct_partition/acct_partition.lef \
-  $(BUILD)/acct_partition/acct_partition_ss.lib $(BUILD)/acct_partition/acct_partition_ff.lib
+  $(BUILD)/acct_partition/acct_partition_ss.lib $(BUILD)/acct_partition/acct_partition_ff.lib \
+  $(BUILD)/acct_partition/acct_partition_tt.lib
 TOP_VIEW_ENV := PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB_SS=$(word 2,$(PARTITION_VIEWS)) \
   PARTITION_LIB_FF=$(word 3,$(PARTITION_VIEWS))
 
@@ -183,7 +184,7 @@ $(BUILD)/acct_partition/views.stamp: FORCE $(BUILD)/acct_partition/place.odb
 	  constraints/acct_partition.flow.sdc --text "$(PNR_VERSION)"
 
 $(PARTITION_VIEWS) &: $(BUILD)/acct_partition/views.stamp
-	for corner in ss ff; do \
+	for corner in ss tt ff; do \
 	  LEVEL=acct_partition CORNER=$$corner $(PNR) flow/abstract.tcl > $(BUILD)/acct_partition/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acct_partition/abstract_$$corner.log; exit 1; }; \
 	done

@@ -31,6 +31,8 @@ set vt_tags {R L SL}
 set liberty_groups {AO_%sVT_%s_nldm_211120.lib.gz INVBUF_%sVT_%s_nldm_220122.lib.gz
   OA_%sVT_%s_nldm_211120.lib.gz SIMPLE_%sVT_%s_nldm_211120.lib.gz SEQ_%sVT_%s_nldm_220123.lib}
 set corner_libraries {ss SS ff FF}
+# a view of one corner may also be written at the typical one
+set kit_corners {ss SS tt TT ff FF}
 
 proc read_technology {} {
   read_lef $::platform_dir/lef/asap7_tech_1x_201209.lef
@@ -44,7 +46,7 @@ proc read_technology {} {
 }
 
 proc read_libraries {{only ""}} {
-  set corners [expr {$only eq "" ? $::corner_libraries : [list $only [dict get $::corner_libraries $only]]}]
+  set corners [expr {$only eq "" ? $::corner_libraries : [list $only [dict get $::kit_corners $only]]}]
   define_corners {*}[dict keys $corners]
   foreach {corner kit_corner} $corners {
     foreach tag $::vt_tags {

@@ -16,7 +16,7 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "acct_partition"
 lef = "build/acct_partition/acct_partition.lef"
-lib = { slow = "build/acct_partition/acct_partition_ss.lib", fast = "build/acct_partition/acct_partition_ff.lib" }
+lib = { slow = "build/acct_partition/acct_partition_ss.lib", typical = "build/acct_partition/acct_partition_tt.lib", fast = "build/acct_partition/acct_partition_ff.lib" }
 
 [[mode]]
 name = "func"
