@@ -25,12 +25,12 @@ endef
 define prove_equivalence
 rm -rf $(4)
 mkdir -p $(4)/in
-gatesyn ref --top $(1) $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) --hierarchical \
+gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_LIBS)) --hierarchical \
   $(addprefix --remove-port ,$(7)) -o $(4)/in/ref.v --findings $(4)/in/ref.findings $(8) > $(4)/ref.log 2>&1
 $(PYTHON) tools/equiv/drop_ports.py $(2) $(4)/in/netlist.v --top $(1) $(addprefix --port ,$(7))
 cp -r $(3) $(4)/in/stages
 $(PYTHON) tools/equiv/job.py --top $(1) --reference in/ref.v --netlist in/netlist.v --stages in/stages \
-  $(addprefix --lib ,$(SYNTH_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(5)) $(addprefix --constant ,$(6)) \
+  $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_LIBS)) $(addprefix --clock ,$(5)) $(addprefix --constant ,$(6)) \
   --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $(4)/job.yaml
 cd $$(realpath $(4)) && { eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; } && grep -h "Verdict" run.txt && exit $${status:-0}
 endef
