@@ -33,6 +33,9 @@ SYNTH_LIBS := $(foreach vt,$(SYNTH_VTS),\
   $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
 MACRO_LIBS := $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
+# equivalence reads every flavor, since repair after placement uses SLVT cells
+EQUIV_LIBS := $(KIT_LIBS)
+
 include tools/tools.mk
 
 all: audit equiv
@@ -121,7 +124,27 @@ equiv-acct_partition: $(PARTITION_EQUIV).proved
 
 $(PARTITION_EQUIV).stamp: FORCE $(PARTITION_SYNTH)/netlist.v
 	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) $(PARTITION_SYNTH)/netlist.v $(EQUIV_SCRIPTS) \
-	  --text "$(EQUIV_VERSION) $(EQUIV_BUDGET) $(SYNTH_LIBS)"
+	  --text "$(EQUIV_VERSION) $(EQUIV_BUDGET) $(EQUIV_LIBS)"
+
+# The stitched netlist after the first global placement, in functional mode:
+# scan_en is held low and the scan outputs, which the RTL ties low, are left out.
+PARTITION_STITCHED := $(BUILD)/acct_partition/scan_stitch.v
+PARTITION_EQUIV_SCAN := $(BUILD)/equiv/acct_partition/scan_stitch
+SCAN_OUTPUTS := scan_out
+
+.PHONY: equiv-acct_partition-scan
+equiv-acct_partition-scan: $(PARTITION_EQUIV_SCAN).proved
+
+$(PARTITION_STITCHED): $(BUILD)/acct_partition/scan_stitch.odb
+
+$(PARTITION_EQUIV_SCAN).stamp: FORCE $(PARTITION_STITCHED)
+	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) $(PARTITION_STITCHED) $(EQUIV_SCRIPTS) \
+	  --text "$(EQUIV_VERSION) $(EQUIV_BUDGET) $(EQUIV_LIBS)"
+
+$(PARTITION_EQUIV_SCAN).proved: $(PARTITION_EQUIV_SCAN).stamp
+	rm -f $@
+	$(call prove_equivalence,acct_partition,$(PARTITION_STITCHED),$(PARTITION_SYNTH)/stages,$(PARTITION_EQUIV_SCAN),clk,scan_en=0,$(SCAN_OUTPUTS),$(PARTITION_RTL))
+	touch $@
 
 $(PARTITION_EQUIV).proved: $(PARTITION_EQUIV).stamp
 	rm -f $@
@@ -210,3 +233,39 @@ doc/images/%.png: $(BUILD)/%/place.odb
 
 .PHONY: pictures
 pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png
+
+
+# ---------------------------------------------------------------- continuous integration
+
+# The sign-off command's checks that need only the sources, the model's own
+# tests, the partition's flow through global placement and scan stitching with
+# its equivalence proof, the early sign-off of both levels, and the floorplan
+# check. Each own check is also shown to fail on a bad input.
+CI := $(BUILD)/ci
+
+.PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
+ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
+	@echo "ci: all checks passed"
+
+ci-signoff:
+	mkdir -p $(CI)
+	signoff run signoff/ambleside_acct.toml --only lock,design,bench --out $(CI)/ambleside_acct
+	signoff run signoff/acct_partition.toml --only lock,design,bench --out $(CI)/acct_partition
+
+ci-model:
+	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
+
+ci-flow: $(BUILD)/acct_partition/scan_stitch.odb
+
+ci-early: $(BUILD)/acct_partition/scan_stitch.odb $(TOP_SYNTH)/netlist.v
+	signoff run signoff/acct_partition.toml --early $(BUILD)/acct_partition/scan_stitch.def --out $(CI)/acct_partition.early
+	signoff run signoff/ambleside_acct.toml --early $(TOP_SYNTH)/netlist.v --out $(CI)/ambleside_acct.early
+
+ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
+	$(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/scan_stitch.def
+	@if $(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/scan_stitch.def \
+	  --settings tests/cases/floorplan_bad_orientation.json > $(CI)/floorplan_selftest.txt 2>&1; then \
+	  echo "ci-floorplan: FAIL, the check passed a west column drawn R0"; exit 1; fi
+	@grep -q "FAIL settings:west_orientation" $(CI)/floorplan_selftest.txt || { \
+	  cat $(CI)/floorplan_selftest.txt; echo "ci-floorplan: FAIL, the check failed for another reason"; exit 1; }
+	@echo "ci-floorplan: the check refused a west column drawn R0, as expected"

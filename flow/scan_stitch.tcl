@@ -206,3 +206,7 @@ close $report
 
 puts [exec cat $report_dir/scan_chains.rpt]
 save_stage scan_stitch
+
+# stitched netlist for the equivalence check, and a DEF for the floorplan check
+write_verilog $build_dir/scan_stitch.v
+write_def $build_dir/scan_stitch.def
