@@ -1,0 +1,196 @@
+#!/usr/bin/env python3
+"""Holds the final layouts to the outline targets: partition utilization, channels and the top's L-shaped core."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
+import planlib  # noqa: E402
+
+# Targets of the specification
+PARTITION_UTILIZATION = 0.54
+CHANNEL_MAX_UM = 12.0
+
+# The final partition may sit one point off 54%. A point is about 186 um2 of
+# cells, close to the 200 um2 of hold buffers in the area budget, which is the
+# least certain item of that budget.
+UTILIZATION_TOLERANCE = 0.01
+
+# The top's own cells may fill at most the share of the area beside its
+# partitions and macros that its global placement aims at.
+TOP_FREE_DENSITY_MAX = 0.60
+
+PARTITION_MASTER = "acct_partition"
+FILL_PREFIXES = ("FILLER", "DECAP")
+ROTATED = ("E", "W", "FE", "FW")
+
+
+class Layout:
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"UNITS DISTANCE MICRONS (\d+)", text)
+        points = re.search(r"DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", text)
+        body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        if not units or not points or not body:
+            raise ValueError(f"{path}: no units, DIEAREA or COMPONENTS section")
+        unit = int(units.group(1))
+        self.die = [(int(x) / unit, int(y) / unit) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points.group(1))]
+        if len(self.die) == 2:
+            (x0, y0), (x1, y1) = self.die
+            self.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        self.components = []
+        for statement in body.group(1).split(";"):
+            if not statement.strip():
+                continue
+            match = re.match(r"\s*- (\S+) (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            if not match or not place:
+                raise ValueError(f"{path}: component not understood: {statement.strip()[:80]}")
+            self.components.append((match.group(1).replace("\\", ""), match.group(2),
+                                    int(place.group(1)) / unit, int(place.group(2)) / unit, place.group(3)))
+        if not self.components:
+            raise ValueError(f"{path}: no components")
+
+    def box(self):
+        xs = [x for x, _ in self.die]
+        ys = [y for _, y in self.die]
+        return min(xs), min(ys), max(xs), max(ys)
+
+
+def polygon_area(points):
+    area = 0.0
+    for (x0, y0), (x1, y1) in zip(points, points[1:] + points[:1]):
+        area += x0 * y1 - x1 * y0
+    return abs(area) / 2
+
+
+class Report:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, name, ok, detail):
+        print(f"{'PASS' if ok else 'FAIL'} outline {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def cell_area(layout, lefs, sizes):
+    """Area of every component but fill, with the masters missing from the LEFs."""
+    area = 0.0
+    missing = set()
+    for _, master, _, _, _ in layout.components:
+        if master.startswith(FILL_PREFIXES):
+            continue
+        if master in sizes:
+            width, height = sizes[master]
+            area += width * height
+        elif master in lefs.sizes:
+            area += lefs.area(master)
+        else:
+            missing.add(master)
+    return area, missing
+
+
+def check_partition(report, layout, lefs):
+    area, missing = cell_area(layout, lefs, {})
+    core = polygon_area(layout.die)
+    value = area / core
+    report.item("acct_partition:masters", not missing,
+                f"{len(missing)} masters without a LEF size" + (f", such as {sorted(missing)[0]}" if missing else ""))
+    report.item("acct_partition:utilization", abs(value - PARTITION_UTILIZATION) <= UTILIZATION_TOLERANCE + 1e-9,
+                f"{100 * value:.2f} % ({area:.0f} um2 of cells, taps and macros over {core:.0f} um2), "
+                f"target {100 * PARTITION_UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f} %")
+
+
+def check_top(report, layout, partition, lefs):
+    x0, y0, x1, y1 = partition.box()
+    partition_size = (x1 - x0, y1 - y0)
+    blocks = []
+    for name, master, x, y, orient in layout.components:
+        if master == PARTITION_MASTER:
+            width, height = partition_size
+            if orient in ROTATED:
+                width, height = height, width
+            blocks.append((x, y, x + width, y + height, name))
+    blocks.sort()
+    report.item("ambleside_acct:partitions", len(blocks) == 4, f"{len(blocks)} {PARTITION_MASTER} instances placed")
+    if not blocks:
+        return
+
+    # channels between neighbours in the row, and above the row to the notch
+    for left, right in zip(blocks, blocks[1:]):
+        gap = right[0] - left[2]
+        report.item(f"ambleside_acct:channel {left[4]}-{right[4]}", 0 < gap <= CHANNEL_MAX_UM + 1e-6,
+                    f"{gap:.3f} um, at most {CHANNEL_MAX_UM:.0f}")
+    box = layout.box()
+    inner = [point for point in layout.die if box[0] < point[0] < box[2] and box[1] < point[1] < box[3]]
+    if len(layout.die) != 6 or len(inner) != 1:
+        report.item("ambleside_acct:outline", False, f"DIEAREA has {len(layout.die)} corners, not an L")
+        return
+    notch_floor = inner[0][1]
+    above = notch_floor - max(block[3] for block in blocks)
+    report.item("ambleside_acct:channel above the partitions", 0 < above <= CHANNEL_MAX_UM + 1e-6,
+                f"{above:.3f} um to the notch, at most {CHANNEL_MAX_UM:.0f}")
+
+    # utilization over the L and over its box, partitions counted as macros
+    sizes = {PARTITION_MASTER: partition_size}
+    area, missing = cell_area(layout, lefs, sizes)
+    report.item("ambleside_acct:masters", not missing,
+                f"{len(missing)} masters without a LEF size" + (f", such as {sorted(missing)[0]}" if missing else ""))
+    core = polygon_area(layout.die)
+    box_area = (box[2] - box[0]) * (box[3] - box[1])
+    macros = sum(partition_size[0] * partition_size[1] for _ in blocks)
+    macros += sum(lefs.area(master) for _, master, _, _, _ in layout.components
+                  if master != PARTITION_MASTER and lefs.is_block(master))
+    free = core - macros
+    own = area - macros
+    bound = (macros + TOP_FREE_DENSITY_MAX * free) / core
+    value = area / core
+    report.item("ambleside_acct:utilization", value <= bound,
+                f"{100 * value:.2f} % of the L-shaped core ({area:.0f} of {core:.0f} um2), "
+                f"{100 * area / box_area:.2f} % of its bounding box ({box_area:.0f} um2); bound {100 * bound:.2f} %, "
+                f"where the top's own {own:.0f} um2 would fill {100 * TOP_FREE_DENSITY_MAX:.0f} % "
+                f"of the {free:.0f} um2 beside partitions and macros (now {100 * own / free:.1f} %)")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    args = parser.parse_args()
+
+    report = Report()
+    lef_paths = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
+    layouts = {}
+    for level, path in (("acct_partition", args.partition_def), ("ambleside_acct", args.top_def)):
+        try:
+            layouts[level] = Layout(path)
+        except (OSError, ValueError) as error:
+            report.item(f"{level}:layout", False, str(error))
+    if not lef_paths:
+        report.item("inputs", False, f"no LEFs in {args.platform}/lef")
+    if report.failed:
+        print(f"OUTLINE FAIL: {report.failed} items failed, the layouts could not be read")
+        return 1
+
+    lefs = planlib.Lefs(lef_paths)
+    print(f"partition layout {args.partition_def}, top layout {args.top_def}")
+    check_partition(report, layouts["acct_partition"], lefs)
+    check_top(report, layouts["ambleside_acct"], layouts["acct_partition"], lefs)
+    if report.failed:
+        print(f"OUTLINE FAIL: {report.failed} of {report.passed + report.failed} items failed")
+        return 1
+    print(f"OUTLINE PASS: {report.passed} items")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,154 @@
+# Own sign-off checks: flat timing, scan shift, four-state reset and outline
+
+.PHONY: checks check-flat-timing check-scan-shift check-xcheck check-outline checks-selftest
+
+CHECKS := $(BUILD)/checks
+comma := ,
+RUN_CHECK := $(PYTHON) scripts/run_check.py
+
+# Each level's layout, without its extension. These point at the placed
+# databases until the routed ones exist.
+PARTITION_LAYOUT ?= $(BUILD)/acct_partition/place
+TOP_LAYOUT ?= $(BUILD)/ambleside_acct/place
+PARTITION_CHAINS ?= $(BUILD)/acct_partition/reports/scan_chains.rpt
+TOP_CHAINS ?= $(BUILD)/ambleside_acct/reports/scan_chains.rpt
+
+checks: check-flat-timing check-scan-shift check-xcheck check-outline
+
+
+# ---------------------------------------------------------------- netlists and parasitics
+
+# $(1) level, $(2) layout
+define level_views
+$(CHECKS)/$(1)/views.stamp: FORCE $(2).odb
+	@$$(PYTHON) scripts/stamp.py $$@ $(2).odb scripts/flat_parasitics.tcl --text "$(2) $$(PNR_VERSION)"
+
+$(CHECKS)/$(1)/state.txt $(CHECKS)/$(1)/netlist.v &: $(CHECKS)/$(1)/views.stamp
+	rm -f $(CHECKS)/$(1)/state.txt
+	DATABASE=$(2).odb OUT=$(CHECKS)/$(1) $$(PNR) scripts/flat_parasitics.tcl > $(CHECKS)/$(1)/views.log 2>&1 \
+	  || { tail -20 $(CHECKS)/$(1)/views.log; exit 1; }
+endef
+
+$(eval $(call level_views,acct_partition,$(PARTITION_LAYOUT)))
+$(eval $(call level_views,ambleside_acct,$(TOP_LAYOUT)))
+LEVEL_VIEWS := $(CHECKS)/acct_partition/state.txt $(CHECKS)/ambleside_acct/state.txt
+
+
+# ---------------------------------------------------------------- flat timing
+
+FLAT_MODES := func shift
+FLAT_CORNERS := ss tt ff
+
+# $(1) folder, $(2) constraints (empty for each mode's own)
+define flat_timing
+status=0; \
+for mode in $(FLAT_MODES); do \
+  for corner in $(FLAT_CORNERS); do \
+    $(RUN_CHECK) --name "flat_timing $$mode $$corner" --log $(1)/$$mode.$$corner.log --timeout 900 --items 2 -- \
+      env MODE=$$mode CORNER=$$corner SDC=$(2) TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(CHECKS)/acct_partition \
+      REPORT=$(1)/$$mode.$$corner.rpt $(PNR) scripts/flat_timing.tcl || status=1; \
+  done; \
+done; \
+exit $$status
+endef
+
+check-flat-timing: $(LEVEL_VIEWS)
+	@mkdir -p $(CHECKS)/flat
+	@cat $(LEVEL_VIEWS)
+	@$(call flat_timing,$(CHECKS)/flat,)
+
+
+# ---------------------------------------------------------------- scan shift
+
+# Clock gates come from the kit's sequential models, which exist for RVT only.
+# A gate works the same in every flavor, so the LVT and SLVT names that repair
+# brings in are made from the RVT file at run time.
+KIT_SEQUENTIAL_MODELS := $(KIT)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+KIT_CLOCK_GATE_MODELS := $(KIT_SEQUENTIAL_MODELS) $(CHECKS)/models/sequential_L.v $(CHECKS)/models/sequential_SL.v
+CELL_MODEL_FILE := $(CHECKS)/models/cells.v
+
+$(CHECKS)/models/sequential_%.v: $(KIT_SEQUENTIAL_MODELS)
+	@mkdir -p $(dir $@)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+SCAN_SOURCES = rtl/acct_pkg.sv $(CELL_MODEL_FILE) models/fakeram_256x128.sv models/fakeregfile_64x64.sv \
+  $(CHECKS)/acct_partition/netlist.v $(CHECKS)/ambleside_acct/netlist.v tb/scan_shift_tb.sv
+
+$(CHECKS)/models/inputs.stamp: FORCE
+	@$(PYTHON) scripts/stamp.py $@ $(KIT_LIBS) --text "$(SYNTH_VERSION)"
+
+$(CELL_MODEL_FILE): $(CHECKS)/models/inputs.stamp
+	$(call cell_models,$(KIT_LIBS),$@) > $(CHECKS)/models/models.log 2>&1 || { tail -20 $(CHECKS)/models/models.log; exit 1; }
+
+# $(1) folder, $(2) sources, $(3) partition chain report, $(4) top chain report
+define scan_shift
+mkdir -p $(1) && printf '%s\n' $(2) > $(1)/sources.f && \
+$(RUN_CHECK) --name scan_shift --log $(1)/scan_shift.log --timeout 1800 --items 35 --verdict "SCAN SHIFT (PASS|FAIL)" -- \
+  $(call simulate,scan_shift_tb,$(1)/sources.f,$(KIT_CLOCK_GATE_MODELS),+partition_chains=$(3) +top_chains=$(4))
+endef
+
+check-scan-shift: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PARTITION_CHAINS) $(TOP_CHAINS)
+	@cat $(LEVEL_VIEWS)
+	@$(call scan_shift,$(CHECKS)/scan,$(SCAN_SOURCES),$(PARTITION_CHAINS),$(TOP_CHAINS))
+
+
+# ---------------------------------------------------------------- four-state reset
+
+XCHECK_SOURCES := rtl/acct_pkg.sv $(filter-out rtl/acct_pkg.sv,$(RTL)) models/fakeram_256x128.sv \
+  models/fakeregfile_64x64.sv tb/xcheck_tb.sv
+
+# $(1) folder, $(2) plusargs
+define xcheck
+mkdir -p $(1) && printf '%s\n' $(XCHECK_SOURCES) > $(1)/sources.f && \
+$(RUN_CHECK) --name xcheck --log $(1)/xcheck.log --timeout 600 --items 49 --verdict "XCHECK (PASS|FAIL)" -- \
+  $(call simulate,xcheck_tb,$(1)/sources.f,$(KIT_CLOCK_GATE_MODELS),$(2))
+endef
+
+check-xcheck: $(KIT_CLOCK_GATE_MODELS)
+	@$(call xcheck,$(CHECKS)/xcheck,)
+
+
+# ---------------------------------------------------------------- outline
+
+check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def --top-def $(TOP_LAYOUT).def \
+	  | tee $(CHECKS)/outline.txt
+
+
+# ---------------------------------------------------------------- self-test
+
+# Each check must fail on its bad input, and for the expected reason.
+SELFTEST := $(CHECKS)/selftest
+
+# $(1) name, $(2) log, $(3) expected line (extended pattern)
+define expect_failure
+@if [ "$$(cat $(2).status)" = 0 ]; then echo "checks-selftest: FAIL, $(1) passed its bad input"; exit 1; fi
+@grep -Eq '$(3)' $(2) || { cat $(2); echo "checks-selftest: FAIL, $(1) failed for another reason"; exit 1; }
+@grep -E '$(3)' $(2) | head -3
+@echo "checks-selftest: $(1) failed on its bad input, as expected"
+endef
+
+# $(1) output, $(2) command that must fail
+define run_bad
+( $(2) ) > $(1) 2>&1 && echo 0 > $(1).status || echo $$? > $(1).status
+endef
+
+checks-selftest: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PARTITION_CHAINS) $(TOP_CHAINS)
+	@mkdir -p $(SELFTEST)/scan_broken
+# flat timing against 600 ps of setup uncertainty on clk
+	@$(call run_bad,$(SELFTEST)/flat.txt,$(call flat_timing,$(SELFTEST)/flat,tests/cases/flat_timing_uncertainty.sdc))
+	$(call expect_failure,flat timing,$(SELFTEST)/flat.txt,^FAIL flat_timing func ss setup: worst slack -)
+# scan shift against a partition report of 10-flop chains
+	@$(call run_bad,$(SELFTEST)/scan_length.txt,$(call scan_shift,$(SELFTEST)/scan_length,$(SCAN_SOURCES),tests/cases/scan_chains_short.rpt,$(TOP_CHAINS)))
+	$(call expect_failure,scan shift (length),$(SELFTEST)/scan_length.txt,^FAIL scan_shift acct_partition chain scan_in\[0\]: length [0-9]+$(comma) the report gives 10$$)
+# scan shift on a partition netlist whose first scan input is tied low
+	@sed '0,/\.SI(/s/\.SI([^)]*)/.SI(1'"'"'b0)/' $(CHECKS)/acct_partition/netlist.v > $(SELFTEST)/scan_broken/partition.v
+	@$(call run_bad,$(SELFTEST)/scan_broken.txt,$(call scan_shift,$(SELFTEST)/scan_broken,$(subst $(CHECKS)/acct_partition/netlist.v,$(SELFTEST)/scan_broken/partition.v,$(SCAN_SOURCES)),$(PARTITION_CHAINS),$(TOP_CHAINS)))
+	$(call expect_failure,scan shift (broken chain),$(SELFTEST)/scan_broken.txt,^FAIL scan_shift acct_partition chain scan_in\[[0-9]+\]: a one shifted in never came out)
+# four-state reset with both resets held for two clk cycles only
+	@$(call run_bad,$(SELFTEST)/xcheck.txt,$(call xcheck,$(SELFTEST)/xcheck,$$(cat tests/cases/xcheck_short_reset.args)))
+	$(call expect_failure,four-state reset,$(SELFTEST)/xcheck.txt,^FAIL xcheck u_part0.credit: x+ at cycle 2$$)
+# outline with a 20 um channel between u_part1 and u_part2
+	@$(call run_bad,$(SELFTEST)/outline.txt,$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def --top-def tests/cases/outline_wide_channel.def)
+	$(call expect_failure,outline,$(SELFTEST)/outline.txt,^FAIL outline ambleside_acct:channel u_part1-u_part2: 20.000 um)
+	@echo "checks-selftest: PASS, every check failed on its bad input for the expected reason"
