@@ -39,3 +39,21 @@ endef
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
 PNR_THREADS := 8
 PNR := laypnr -exit -threads $(PNR_THREADS)
+
+# Options of the router's own for the layout stages, passed by environment.
+# The tree builder spends skew on timing unless -max_skew bounds it (ps).
+PNR_CTS_ARGS := -max_skew 30
+
+
+# ---------------------------------------------------------------- own sign-off checks
+
+# simulation of a testbench in four states, with the cells' timing off
+# $(1) top, $(2) file list, $(3) library files whose modules are taken only
+# where nothing else defines them, $(4) plusargs
+SIM_THREADS := 4
+SIM := poppy sim -nospecify --threads $(SIM_THREADS)
+simulate = $(SIM) -f $(2) $(addprefix -v ,$(3)) --top $(1) $(4)
+
+# delay-free cell models from Liberty; clock gates get none
+# $(1) Liberty files, $(2) output
+cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2)
