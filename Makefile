@@ -185,11 +185,12 @@ $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 place-$(1): $(BUILD)/$(1)/place.odb
 endef
 
-# $(1) level, $(2) stage, $(3) stage before, $(4) extra inputs, $(5) extra environment
+# $(1) level, $(2) stage, $(3) stage before, $(4) extra inputs, $(5) extra environment,
+# $(6) extra settings
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).odb
 	@$$(PYTHON) scripts/stamp.py $$@ flow/$(2).tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/$(3).odb \
-	  constraints/$(1).flow.sdc $(4) --text "$$(PNR_VERSION)"
+	  constraints/$(1).flow.sdc $(4) --text "$$(PNR_VERSION) $(6)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	LEVEL=$(1) $(5) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
@@ -201,9 +202,58 @@ STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pins:taps pdn:pi
   global_place:pdn scan_stitch:global_place place:scan_stitch
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),,)))
 
-# Partition views for the top, one corner a session
-$(BUILD)/acct_partition/views.stamp: FORCE $(BUILD)/acct_partition/place.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/abstract.tcl $(FLOW_SHARED) $(BUILD)/acct_partition/place.odb \
+# Clock tree, routing, the last repairs, fill and GDS
+# $(1) level, $(2) extra inputs, $(3) extra environment, $(4) extra LEF and GDS arguments of the stream
+define layout_back
+$(call layout_stage,$(1),cts,place,$(2),$(3) CTS_ARGS="$$(PNR_CTS_ARGS)",$$(PNR_CTS_ARGS))
+$(call layout_stage,$(1),route,cts,$(2),$(3))
+$(call layout_stage,$(1),eco,route,$(2),$(3))
+
+$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb
+	@$$(PYTHON) scripts/stamp.py $$@ flow/finish.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/eco.odb \
+	  constraints/$(1).flow.sdc $(2) --text "$$(PNR_VERSION)"
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/finish.stamp
+	LEVEL=$(1) $(3) $$(PNR) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
+
+$(BUILD)/$(1)/gds.stamp: FORCE $(BUILD)/$(1)/final.def
+	@$$(PYTHON) scripts/stamp.py $$@ flow/gds.py $(BUILD)/$(1)/final.def $(GDS_KIT) $(filter-out --%,$(4))
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/gds.stamp
+	$$(PYTHON) flow/gds.py --def $(BUILD)/$(1)/final.def --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) $(4) \
+	  --allow-empty "$(GDS_EMPTY)" --out $$@ > $(BUILD)/$(1)/gds.log 2>&1 || { cat $(BUILD)/$(1)/gds.log; exit 1; }
+	@tail -1 $(BUILD)/$(1)/gds.log
+
+# global routes redrawn with the stage's layers and adjustment
+$(BUILD)/$(1)/congestion.png: $(BUILD)/$(1)/route.odb flow/picture.tcl
+	LEVEL=$(1) $(3) DEF=$(BUILD)/$(1)/global_route.def IMAGE=$(BUILD)/$(1)/congestion_full.png \
+	  CONGESTION_LAYERS=$$$$(jq -r '.routing.signal_layers' flow/$(1).json) \
+	  CONGESTION_ADJUSTMENTS="$$$$(jq -r '.route.layer_adjustments | map(tostring) | join(" ")' flow/$(1).json)" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -threads 4 -exit flow/picture.tcl > $(BUILD)/$(1)/congestion.log 2>&1 || { tail -20 $(BUILD)/$(1)/congestion.log; exit 1; }
+	convert $(BUILD)/$(1)/congestion_full.png -resize $(PICTURE_WIDTH)x $$@
+
+.PHONY: route-$(1) final-$(1) gds-$(1)
+route-$(1): $(BUILD)/$(1)/route.odb
+final-$(1): $(BUILD)/$(1)/final.odb
+gds-$(1): $(BUILD)/$(1)/final.gds
+endef
+
+GDS_KIT_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(LEF_DIR)/fakeram_256x128.lef $(LEF_DIR)/fakeregfile_64x64.lef
+GDS_LEFS = $(GDS_KIT_LEFS)
+GDS_CELLS := $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_KIT := $(GDS_KIT_LEFS) $(GDS_CELLS)
+# the kit's SRAM and register file have no layout, and stay black boxes
+GDS_EMPTY := fakeram_256x128|fakeregfile_64x64
+
+PICTURE_WIDTH := 360
+
+$(eval $(call layout_back,acct_partition,,,))
+
+# Partition views for the top from the routed partition, one corner a session
+$(BUILD)/acct_partition/views.stamp: FORCE $(BUILD)/acct_partition/final.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/abstract.tcl $(FLOW_SHARED) $(BUILD)/acct_partition/final.odb \
 	  constraints/acct_partition.flow.sdc --text "$(PNR_VERSION)"
 
 $(PARTITION_VIEWS) &: $(BUILD)/acct_partition/views.stamp
@@ -217,22 +267,31 @@ views-acct_partition: $(PARTITION_VIEWS)
 
 $(eval $(call layout_level,ambleside_acct,$(TOP_SYNTH)/netlist.v,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--partition-plan $(BUILD)/acct_partition/plan.json))
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,ambleside_acct,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(PARTITION_VIEWS),$(TOP_VIEW_ENV))))
+# the partition is a cell of the top's GDS
+$(eval $(call layout_back,ambleside_acct,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--lef $(word 1,$(PARTITION_VIEWS)) --cells $(BUILD)/acct_partition/final.gds))
+$(BUILD)/ambleside_acct/gds.stamp: $(BUILD)/acct_partition/final.gds
 
-.PHONY: place
+.PHONY: place layout
 place: place-acct_partition place-ambleside_acct
+layout: gds-acct_partition gds-ambleside_acct
 
 
 # ---------------------------------------------------------------- pictures
 
-PICTURE_WIDTH := 360
+doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
+	LEVEL=$* $(if $(filter ambleside_acct,$*),$(TOP_VIEW_ENV)) DEF=$< IMAGE=$(BUILD)/$*/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+	convert $(BUILD)/$*/routed.png -resize $(PICTURE_WIDTH)x $@
 
 doc/images/%.png: $(BUILD)/%/place.odb
 	LEVEL=$* $(if $(filter ambleside_acct,$*),$(TOP_VIEW_ENV)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/picture.png -resize $(PICTURE_WIDTH)x $@
 
-.PHONY: pictures
-pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png
+.PHONY: pictures congestion
+pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png \
+  doc/images/acct_partition_routed.png doc/images/ambleside_acct_routed.png
+congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/congestion.png
 
 
 # ---------------------------------------------------------------- continuous integration
@@ -269,3 +328,8 @@ ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
 	@grep -q "FAIL settings:west_orientation" $(CI)/floorplan_selftest.txt || { \
 	  cat $(CI)/floorplan_selftest.txt; echo "ci-floorplan: FAIL, the check failed for another reason"; exit 1; }
 	@echo "ci-floorplan: the check refused a west column drawn R0, as expected"
+
+
+# ---------------------------------------------------------------- own sign-off checks
+
+include scripts/checks.mk

@@ -3,12 +3,12 @@ source [file join [file dirname [info script]] setup.tcl]
 
 # One corner a session, so that no view mixes corners
 set corner [env_or CORNER ss]
-load_stage [env_or ABSTRACT_STAGE place] 1 $corner
+load_stage [env_or ABSTRACT_STAGE final] 1 $corner
 # no driving cell on the ports, or the clock port's driver lands in every arc
 set ::port_drivers 0
+set ::clock_tree_built 1
 read_constraints
-set_wire_values
-estimate_parasitics -placement
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 write_timing_model -corner $corner -library_name ${level}_$corner $build_dir/${level}_$corner.lib
 if {$corner eq "ss"} {

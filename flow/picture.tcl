@@ -1,8 +1,9 @@
-# Small picture of a placed level, drawn by OpenROAD from the DEF
+# Small picture of a level, drawn by OpenROAD from a DEF
 set level $::env(LEVEL)
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$level"}]
 set image [expr {[info exists ::env(IMAGE)] ? $::env(IMAGE) : "$build_dir/picture.png"}]
+set def [expr {[info exists ::env(DEF)] ? $::env(DEF) : "$build_dir/place.def"}]
 
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
@@ -14,12 +15,24 @@ foreach master {fakeram_256x128 fakeregfile_64x64} {
 if {$level eq "ambleside_acct"} {
   read_lef $::env(PARTITION_LEF)
 }
-read_def $build_dir/place.def
+read_def $def
 
 # Cells, macros and pins. The viewer leaves out cells under a few pixels, so
 # the picture is drawn at 40 nm a pixel and scaled down afterwards.
+set options {-display_option {Nets/Power false} -display_option {Nets/Ground false}
+  -display_option {Blockages/Placement false} -display_option {Misc/Regions false}}
+
+# Congestion map. The heat map is filled only by a global route in this
+# session, so the global routes of the layout stage are redone here, with
+# the same layers and adjustment, on the DEF written before detailed routing.
+if {[info exists ::env(CONGESTION_LAYERS)]} {
+  set_routing_layers -signal $::env(CONGESTION_LAYERS)
+  foreach {layers adjustment} $::env(CONGESTION_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layers $adjustment
+  }
+  global_route -allow_congestion
+  lappend options -display_option {Nets/Signal false} -display_option {{Heat Maps/Routing Congestion} true}
+}
+
 file mkdir [file dirname $image]
-save_image -resolution 0.04 \
-  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Blockages/Placement false} -display_option {Misc/Regions false} \
-  [file normalize $image]
+save_image -resolution 0.04 {*}$options [file normalize $image]

@@ -194,8 +194,22 @@ proc check_unconstrained {stage} {
   set handle [open $path]
   set text [read $handle]
   close $handle
-  if {[regexp -line {^Warning: There (are|is) \d+} $text]} {
-    error "unconstrained endpoints or unclocked registers, see $path"
+  # An input port that drives nothing (unused bits of a bus) is listed once
+  # its delay has a reference pin; it has no path to constrain.
+  set open {}
+  foreach line [split $text "\n"] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Warning:* $name]} {
+      continue
+    }
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      continue
+    }
+    lappend open $name
+  }
+  if {[regexp -line {^Warning: There (are|is) \d+} $text] && [llength $open] > 0} {
+    error "unconstrained endpoints or unclocked registers ([lrange $open 0 4]), see $path"
   }
 }
 
@@ -262,22 +276,54 @@ proc check_legal {stage} {
   check_supplies
 }
 
-# Slack at the slow corner and the worst paths
-proc report_stage {stage} {
+# Slack at the slow corner, hold at the fast one and the worst paths. Later
+# stages add their own lines (overflow, router markers) through extra.
+proc report_stage {stage {extra {}}} {
   set path $::report_dir/$stage.timing.rpt
   # the timer works in seconds
-  set wns [expr {[sta::worst_slack_cmd max] * 1e12}]
-  set tns [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set slow [sta::find_scene ss]
+  set wns [expr {[sta::worst_slack_scene $slow max] * 1e12}]
+  set tns [expr {[sta::total_negative_slack_scene_cmd $slow max] * 1e12}]
   set handle [open $path w]
   puts $handle "stage $stage"
   puts $handle [format "ss setup WNS %.1f ps" [expr {min($wns, 0.0)}]]
   puts $handle [format "ss setup TNS %.1f ps" $tns]
   puts $handle [format "ss setup worst slack %.1f ps" $wns]
+  set summary [format "stage %s: ss WNS %.1f ps, TNS %.1f ps" $stage [expr {min($wns, 0.0)}] $tns]
+  set fast [expr {[catch {sta::find_scene ff} scene] ? "" : $scene}]
+  if {$fast ne "NULL" && $fast ne ""} {
+    set hold [expr {[sta::worst_slack_scene $fast min] * 1e12}]
+    set hold_tns [expr {[sta::total_negative_slack_scene_cmd $fast min] * 1e12}]
+    puts $handle [format "ff hold worst slack %.1f ps" $hold]
+    puts $handle [format "ff hold TNS %.1f ps" $hold_tns]
+    append summary [format ", ff hold %.1f ps" $hold]
+  }
+  puts $handle [format "hold buffers %d" [count_hold_buffers]]
+  foreach line $extra {
+    puts $handle $line
+  }
   puts $handle [format "design area %.1f um2, utilization %.1f %%, SLVT %.1f %% of cells" [design_area] [expr {100.0 * [utilization]}] [expr {100.0 * [slvt_share]}]]
   close $handle
   report_checks -path_delay max -scenes ss -group_path_count 5 -format end >> $path
   report_checks -path_delay max -scenes ss -fields {slew capacitance fanout} -digits 1 >> $path
-  puts [format "stage %s: ss WNS %.1f ps, TNS %.1f ps, utilization %.1f %%" $stage [expr {min($wns, 0.0)}] $tns [expr {100.0 * [utilization]}]]
+  if {$fast ne "NULL" && $fast ne ""} {
+    report_checks -path_delay min -scenes ff -group_path_count 5 -format end >> $path
+    report_checks -path_delay min -scenes ff -digits 1 >> $path
+  }
+  puts "$summary, utilization [format %.1f [expr {100.0 * [utilization]}]] %"
+  foreach line $extra {
+    puts "stage $stage: $line"
+  }
+}
+
+proc count_hold_buffers {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[regexp {(^|/)hold\d+$} [$inst getName]]} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc design_area {} {
@@ -349,4 +395,389 @@ proc report_scan_enable_tree {} {
   set handle [open $::report_dir/scan_enable.rpt w]
   puts $handle $line
   close $handle
+}
+
+# Clock tree
+
+# Clock pins of the level's own macros that sit on a clock port's net. The
+# FIFO ports at the top are behind clock gates and stay where they are.
+proc macro_clock_pins {} {
+  set master [dict get $::settings macros master]
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] ne $master} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] in [dict get $::settings cts clock_ports]} {
+          lappend found $iterm
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets of the tree below a port that drive registers, through buffers only
+proc register_leaves {port} {
+  set leaves {}
+  set nets [list [[$::block findBTerm $port] getNet]]
+  while {[llength $nets] > 0} {
+    set next {}
+    foreach net $nets {
+      set registers 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} {
+          set out [$inst findITerm Y]
+          if {[$out getNet] ne "NULL"} {
+            lappend next [$out getNet]
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master]} {
+          incr registers
+        }
+      }
+      if {$registers > 0} {
+        lappend leaves $net
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+proc nearest_leaf {port x y} {
+  set best ""
+  set best_distance 0
+  foreach net [register_leaves $port] {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    lassign [pin_location $driver] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no register leaf below $port"
+  }
+  return $best
+}
+
+# Constraints once the tree stands: port budgets against its mean arrival,
+# and hold margin at the SRAM inputs, whose views are typical only. The
+# macros' clock pins get the SDC's 8 ps of hold uncertainty plus that margin.
+proc apply_tree_constraints {} {
+  set ::clock_tree_built 1
+  read_constraints
+  set macros [get_cells -hierarchical -filter "ref_name == [dict get $::settings macros master]" *]
+  set pins {}
+  foreach name [dict get $::settings repair macro_clock_pins] {
+    lappend pins {*}[get_pins -of_objects $macros -filter "lib_pin_name == $name"]
+  }
+  if {[llength $pins] == 0} {
+    error "no macro clock pins for the hold margin"
+  }
+  set_clock_uncertainty -hold [dict get $::settings repair macro_hold_uncertainty_ps] $pins
+}
+
+# Insertion and spread at the registers of each clock, at each corner
+proc report_clock_tree {stage} {
+  set path $::report_dir/$stage.clock.rpt
+  set handle [open $path w]
+  foreach clock [dict get $::settings cts clocks] {
+    dict for {corner pins} [::clock_arrival::sinks $clock] {
+      set times [dict values $pins]
+      set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+      set line [format "%s %s: %d registers, insertion mean %.1f ps, min %.1f, max %.1f, spread %.1f" \
+        $clock $corner [llength $times] $mean [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
+        [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+      puts $handle $line
+      puts "stage $stage: $line"
+    }
+  }
+  close $handle
+  report_clock_skew -digits 1 >> $path
+  report_clock_latency -digits 1 >> $path
+}
+
+# Routing figures
+
+# Total overflow, from the last line of the global router's congestion table
+proc route_overflow {log} {
+  set total ""
+  foreach line [split $log "\n"] {
+    if {[regexp {^Total\s+\d+\s+\d+\s+\S+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> value]} {
+      set total $value
+    }
+  }
+  if {$total eq ""} {
+    error "no congestion table in the global router's log"
+  }
+  return $total
+}
+
+# Markers of the router's own checker on the whole die
+proc router_markers {stage} {
+  set path $::report_dir/$stage.drc.rpt
+  drt::check_drc -output_file $path
+  set handle [open $path]
+  set count [regexp -all -line {^\s*violation type:} [read $handle]]
+  close $handle
+  return $count
+}
+
+# Pins clear of the supply straps
+#
+# The pins are placed before the grid, so a strap on a pin's layer can run
+# over a pin at the die's edge and short it. Each such pin moves along the
+# edge to the nearest track that keeps clear of the straps and of the other
+# pins.
+proc clear_pins_of_supplies {} {
+  set straps {}
+  foreach name {VDD VSS} {
+    foreach swire [[$::block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} {
+          lappend straps [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set pins {}
+  foreach bterm [$::block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list $bterm [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set moved 0
+  foreach pin $pins {
+    lassign $pin bterm layer x0 y0 x1 y1
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set tech_layer [$::tech findLayer $layer]
+    set vertical [expr {[$tech_layer getDirection] eq "VERTICAL"}]
+    set pitch [expr {$vertical ? [$tech_layer getPitchX] : [$tech_layer getPitchY]}]
+    # Wide straps take the tracks beside them from the global router: keep four.
+    # A strap anywhere along the pin's track blocks its way into the die.
+    set keep [expr {4 * $pitch}]
+    set die [$::block getDieArea]
+    if {![pin_hits $straps $layer {*}[pin_track $vertical $die $x0 $y0 $x1 $y1] $keep]} {
+      continue
+    }
+    set others [pin_boxes $bterm]
+    # Two tracks from the other pins where there is room, else one
+    set found 0
+    foreach share {1.0 0.5} {
+      for {set step 1} {$step <= 60 && !$found} {incr step} {
+        foreach sign {1 -1} {
+          set shift [expr {$sign * $step * $pitch}]
+          lassign [expr {$vertical ? [list $shift 0] : [list 0 $shift]}] dx dy
+          set box [list [expr {$x0 + $dx}] [expr {$y0 + $dy}] [expr {$x1 + $dx}] [expr {$y1 + $dy}]]
+          if {[pin_hits $straps $layer {*}[pin_track $vertical $die {*}$box] $keep] || [pin_hits $others $layer {*}$box [expr {$share * $pitch}]]} {
+            continue
+          }
+          set center [list [microns [expr {($x0 + $x1) / 2 + $dx}]] [microns [expr {($y0 + $y1) / 2 + $dy}]]]
+          place_pin -pin_name [$bterm getName] -layer $layer -location $center
+          incr moved
+          set found 1
+          break
+        }
+      }
+    }
+    if {!$found} {
+      error "pin [$bterm getName] lies on a supply strap and finds no free track near by"
+    }
+  }
+  puts "pins moved off the supply straps: $moved"
+}
+
+proc pin_track {vertical die x0 y0 x1 y1} {
+  if {$vertical} {
+    return [list $x0 [$die yMin] $x1 [$die yMax]]
+  }
+  return [list [$die xMin] $y0 [$die xMax] $y1]
+}
+
+# Pin shapes of every port but one, where they stand now
+proc pin_boxes {except} {
+  set boxes {}
+  foreach bterm [$::block getBTerms] {
+    if {$bterm eq $except} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc pin_hits {shapes layer x0 y0 x1 y1 keep} {
+  foreach shape $shapes {
+    lassign $shape other sx0 sy0 sx1 sy1
+    if {$other eq $layer && $x0 - $keep < $sx1 && $x1 + $keep > $sx0 && $y0 - $keep < $sy1 && $y1 + $keep > $sy0} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Slew, capacitance and fanout limits broken, over the loaded corners
+proc limit_violations {} {
+  return [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+}
+
+# Sites in the rows that no cell covers
+proc empty_sites {} {
+  set rows [dict create]
+  foreach row [$::block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+  }
+  set used [dict create]
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![dict exists $rows [$box yMin]]} {
+      continue
+    }
+    foreach row [dict get $rows [$box yMin]] {
+      lassign $row x0 x1
+      if {[$box xMin] >= $x0 && [$box xMax] <= $x1} {
+        dict incr used "[$box yMin] $x0" [$box dx]
+      }
+    }
+  }
+  set empty 0
+  dict for {y pieces} $rows {
+    foreach row $pieces {
+      lassign $row x0 x1 site
+      set covered [expr {[dict exists $used "$y $x0"] ? [dict get $used "$y $x0"] : 0}]
+      incr empty [expr {($x1 - $x0 - $covered) / $site}]
+    }
+  }
+  return $empty
+}
+
+proc count_fillers {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc mean_arrival {clock corner} {
+  set pins [dict get [::clock_arrival::sinks $clock] $corner]
+  return [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+}
+
+# Buffers at the root of a clock's tree until its mean arrival at the slow
+# corner is within half a buffer of the reference clock's
+proc match_clock {clock reference cell} {
+  set target [mean_arrival $reference ss]
+  set port [$::block findBTerm [get_name [get_property [get_clocks $clock] sources]]]
+  set count 0
+  while {1} {
+    set arrival [mean_arrival $clock ss]
+    set step [expr {$count > 0 ? ($arrival - $start) / $count : 0}]
+    if {$count > 0 && $target - $arrival < $step / 2} {
+      break
+    }
+    if {$count == 0} {
+      set start $arrival
+    }
+    if {$count >= 64} {
+      error "$clock still arrives [format %.1f [expr {$target - $arrival}]] ps before $reference after $count buffers"
+    }
+    set buffer [insert_buffer -net [[$port getNet] getName] -buffer_cell $cell \
+      -buffer_name ${clock}_delay -net_name ${clock}_delay]
+    set_dont_touch $buffer
+    incr count
+    estimate_parasitics -placement
+  }
+  puts [format "%s: %d buffers at the root, mean arrival %.1f ps against %.1f ps of %s at ss; ff %.1f against %.1f" \
+    $clock $count $arrival $target $reference [mean_arrival $clock ff] [mean_arrival $reference ff]]
+}
+
+# A buffer at each port that meets logic directly, kept through repair.
+# Clock ports belong to the tree, and scan_en has its own root buffer.
+# At the pin, or where the pin's layer leaves the block that covers it, so
+# that the buffer is not legalized into a channel beside the block
+proc port_buffer_place {bterm} {
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set vertical [expr {[[$box getTechLayer] getDirection] eq "VERTICAL"}]
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set cover [$inst getBBox]
+    if {$x >= [$cover xMin] && $x <= [$cover xMax] && $y >= [$cover yMin] && $y <= [$cover yMax]} {
+      if {$vertical} {
+        set y [expr {[$cover yMin] <= [[$::block getDieArea] yMin] ? [$cover yMax] + [dbu 2.0] : [$cover yMin] - [dbu 2.0]}]
+      } else {
+        set x [expr {[$cover xMin] <= [[$::block getDieArea] xMin] ? [$cover xMax] + [dbu 2.0] : [$cover xMin] - [dbu 2.0]}]
+      }
+    }
+  }
+  return [list [microns $x] [microns $y]]
+}
+
+proc buffer_bare_ports {cell} {
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in [concat [dict get $::settings cts clock_ports] scan_en]} {
+      continue
+    }
+    set bare 0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[$bterm getIoType] eq "INPUT"} {
+        incr loads
+        if {![string match BUF* $master]} {
+          set bare 1
+        }
+      } elseif {[$iterm isOutputSignal] ? ![string match BUF* $master] : 1} {
+        set bare 1
+      }
+    }
+    if {!$bare || ([$bterm getIoType] eq "INPUT" && $loads == 0)} {
+      continue
+    }
+    set_dont_touch [insert_buffer -net [$net getName] -buffer_cell $cell -buffer_name port_buffer -net_name port_net \
+      -location [port_buffer_place $bterm]]
+    incr count
+  }
+  puts "ports given a buffer: $count"
 }
