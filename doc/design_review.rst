@@ -1,0 +1,197 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and were given only the requirements and the plan. Each worked concrete
+cases through it and reported only faults that they could show. The plan
+was then fixed. A second review of the fixed plan followed, and an
+architecture change made during the RTL work (the forwarding loop over two
+cycles) was reviewed the same way. The table keeps the findings, their
+severity, the fix, and the test or run that covers each. Runs are named by
+their bench plusargs (for example ``test=ecc``).
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A read-and-clear written into a full bank queue makes 17 entries for
+       16 slots, and its dequeue returns a credit that was never spent, so a
+       credit counter wraps after 16 commands.
+     - serious
+     - One-entry command register per bank, taken at the next read slot
+       ahead of the queue, returning no credit.
+     - ``test=corner`` (more than 32 commands to one bank with its queue
+       full and its credits at zero); assertion in the bank queue that
+       occupancy never exceeds 16
+   * - 2
+     - A double-bit error is logged by one operation and then cleaned away
+       by a younger one that forwards its count, or logged twice; a
+       single-bit error is counted up to four times.
+     - serious
+     - A forwarded operation ignores its own syndrome and inherits the older
+       operation's uncorrectable flag; flagged operations are neither updated
+       nor logged again.
+     - ``test=ecc`` (single and double injections on idle and busy counters),
+       ``test=ecc_sweep`` (a single flip at every bit of every bank)
+   * - 3
+     - ``ctl_rst_n`` falls just before a ``ctl_clk`` edge while a
+       read-and-clear completes, so part of the command register resets and
+       the wrong counter is cleared.
+     - serious
+     - Both resets asserted and released synchronously; the registered reset
+       holds every ready and valid low; each domain ignores the other while
+       it is in reset.
+     - ``test=reset_sweep``, ``test=reset_core``, ``test=reset_ctl``
+   * - 4
+     - Identical packets with bits 0 to 7 set reach only 8 banks and run at
+       4 updates a cycle.
+     - serious
+     - The throughput workload is defined exactly (two consecutive packets
+       touch 2W banks); random figures are stated as expected values.
+     - ``test=workload``
+   * - 5
+     - At W = 7 an 8-bit packet takes two cycles, so 8-bit traffic runs at 4
+       updates a cycle.
+     - serious
+     - Throughput at width W is defined as one packet a cycle up to W set
+       bits; lane groups never mix packets.
+     - ``test=workload`` at the chosen width
+   * - 6
+     - Mirroring the east SRAM column turns all pins to the partition edges.
+     - serious
+     - West column MY, east column R0.
+     - floorplan check in CI (orientation and pin side); layout picture
+   * - 7
+     - Adding 3 mW to each 256x128 on top of its Liberty doubles the SRAM
+       power and breaks the top's share of the IR limit.
+     - serious
+     - Nothing added to the 256x128; 1 mW on each 64x64; 2.5% top and 0.5%
+       partition; bumps modelled as points under their pads.
+     - sign-off ``ir`` at both levels (not yet run)
+   * - 8
+     - Five 64x64 macros with free-running port clocks draw about 30 mW in
+       the upper arm.
+     - serious
+     - Each FIFO port clock gated by its enable; FIFO bypassed when empty.
+     - sign-off ``power`` and ``ir`` at the top (not yet run);
+       ``test=corner`` (bypass, FIFO full and empty)
+   * - 9
+     - A read-and-clear two cycles after descriptor D, with a backlog,
+       returns a count without D.
+     - minor
+     - Order decided at the bank scheduler; order against descriptor
+       acceptance is free, and the sum of returned and later counts is
+       exact.
+     - ``test=traffic``
+   * - 10
+     - ``ctl_rst_n`` alone restores the set enable mask, so a disabled set
+       is counted again.
+     - minor
+     - The mask follows ``rst_n`` only.
+     - ``test=reset_ctl``
+   * - 11
+     - With ``scan_en`` held at 1 the timer passes no edge through the kit's
+       clock gate, so the flow repairs no shift hold there.
+     - minor
+     - The flow times shift with ``scan_en`` and ``scan_mode`` free; only
+       the sign-off constraints use case analysis.
+     - sign-off slack in mode ``shift`` at the fast corner (not yet run)
+   * - 12
+     - Cells and SRAMs alone already fill 54.1% of the planned partition,
+       before taps and hold buffers.
+     - minor
+     - Taps and hold buffers counted; partition about 105 x 184 um.
+     - floorplan check in CI (placed and planned utilization)
+   * - 13
+     - Writes only in odd slots make the init sweep 512 cycles long.
+     - minor
+     - The sweep writes every cycle, 256 cycles.
+     - every run (first descriptor and first command right after reset)
+   * - 14
+     - Read, register, syndrome, correct, add, encode, write puts the write
+       6 cycles after the read, in a read slot.
+     - minor
+     - The write lands exactly 7 cycles after its read.
+     - ``test=hazard`` (same counter at read distances 2 to 8); assertion in
+       the read-modify-write that no write meets a read slot
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A bad counter updated every 2 cycles is read-and-cleared; the update
+       behind the clear inherits the clear's uncorrectable flag, writes the
+       old bad word back over the zero, and every later update is lost.
+     - serious
+     - The forwarded state is that of the word being written: a
+       read-and-clear passes a zero count and a cleared flag, and its flag
+       goes only to its own response.
+     - ``test=ecc`` (clear of a bad counter followed 2 cycles later by an
+       update)
+   * - S2
+     - The clocks enter on separate ports with no synchronizer, and 200 ps
+       of unshared branch at 5% OCV can skew them by 20 ps, so a crossing
+       path repaired to zero hold slack fails.
+     - serious
+     - A 20 ps limit on ``clk`` to ``ctl_clk`` pin skew in the integration
+       notes, added to the uncertainty between the two clocks (47 ps setup,
+       28 ps hold).
+     - sign-off slack between the two clocks in every corner (not yet run);
+       early sign-off of the constraints in CI
+   * - S3
+     - In the top's IR run each partition is one hardened block, and a
+       timing view carries no power, so the mesh is judged on the FIFO and
+       the top's own cells alone.
+     - serious
+     - Each partition instance is charged with the power of its own
+       sign-off workload at its supply pins (the sign-off command's default
+       for a hardened block); the run fails if that load is absent.
+     - sign-off ``ir`` and ``levels`` at the top (not yet run)
+   * - S4
+     - During a core-only reset a write to ``SET_ENABLE`` is accepted and
+       lost, or never answered.
+     - serious
+     - Accesses to core-domain registers are held, readies low, until the
+       core's registered reset has ended, then performed.
+     - ``test=reset_core``
+
+Architecture change
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - A1
+     - With the forwarding mux in cycle 3 and the add in cycle 4, an update
+       at read distance 2 must find its predecessor's new count before its
+       own mux. The predecessor's add ends in cycle 2 of the younger one, so
+       the state is in place one cycle early, and the in-flight states do
+       not shift between cycles 3 and 4. No failing case was found.
+     - none
+     - none needed
+     - ``test=hazard`` (distances 2, 4, 6 and 8); placement runs of the
+       partition (the add is its worst register path)

@@ -1,0 +1,153 @@
+Test plan
+=========
+
+The top-level testbench ``ambleside_acct_tb`` works the unit through its ports
+alone: the descriptor link, the AXI4-Lite control port, ``irq`` and the two
+resets. It was written from the Interface document and the specification, and
+it never looks inside ``dut``. The partitions are tested where they stand, so
+every partition behaviour is reached through the top.
+
+How the testbench checks
+------------------------
+
+The testbench keeps a scoreboard of all 4,096 counters. Each counter holds a
+settled count and the lengths of the updates accepted since, in order. A
+command result must be the settled count plus a prefix of those updates,
+because the order of a command against descriptor acceptance is free. A
+read-and-clear then settles at zero with the rest still pending, and the final
+read of every touched counter must take up all of them. So the returned count
+and the later count add up to the total, and an update that is lost, counted
+twice or taken out of order shows up as a count that no prefix gives.
+
+The ECC expectations come from the testbench's own Hsiao functions. Before any
+ECC run uses them, they are checked against the vectors in
+``tests/cases/hsiao_vectors.hex``, which ``model/gen_vectors.py`` writes from
+the reference model in ``model/acct_model.py``. The model's own tests check
+that the file is current.
+
+Two port checkers run in every test. One holds the AXI slave to its rules
+(responses held until taken, no response without a request, only OKAY or
+SLVERR, nothing ready or valid during a control reset, known outputs and
+``irq`` after reset). The other holds ``desc_ready`` low during a core reset
+and for the 256 cycles of the init sweep after it.
+
+``clk`` takes its period from ``+period_ns``, and ``ctl_clk`` toggles on every
+rising edge of ``clk``. All stimulus changes on the falling edge of ``clk``,
+and AXI signals change only on the falling edge before a rising edge of
+``ctl_clk``. Each run ends with ``BENCH PASS`` or ``BENCH FAIL`` and has a
+watchdog of 2,000,000 cycles.
+
+Runs
+----
+
+The review findings are numbered as in the Design review document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - run
+     - what it covers
+     - findings
+   * - ``+test=workload``
+     - Back-to-back descriptors of W set bits (bits 0 to W-1 and 8 to 8+W-1
+       in turn), then random W-bit spreads, then fully set BitStrings. The run
+       prints ``compactor_width``, ``updates_per_cycle``,
+       ``random_updates_per_cycle``, ``fullset_cycles_per_packet`` and the
+       window of the traffic (``workload_start_ns``, ``workload_end_ns``),
+       measured from descriptor handshakes once the FIFO is full. It fails
+       below 0.99 W updates a cycle or above ceil(256/W) cycles a BitString,
+       and it reads every touched counter at the end.
+     - 4, 5
+   * - ``+test=traffic +seed=N``
+     - Random descriptors of every shape (empty, one to three hot bits, W
+       bits, more than W, fully set, one bank, repeats) with random gaps.
+       Reads and read-and-clears of hot counters run while the traffic and
+       its backlog drain, and every touched counter is read at the end.
+     - 9
+   * - ``+test=hazard``
+     - One counter updated at descriptor spacings 1 to 12 with a read among
+       the updates, and two addresses of one bank in turn. A read-and-clear
+       is swept across a burst of updates to its counter, from 12 cycles
+       before the command to 48 after, and updates follow right behind a
+       read-and-clear.
+     - 14, A1
+   * - ``+test=ecc``
+     - Single flips in byte, packet, reserved and check bits of idle
+       counters, found by a command or by an update. Double flips that are
+       read, read again, updated and cleared. Flips under a stream of updates,
+       which are overwritten, and a second update 2 to 16 cycles behind the
+       flipped write, which forwards up to 6 and sees the flip from 8. Two
+       detections in one cycle, from a higher bank or partition too, log the
+       lowest BFR-id. Also a replaced injection, the counts,
+       ``ECC_LAST_FAIL``, ``IRQ_STATUS`` and ``irq`` with and without enable,
+       write-1-to-clear and empty strobes, and a bad counter updated every
+       two cycles and cleared among the updates. The ``IRQ_STATUS`` clear is
+       swept across an error cycle by cycle (the error wins in its own
+       cycle), and the count clear is swept the same way.
+     - 2, S1
+   * - ``+test=ecc_sweep``
+     - One single flip at each of the 128 bit positions in each of the 16
+       banks. Every flip must be corrected once, and the final counts and
+       values are checked.
+     - 2
+   * - ``+test=corner``
+     - A command in the init sweep ends with error, and the first command and
+       the first descriptor right after it work. Disabled sets and empty
+       descriptors change nothing. The FIFO is filled by a held source and
+       then starved, with read-and-clears across both. One bank's queue is
+       kept full with no credit while 40 commands go to that bank. Bursts of
+       one, W+1, 2W+1 and 17 set bits take ceil(n/W) cycles each.
+     - 1, 5, 8, 13
+   * - ``+test=axi``
+     - The reset value of every register, the masks and byte strobes of
+       every writable register, read-only registers and unmapped addresses
+       (SLVERR with zero data). ``CMD`` while busy is answered SLVERR and
+       dropped, and ``CMD`` and ``INJ_CTRL`` are written with empty and
+       partial strobes. ``bready`` and ``rready`` are held low, address comes
+       before data and data before address, and a read and a write of one
+       register are taken together.
+     - none
+   * - ``+test=reset_core``
+     - ``rst_n`` alone at its minimum length in mid-traffic. During it,
+       ``STATUS`` is read, a ``CMD`` write is answered at once and ends with
+       error, and a ``SET_ENABLE`` write and an ``ECC_UNCORR_COUNT`` read are
+       held and finish after it. An armed injection is cancelled,
+       ``IRQ_STATUS`` and ``irq`` are kept, and the held descriptor is taken
+       as ``desc_ready`` rises. A core reset with the FIFO full must bring
+       none of its old descriptors back once the FIFO fills again. Also a
+       command in the init sweep, both resets together and overlapped, and
+       both resets with ``scan_mode`` high, with accesses while it stays
+       high.
+     - 3, 13, S4
+   * - ``+test=reset_ctl``
+     - ``ctl_rst_n`` alone at its minimum length in mid-traffic, with a read
+       and a write held through it and taken right after. The control
+       registers are cleared and ``irq`` falls, while ``SET_ENABLE`` (with a
+       set disabled), the counts and ``ECC_LAST_FAIL`` are kept and counting
+       goes on. An uncorrectable detection during a long control reset is
+       counted without setting ``IRQ_STATUS``.
+     - 3, 10
+   * - ``+test=reset_sweep``
+     - A read-and-clear cut by ``rst_n``, by ``ctl_rst_n`` and by both, at
+       every ``clk`` cycle of its life from the first AXI cycle of the
+       ``CMD`` write to its last result read, so through both crossings. The
+       outcome must be one that the Interface document allows (error and no
+       result, or the result, and cleared or not), and it may change only
+       once along the sweep.
+     - 3
+
+The reset runs also start from a random state of every register and memory
+(``+verilator+rand+reset+2`` with a seed of their own), and every port check
+waits until both resets have been held for their minimum length.
+
+What is not covered
+-------------------
+
+Counter wrap and the saturation of the ECC counts need 2^48 packets or 2^32
+errors, so no run reaches them. Scan shift lies outside this testbench. The
+contents of the ``RESULT`` registers after a command that ended with error are
+not checked, because the Interface document does not give them.
+
+The vectors are written again with ``python3 model/gen_vectors.py`` after a
+change to the model's code.
