@@ -197,9 +197,10 @@ $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 endef
 
 $(eval $(call layout_level,acct_partition,$(PARTITION_SYNTH)/netlist.v,,,))
-# stage and the stage before it
-STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pins:taps pdn:pins \
-  global_place:pdn scan_stitch:global_place place:scan_stitch
+# Stage and the stage before it. The grid goes ahead of the pins, which keep
+# clear of its straps.
+STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pdn:taps pins:pdn \
+  global_place:pins scan_stitch:global_place place:scan_stitch
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),,)))
 
 # Clock tree, routing, the last repairs, fill and GDS
@@ -308,8 +309,8 @@ ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-earl
 
 ci-signoff:
 	mkdir -p $(CI)
-	signoff run signoff/ambleside_acct.toml --only lock,design,bench --out $(CI)/ambleside_acct
-	signoff run signoff/acct_partition.toml --only lock,design,bench --out $(CI)/acct_partition
+	signoff run signoff/ambleside_acct.toml --only lock,design,bench,mutants,goals --out $(CI)/ambleside_acct
+	signoff run signoff/acct_partition.toml --only lock,design,bench,mutants --out $(CI)/acct_partition
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider

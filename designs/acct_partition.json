@@ -57,11 +57,12 @@
       "+test=traffic +seed=2",
       "+test=hazard",
       "+test=ecc",
+      "+test=ecc_sweep",
       "+test=corner",
       "+test=axi",
-      "+test=reset_core",
-      "+test=reset_ctl",
-      "+test=reset_sweep"
+      "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=reset_ctl +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13"
     ]
   },
   "spec": "doc/specification.rst",

@@ -115,8 +115,20 @@ module acct_bank_queue
   assign head_addr = entry[head[POINTER_BITS-1:0]][ENTRY_BITS-1 -: 8];
   assign head_len = entry[head[POINTER_BITS-1:0]][LEN_BITS-1:0];
 
+  // The checks below hold once reset has acted, also from a random start, so
+  // they wait for the first reset. Only the checks read this flag.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // credit checks
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) count <= (POINTER_BITS+1)'(QUEUE_DEPTH));
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) pop |-> nonempty);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) count <= (POINTER_BITS+1)'(QUEUE_DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) pop |-> nonempty);
 
 endmodule

@@ -370,7 +370,19 @@ module acct_bank_rmw
   assign command_corr = sram_corrected;
   assign command_uncorr = selected_bad;
 
+  // The checks below hold once reset has acted, also from a random start, so
+  // they wait for the first reset. Only the checks read this flag.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // write-backs land in write slots only
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) writeback_due |-> !read_phase && !sweep_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) writeback_due |-> !read_phase && !sweep_valid);
 
 endmodule

@@ -86,7 +86,19 @@ module acct_bank_sched
   assign issue_addr = command_full ? command_addr : queue_head_addr;
   assign issue_len = queue_head_len;
 
+  // The checks below hold once reset has acted, also from a random start, so
+  // they wait for the first reset. Only the checks read this flag.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one command at a time
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) command_load |-> !command_full || read_slot);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) command_load |-> !command_full || read_slot);
 
 endmodule

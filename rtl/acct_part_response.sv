@@ -176,7 +176,19 @@ module acct_part_response
     end
   end
 
+  // The checks below hold once reset has acted, also from a random start, so
+  // they wait for the first reset. Only the checks read this flag.
+  /* verilator lint_off PROCASSINIT */
+  logic reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // one command at a time
-  assert property (@(posedge clk) disable iff (reset_n !== 1'b1) capture |-> ((command_done & (command_done - 1'b1)) == '0) && !more_beats);
+  assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1) capture |-> ((command_done & (command_done - 1'b1)) == '0) && !more_beats);
 
 endmodule

@@ -3,11 +3,25 @@ design = "designs/acct_partition.json"
 
 [files]
 synth = "build/acct_partition/synth/netlist.v"
-def = "build/acct_partition/place.def"
+def = "build/acct_partition/final.def"
+gds = "build/acct_partition/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+
+# the register files of the top, which the bench around the partition holds
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.sv"]
+
+# Scan flops and chains are added after synthesis, so the netlists are compared
+# with scan shift off, and the chain ends, which the RTL ties low, are left out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 [[mode]]
 name = "func"
