@@ -117,11 +117,14 @@ Registers
 ---------
 
 Registers are 32 bits wide at word-aligned byte addresses. Bits not listed
-read as zero and ignore writes. ``s_axi_wstrb`` selects the bytes written;
-a write with a strobe of zero is answered OKAY and changes nothing, and it does
-not start a command or an injection. An address not in the table is answered
-SLVERR, and a read of it returns zero. The domain column says which reset
-clears the register and where it lives.
+read as zero and ignore writes, and a write to a read-only register is
+answered OKAY and changes nothing. ``s_axi_wstrb`` selects the bytes written.
+A write with a strobe of zero to a register in the table is answered OKAY and
+changes nothing, and it does not start a command or an injection, even while
+a command is busy. An address not in the table, an unaligned one included,
+is answered SLVERR, and a read of it returns zero. A write is performed once
+both its address and its data have arrived. The domain column says which
+reset clears the register and where it lives.
 
 =========== ====================== ====== ======== ==========================================
 address     name                   access domain   reset value and function
@@ -168,9 +171,10 @@ operation in flight. For an
 uncorrectable word the result registers hold the raw stored fields, a read
 writes the word back unchanged, and a read-and-clear writes a clean zero.
 
-Error (``[2]``) is set, with no result, when the command could not run: the core
-was in reset or in its init sweep when the command was written, or the core
-reset was asserted while the command was in flight. A write to ``CMD`` while
+Error (``[2]``) is set together with done, and the result registers read
+zero, when the command could not run: the core was in reset or in its init
+sweep when the command was written, or the core reset was asserted while the
+command was in flight. A write to ``CMD`` while
 busy is answered SLVERR and is dropped. Only one command is in flight at a time.
 
 A read-and-clear returns the count after every update that was issued from the
@@ -204,8 +208,10 @@ their number.
 A write to ``INJ_CTRL`` with ``[0]`` set arms one injection for the counter in
 ``INJ_TARGET``. The next word written to that counter has bit ``INJ_BITS[6:0]``
 inverted, and bit ``INJ_BITS[14:8]`` too when ``INJ_BITS[16]`` is set. The
-injection then disarms. Arming again before the write replaces the armed one, also when the new
-target lies in another partition.
+injection then disarms. Arming again before the write replaces the armed
+one, also when the new target lies in another partition. When both bits are
+the same and ``[16]`` is set, the two flips cancel. A plain read command
+writes its word back, so it also takes an armed injection.
 The flip is seen only if the counter then stays idle until its next read from
 the SRAM, because an update issued within 6 cycles after the written one takes
 the forwarded count and writes a clean word over it.
