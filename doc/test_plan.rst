@@ -145,9 +145,47 @@ What is not covered
 -------------------
 
 Counter wrap and the saturation of the ECC counts need 2^48 packets or 2^32
-errors, so no run reaches them. Scan shift lies outside this testbench. The
-contents of the ``RESULT`` registers after a command that ended with error are
-not checked, because the Interface document does not give them.
+errors, so no run reaches them. For the same reason the high bits of the byte
+counts (about bit 40 and up) are never set in a run. Scan shift lies outside
+this testbench and has its own netlist simulation. The ``RESULT`` registers
+after a command that ended with error are not checked yet, although the
+Interface document now says that they read zero.
+
+Mutants that survive
+--------------------
+
+The sign-off command's mutant draws leave these survivors. Each stays listed
+until a better test catches it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run catches it
+   * - ``acct_bank_rmw.sv``: one bit of a forwarding select inverted for byte
+       count bit 46; ``acct_part_response.sv``: byte count bit 56 of a result
+       stuck at 0 (partition draw)
+     - Those bits of a byte count are never set in a run, as above. An
+       injected flip there is corrected on the next read, so it cannot set
+       them either.
+   * - ``acct_bank_sched.sv``: the load condition of a bank's command
+       address register inverted (partition draw)
+     - The register then follows the partition's ``cmd_addr`` input in every
+       cycle but the load. The top holds that input steady from one command
+       to the next, so the command address is the same, and a bench that
+       reaches the partition only through the top cannot change it.
+   * - ``acct_core_ctl.sv``: the core's own error answer to a command stuck
+       at 0 (top draw)
+     - The control side sends a command only when its registered view says
+       the core is out of reset and past its init sweep, and a core reset
+       clears the core side at once, so the core's own error answer appears
+       unreachable from the ports. This rests on reasoning, not on a proof.
+   * - ``acct_clock_gate.sv``: the clock of one queue entry's gate inverted
+       (top draw)
+     - The entry then loads on the falling edge, half a cycle early, with
+       the same data. Without delays no run can see the difference.
+
 
 The vectors are written again with ``python3 model/gen_vectors.py`` after a
 change to the model's code.
