@@ -128,8 +128,12 @@ def top_plan(settings, netlist, lefs, partition):
     die = [[round(x, 3), round(y, 3)] for x, y in die]
     # The core stops one row short of the notch: a rail on the notch edge
     # itself is trimmed away, and the cells of that row lose their supply.
+    # It also stops one site short of the notch's west edge, because the end
+    # of the rail at the inner corner otherwise keeps its end-of-line room in
+    # the notch, which the router marks.
     core = [list(point) for point in die]
     core[2][1] = core[3][1] = round(row_top - row_h, 3)
+    core[3][0] = core[4][0] = round(arm_w - site_w, 3)
     core_area = box_w * box_h - (box_w - arm_w) * arm_h
 
     blocks = netlist.instances_of(partition["level"], floor["partition_pattern"])
@@ -171,6 +175,8 @@ def top_plan(settings, netlist, lefs, partition):
             "hold_room": [round(x - halo - room, 3), round(y, 3), round(x - halo, 3), round(box_h, 3)],
         })
 
+    channels = [[slots[i]["x"] + part_w, 0.0, slots[i + 1]["x"], part_h] for i in range(count - 1)]
+
     area = netlist.cell_area(lefs, settings["scan"]["exclude_pattern"])
     macros = count * part_w * part_h + len(regfiles) * rf_w * rf_h
     taps = planlib.tap_area(lefs, settings["taps"], [(box_w, round(channel_above / row_h)), (arm_w, round(arm_h / row_h))])
@@ -187,6 +193,7 @@ def top_plan(settings, netlist, lefs, partition):
         "partition_size": [part_w, part_h],
         "partition_master": partition["level"],
         "partitions": slots,
+        "channels": [[round(v, 3) for v in box] for box in channels],
         "macro_master": macro["master"],
         "macros": regfiles,
         "halo_um": halo,

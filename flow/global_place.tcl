@@ -1,7 +1,7 @@
 # First global placement, timing-driven
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage pdn 1
+load_stage pins 1
 read_constraints
 set_wire_values
 set_routing_layers -signal [dict get $settings routing signal_layers] \

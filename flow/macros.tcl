@@ -70,5 +70,13 @@ if {[dict exists $settings macros bank_pattern]} {
   }
 }
 
+# The channels between the partitions are left to repair, for the buffers
+# on the wires from the south pins.
+if {[dict exists $plan channels]} {
+  foreach channel [dict get $plan channels] {
+    create_blockage -region $channel -soft
+  }
+}
+
 check_macros
 save_stage macros

@@ -1,7 +1,7 @@
 # Power grid
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage pins
+load_stage taps
 set pdn [dict get $settings pdn]
 
 foreach net {VDD VSS} {
@@ -20,8 +20,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins [dict get $pdn pin_layer]
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+# The strap sizes are settings, because the pin plan reserves room for them.
+foreach layer [dict get $pdn strap_layers] {
+  set strap [dict get $pdn straps $layer]
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
+    -pitch [dict get $strap pitch] -offset [dict get $strap offset]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -29,9 +33,6 @@ add_pdn_connect -grid core -layers {M5 M6}
 if {$level eq "ambleside_acct"} {
   # Top mesh. M7 runs over the partitions and ties into their M6 pins;
   # the kit's default via arrays on V6 and V8 break the cut spacing rules.
-  add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.352 -pitch 10.8 -offset 2.0
-  add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-  add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

@@ -6,6 +6,7 @@ import fnmatch
 import glob
 import json
 import os
+import re
 import sys
 
 import planlib
@@ -16,9 +17,28 @@ def port_bits(netlist, patterns):
     return names, sum(netlist.ports[name][1] for name in names)
 
 
+def strap_share(settings, lefs, layers, step_tracks):
+    """Share of an edge that the pin placer loses to the keep-outs of the straps on these layers.
+
+    Each keep-out also costs up to one pin step that it cuts short.
+    """
+    straps = settings["pdn"].get("straps", {})
+    keep = settings["pins"]["strap_keep_tracks"]
+    share = 0.0
+    for layer in layers:
+        if layer in straps:
+            strap = straps[layer]
+            lost = 2 * strap["width"] + strap["spacing"] + (2 * keep + step_tracks) * lefs.pitch(layer)
+            share += lost / strap["pitch"]
+    if share >= 1.0:
+        sys.exit(f"pins: the straps on {' '.join(layers)} leave no room for pins")
+    return share
+
+
 def stretch_for(bits, settings, lefs, layers):
     pitch = min(lefs.pitch(layer) for layer in layers)
-    return bits * settings["pins"]["pitch_tracks"] * pitch / len(layers)
+    step = settings["pins"]["pitch_tracks"]
+    return bits * step * pitch / len(layers) / (1 - strap_share(settings, lefs, layers, step))
 
 
 def partition_regions(settings, plan, netlist, lefs):
@@ -39,7 +59,23 @@ def partition_regions(settings, plan, netlist, lefs):
     }]
 
 
-def top_regions(settings, plan, netlist, lefs, platform):
+def partition_of_bits(path, master, partitions):
+    """Port bits of the level that reach exactly one partition instance, with its index."""
+    index = {p["instance"]: p["index"] for p in partitions}
+    with open(path) as handle:
+        text = handle.read()
+    reached = {}
+    for match in re.finditer(rf"^\s*{master}\s+\\?(\S+)\s*\((.*?)\);", text, re.S | re.M):
+        if match.group(1) not in index:
+            continue
+        body = re.sub(r"\.\w+\(", "(", match.group(2))
+        for name, bit in re.findall(r"\b([A-Za-z_]\w*)(?:\[(\d+)\])?", body):
+            label = f"{name}[{bit}]" if bit else name
+            reached.setdefault(label, set()).add(index[match.group(1)])
+    return {label: next(iter(found)) for label, found in reached.items() if len(found) == 1}
+
+
+def top_regions(settings, plan, netlist, lefs, netlist_path):
     part_w, part_h = plan["partition_size"]
     pins = settings["pins"]
     west_names, west_bits = port_bits(netlist, pins["west"])
@@ -48,43 +84,60 @@ def top_regions(settings, plan, netlist, lefs, platform):
     if missing:
         sys.exit(f"pins: ports in no region: {' '.join(sorted(missing))}")
 
-    # Descriptor and clock pins along the west edge of the channel and the
-    # arm; control and scan pins under the first partition, whose wires
-    # cross it on the only layer that the top may use there.
+    # Descriptor and clock pins along the west edge of the channel and the arm
     west = [part_h, plan["height"]]
-    south = [0.0, part_w]
-    for name, bits, span, layers in (("west", west_bits, west, pins["layers"]["horizontal"]),
-                                     ("south", south_bits, south, pins["layers"]["vertical"])):
-        need = stretch_for(bits, settings, lefs, layers)
-        if need > span[1] - span[0]:
-            sys.exit(f"pins: {bits} {name} pins need {need:.1f} um, the edge has {span[1] - span[0]:.1f}")
-    # The pin placer takes the edge under a partition as blocked on every
-    # layer, so these pins get their places here, one M7 track group apart,
-    # interface by interface along the middle of the stretch.
-    layer = pins["layers"]["vertical"][0]
-    pitch = lefs.pitch(layer)
-    step = pins["pitch_tracks"] * pitch
-    offset = planlib.track_offsets(os.path.join(platform, "openRoad", "make_tracks.tcl"))[layer]
-    start = (south[0] + south[1]) / 2 - south_bits * step / 2
-    start = offset + round((start - offset) / pitch) * pitch
-    positions = []
-    for name in south_order(south_names, pins["south"]):
-        for bit in range(netlist.ports[name][1]):
-            label = f"{name}[{bit}]" if netlist.ports[name][1] > 1 else name
-            positions.append([label, round(start + len(positions) * step, 3)])
-    return [
-        {"edge": "left", "begin": round(west[0], 3), "end": round(west[1], 3),
-         "ports": sorted(west_names), "bits": west_bits},
-        {"edge": "bottom", "begin": round(south[0], 3), "end": round(south[1], 3),
-         "ports": sorted(south_names), "bits": south_bits, "layer": layer, "positions": positions},
-    ]
+    need = stretch_for(west_bits, settings, lefs, pins["layers"]["horizontal"])
+    if need > west[1] - west[0]:
+        sys.exit(f"pins: {west_bits} west pins need {need:.1f} um, the edge has {west[1] - west[0]:.1f}")
+    regions = [{"edge": "left", "begin": round(west[0], 3), "end": round(west[1], 3),
+                "ports": sorted(west_names), "bits": west_bits}]
 
-
-def south_order(names, patterns):
-    ordered = []
-    for pattern in patterns:
-        ordered += sorted(name for name in names if fnmatch.fnmatch(name, pattern) and name not in ordered)
-    return ordered
+    # Control and scan pins at the south ends of the channels between the
+    # partitions. Their wires run north in the channel, where the rows take
+    # buffers; over a partition only M7 is free and no buffer can stand.
+    # A bit that reaches one partition only (a scan chain end) goes to the
+    # channel beside that partition.
+    channels = pins["south_channels"]
+    layers = pins["layers"]["vertical"]
+    boxes = {p["index"]: (p["x"], p["x"] + part_w) for p in plan["partitions"]}
+    owner = partition_of_bits(netlist_path, plan["partition_master"], plan["partitions"])
+    orders = [[] for _ in channels]
+    for name in south_names:
+        width = netlist.ports[name][1]
+        for bit in range(width):
+            label = f"{name}[{bit}]" if width > 1 else name
+            part = owner.get(label)
+            if part is not None:
+                chosen = [i for i, c in enumerate(channels) if part in c["partitions"]]
+            else:
+                chosen = [i for i, c in enumerate(channels) if any(fnmatch.fnmatch(name, p) for p in c["ports"])]
+            if not chosen:
+                sys.exit(f"pins: {label} has no channel")
+            channel = channels[chosen[0]]
+            # west to east: the west partition's bits, the channel's own ports, the east partition's bits
+            if part is None:
+                rank = 1
+            else:
+                rank = 0 if part == channel["between"][0] else 2
+            pattern = next((i for i, p in enumerate(channel["ports"]) if fnmatch.fnmatch(name, p)), 0)
+            orders[chosen[0]].append(((rank, pattern, name, bit), label))
+    for channel, order in zip(channels, orders):
+        west_part, east_part = channel["between"]
+        begin, end = boxes[west_part][1], boxes[east_part][0]
+        slots = 0.0
+        for layer in layers:
+            pitch = lefs.pitch(layer)
+            step = pins["channel_pitch_tracks"]
+            free = (end - begin - 4 * pitch) * (1 - strap_share(settings, lefs, [layer], step))
+            slots += free / (step * pitch)
+        if len(order) > slots:
+            sys.exit(f"pins: {len(order)} pins for the channel at {begin:.1f} um, which has about {slots:.0f} places")
+        labels = [label for _, label in sorted(order)]
+        regions.append({"edge": "bottom", "begin": round(begin, 3), "end": round(end, 3),
+                        "ports": sorted({re.sub(r"\[\d+\]$", "", label) for label in labels}),
+                        "bits": len(labels), "layers": layers,
+                        "pitch_tracks": pins["channel_pitch_tracks"], "order": labels})
+    return regions
 
 
 def main():
@@ -104,7 +157,7 @@ def main():
     netlist = planlib.Netlist(args.netlist, settings["level"])
 
     if "partition_size" in plan:
-        regions = top_regions(settings, plan, netlist, lefs, args.platform)
+        regions = top_regions(settings, plan, netlist, lefs, args.netlist)
     else:
         regions = partition_regions(settings, plan, netlist, lefs)
     result = {
@@ -112,6 +165,7 @@ def main():
         "horizontal_layers": settings["pins"]["layers"]["horizontal"],
         "vertical_layers": settings["pins"]["layers"]["vertical"],
         "pitch_tracks": settings["pins"]["pitch_tracks"],
+        "strap_keep_tracks": settings["pins"]["strap_keep_tracks"],
     }
 
     os.makedirs(args.out, exist_ok=True)

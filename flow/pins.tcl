@@ -1,11 +1,90 @@
 # Pin placement
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage taps
+load_stage pdn
 source [need_file $build_dir/pins.tcl "pin plan (flow/pins.py)"]
+
+# Strap keep-outs
+# A strap anywhere along a pin's track blocks the pin's way into the die, and
+# the global router takes the tracks beside a wide strap. So every pin keeps
+# a few tracks clear of each strap on its layer, across the layer's direction.
+set keep_tracks [dict get $pin_plan strap_keep_tracks]
+set keepouts [dict create]
+foreach net {VDD VSS} {
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
+      set layer [$box getTechLayer]
+      if {[$layer getDirection] eq "VERTICAL"} {
+        set keep [expr {$keep_tracks * [$layer getPitchX]}]
+        dict lappend keepouts [$layer getName] [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
+      } else {
+        set keep [expr {$keep_tracks * [$layer getPitchY]}]
+        dict lappend keepouts [$layer getName] [list [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}]]
+      }
+    }
+  }
+}
+
+proc kept_out {layer position} {
+  if {![dict exists $::keepouts $layer]} {
+    return 0
+  }
+  foreach interval [dict get $::keepouts $layer] {
+    lassign $interval low high
+    if {$position > $low && $position < $high} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc edge_layers {edge} {
+  return [dict get $::pin_plan [expr {$edge in {left right} ? "horizontal_layers" : "vertical_layers"}]]
+}
+
+# Pins in a fixed order on the free tracks of a stretch of the south edge,
+# spread evenly over the tracks that the straps leave
+proc place_in_order {region names} {
+  set begin [dbu [dict get $region begin]]
+  set end [dbu [dict get $region end]]
+  set slots {}
+  foreach name [dict get $region layers] {
+    set layer [$::tech findLayer $name]
+    set pitch [$layer getPitchX]
+    set last ""
+    foreach x [[$::block findTrackGrid $layer] getGridX] {
+      if {$x < $begin + 2 * $pitch || $x > $end - 2 * $pitch || [kept_out $name $x]} {
+        continue
+      }
+      if {$last eq "" || $x - $last >= [dict get $region pitch_tracks] * $pitch} {
+        lappend slots [list $x $name]
+        set last $x
+      }
+    }
+  }
+  set slots [lsort -integer -index 0 $slots]
+  set order [dict get $region order]
+  if {[llength $order] > [llength $slots]} {
+    error "[llength $order] pins for [llength $slots] free tracks at [dict get $region begin] um"
+  }
+  set y [microns [[$::block getDieArea] yMin]]
+  for {set i 0} {$i < [llength $order]} {incr i} {
+    set name [lindex $order $i]
+    if {$name ni $names} {
+      error "pin plan names $name, which is no port"
+    }
+    lassign [lindex $slots [expr {int(($i + 0.5) * [llength $slots] / [llength $order])}]] x layer
+    place_pin -pin_name $name -layer $layer -location [list [microns $x] $y] -force_to_die_boundary
+  }
+  puts "bottom [dict get $region begin]-[dict get $region end]: [llength $order] pins on [llength $slots] free tracks"
+}
 
 # Each region takes the ports that its patterns find; no port may stay outside one.
 set placed {}
+set excludes {}
 foreach region [dict get $pin_plan regions] {
   set names {}
   foreach bterm [$block getBTerms] {
@@ -14,22 +93,33 @@ foreach region [dict get $pin_plan regions] {
       lappend names [$bterm getName]
     }
   }
-  set edge [dict get $region edge]
   lappend placed {*}$names
-  if {[dict exists $region positions]} {
-    foreach position [dict get $region positions] {
-      lassign $position name x
-      if {$name ni $names} {
-        error "pin plan names $name, which is no port"
-      }
-      place_pin -pin_name $name -layer [dict get $region layer] -location [list $x 0] -force_to_die_boundary
+  set edge [dict get $region edge]
+  if {[dict exists $region order]} {
+    if {$edge ne "bottom"} {
+      error "pins in a fixed order are placed on the bottom edge only, not $edge"
     }
-    puts "$edge: [llength [dict get $region positions]] pins placed by the plan"
+    place_in_order $region $names
     continue
   }
   set_io_pin_constraint -pin_names $names \
     -region $edge:[dict get $region begin]-[dict get $region end]
   puts "$edge [dict get $region begin]-[dict get $region end]: [llength $names] pins"
+
+  # The placer's exclusions close the stretch on every layer of the edge.
+  set begin [dbu [dict get $region begin]]
+  set end [dbu [dict get $region end]]
+  foreach layer [edge_layers $edge] {
+    if {![dict exists $keepouts $layer]} {
+      continue
+    }
+    foreach interval [dict get $keepouts $layer] {
+      lassign $interval low high
+      if {$high > $begin && $low < $end} {
+        lappend excludes -exclude $edge:[microns $low]-[microns $high]
+      }
+    }
+  }
 }
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
@@ -40,5 +130,26 @@ foreach bterm [$block getBTerms] {
 place_pins -hor_layers [dict get $pin_plan horizontal_layers] \
   -ver_layers [dict get $pin_plan vertical_layers] \
   -min_distance [dict get $pin_plan pitch_tracks] -min_distance_in_tracks \
-  -corner_avoidance 2
+  -corner_avoidance 2 {*}$excludes
+
+# No pin track within the keep-out of a strap on its layer
+set crossed {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [$box getTechLayer]
+      set vertical [expr {[$layer getDirection] eq "VERTICAL"}]
+      set track [expr {$vertical ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}]
+      if {[kept_out [$layer getName] $track]} {
+        lappend crossed [$bterm getName]
+      }
+    }
+  }
+}
+if {[llength $crossed] > 0} {
+  error "[llength $crossed] pins too near a supply strap on their layer: [lrange $crossed 0 9]"
+}
 save_stage pins

@@ -11,7 +11,7 @@ check_unconstrained place
 # One driver at the scan_en port, so that repair builds its tree
 set scan_port [$block findBTerm scan_en]
 insert_buffer -net [[$scan_port getNet] getName] -buffer_cell [dict get $settings scan enable_buffer] \
-  -buffer_name scan_en_root -net_name scan_en_tree
+  -buffer_name scan_en_root -net_name scan_en_tree -location [port_buffer_place $scan_port]
 
 global_placement -timing_driven -incremental -density [dict get $settings place density]
 estimate_parasitics -placement

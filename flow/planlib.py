@@ -75,17 +75,6 @@ class Lefs:
         return self.classes.get(master) == "BLOCK"
 
 
-def track_offsets(path):
-    """x offsets of the vertical tracks that the platform's track script makes."""
-    offsets = {}
-    with open(path) as handle:
-        for line in handle:
-            words = line.split()
-            if len(words) > 3 and words[0] == "make_tracks" and "-x_offset" in words:
-                offsets.setdefault(words[1], float(words[words.index("-x_offset") + 1]))
-    return offsets
-
-
 class Netlist:
     """Leaf instances and ports of one module of a gate netlist, hierarchy flattened."""
 

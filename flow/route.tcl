@@ -7,9 +7,11 @@ set_routing_layers -signal [dict get $settings routing signal_layers] \
   -clock [dict get $settings routing clock_layers]
 set route [dict get $settings route]
 apply_tree_constraints
-clear_pins_of_supplies
 
 # Global route
+# The top holds back only a tenth of M2 to M6. Over the middle of a partition
+# the channel is nearly full, and where two supply via stacks straddle a gcell
+# edge the router counts one track of overflow that detailed routing still has.
 foreach {layer adjustment} [dict get $route layer_adjustments] {
   set_global_routing_layer_adjustment $layer $adjustment
 }

@@ -242,19 +242,27 @@ def check_pins(report, design, plan, settings, level):
         return
     part_w, part_h = plan["partition_size"]
     rules = settings["pins"]
+    # South pins stand at the south ends of the channels, never under a
+    # partition, so that their wires can be buffered.
+    under = [(p["x"], p["x"] + part_w) for p in plan["partitions"]]
     stray = []
+    covered = []
     for name, pin in pins:
         port = re.sub(r"\[\d+\]$", "", name)
         if any(fnmatch.fnmatch(port, p) for p in rules["west"]):
             ok = abs(pin["x"]) < TOLERANCE_UM and pin["y"] >= part_h - TOLERANCE_UM
         elif any(fnmatch.fnmatch(port, p) for p in rules["south"]):
-            ok = abs(pin["y"]) < TOLERANCE_UM and pin["x"] <= part_w + TOLERANCE_UM and pin["layers"] == ["M7"]
+            ok = abs(pin["y"]) < TOLERANCE_UM and set(pin["layers"]) <= set(rules["layers"]["vertical"])
+            if any(x0 - TOLERANCE_UM <= pin["x"] <= x1 + TOLERANCE_UM for x0, x1 in under):
+                covered.append(name)
         else:
             ok = False
         if not ok:
             stray.append(name)
     report.check("pins:sides", not stray, f"{len(pins) - len(stray)} of {len(pins)} on their edge"
                  + (f", {stray[0]} is not" if stray else ""))
+    report.check("pins:channels", not covered, f"{len(covered)} south pins under a partition"
+                 + (f", such as {covered[0]}" if covered else ""))
 
 
 def check_supplies(report, design, settings, limits):
