@@ -50,3 +50,10 @@ set_input_delay {*}$outside_ctl -max 4000 $ctl_inputs
 set_input_delay {*}$outside_ctl -min 0 $ctl_inputs
 set_output_delay {*}$outside_ctl -max 4000 $ctl_outputs
 set_output_delay {*}$outside_ctl -min 0 $ctl_outputs
+
+# resets
+# In test mode scan_mode takes the raw reset pins past the synchronizers, so
+# what the synchronizers' first stages take from the pins is never used, and
+# they take it at any phase in functional mode too. Their hold from the pins is
+# left out. Every other path from the reset pins keeps its checks.
+set_false_path -hold -from [get_ports {rst_n ctl_rst_n}] -to [get_pins u_rst_sync_*/sync_stage1*/D]

@@ -1,9 +1,10 @@
-include = "signoff/ambleside_acct.limits.toml"
+include = ["signoff/ambleside_acct.limits.toml", "signoff/ambleside_acct.bumps.toml"]
 design = "designs/ambleside_acct.json"
 
 [files]
 synth = "build/ambleside_acct/synth/netlist.v"
-def = "build/ambleside_acct/place.def"
+def = "build/ambleside_acct/final.def"
+gds = "build/ambleside_acct/final.gds"
 
 [[macro]]
 name = "fakeregfile_64x64"
@@ -16,7 +17,30 @@ model = ["models/fakeram_256x128.sv"]
 [[macro]]
 name = "acct_partition"
 lef = "build/acct_partition/acct_partition.lef"
+gds = "build/acct_partition/final.gds"
 lib = { slow = "build/acct_partition/acct_partition_ss.lib", typical = "build/acct_partition/acct_partition_tt.lib", fast = "build/acct_partition/acct_partition_ff.lib" }
+
+# Scan flops and chains are added after synthesis, so the netlists are compared
+# with scan shift off, and the chain ends, which the RTL ties low, are left out.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The reset pins are asynchronous and go only into two-stage synchronizers in
+# their own domains. In test mode scan_mode bypasses the synchronizers.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, asserted and released through a two-stage synchronizer in their own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "ctl_rst_n"]
+modes = ["shift"]
+reason = "in test mode scan_mode passes the tester's reset pins past the synchronizers"
 
 [[mode]]
 name = "func"
