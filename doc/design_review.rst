@@ -4,9 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had no part in it
 and were given only the requirements and the plan. Each worked concrete
 cases through it and reported only faults that they could show. The plan
-was then fixed. A second review of the fixed plan followed, and an
-architecture change made during the RTL work (the forwarding loop over two
-cycles) was reviewed the same way. The table keeps the findings, their
+was then fixed. A second review of the fixed plan followed, and the architecture changes
+made during the work (the forwarding loop over two cycles, the south pins in
+the channels, the partition reset registered in the relay stage) were
+reviewed the same way. The table keeps the findings, their
 severity, the fix, and the test or run that covers each. Runs are named by
 their bench plusargs (for example ``test=ecc``).
 
@@ -195,3 +196,26 @@ Architecture change
      - none needed
      - ``test=hazard`` (distances 2, 4, 6 and 8); placement runs of the
        partition (the add is its worst register path)
+   * - A2
+     - The plan put the AXI, ``irq`` and scan pins on the south edge below
+       P0, with their wires running north over P0 on M7. No buffer can stand
+       over a partition, so each such wire is about 190 um of M7 on the port
+       driver: at global route ``scan_in`` carried 75 fF at 613 ps of slew,
+       and the paths into the far partition missed by up to 565 ps.
+     - serious
+     - The south pins stand at the feet of the three channels between the
+       partitions, where the channel rows take buffers; no pin under a
+       partition.
+     - floorplan check (``pins:channels``), routed top at zero overflow,
+       sign-off ``electrical`` and ``slack`` at the top
+   * - A3
+     - The partition took its reset from the top's synchronizer through the
+       test-mode bypass, and passed it through a scan-mode mux of its own to
+       every register, so the reset had to reach the far partition 300 ps
+       after the clock, and missed by 136 ps at placement.
+     - minor
+     - The partition's reset register is no synchronizer, so it sits on a
+       chain without a bypass; each relay stage registers a copy of the core
+       reset beside its partition.
+     - placement runs of the top; ``test=reset_core`` (reset reaches all
+       four partitions)

@@ -16,9 +16,10 @@ below.
 Outline and pins
 ----------------
 
-All signal pins are on two stretches of the outline. No pin is placed on the
-notch edges, on the north edge of the upper arm, on the east edge or on the
-south edge east of P0.
+All signal pins are on the west edge of the upper arm and the channel, and on
+the south edge at the feet of the three channels between the partitions. No
+pin is placed on the notch edges, on the north edge of the upper arm, on the
+east edge, or on the south edge under a partition.
 
 ======= ============================ ===================================== =======
 edge    span                         pins                                  count
@@ -27,10 +28,13 @@ west    upper arm and channel,       ``clk``, ``ctl_clk``, ``rst_n``,      280
         y = 184 to 268 um            ``ctl_rst_n``, ``desc_valid``,
                                      ``desc_ready``, ``desc_bitstring``,
                                      ``desc_si``, ``desc_len``
-south   below P0, x = 0 to 105 um    ``s_axi_*`` (106), ``irq``,           167
-                                     ``scan_en``, ``scan_mode``,
-                                     ``scan_in`` and ``scan_out``
-                                     (29 each)
+south   channel P0 to P1,            ``s_axi_*`` (106), ``irq``,           130
+        x = 101.1 to 112.8 um        ``scan_mode``, the scan chains of P0
+                                     and of the top
+south   channel P1 to P2,            ``scan_en``, the scan chains of P1    13
+        x = 213.8 to 225.5 um
+south   channel P2 to P3,            the scan chains of P2 and P3          24
+        x = 326.6 to 338.3 um
 ======= ============================ ===================================== =======
 
 The block uses all routing layers up to M9 inside its outline (M1 to M7 for

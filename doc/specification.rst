@@ -397,8 +397,9 @@ all ports                      shift     tester       4.0 ns in and    about 6 n
 ============================== ========= ============ ================ =====================
 
 The inside figures take the 27 ps setup uncertainty off the rest of the
-period. The AXI pins are on the south edge, about 200 um of M7 from the
-control port (estimate), which fits 891 ps with room to spare.
+period. The AXI pins are on the south edge at the foot of the channel between
+P0 and P1, about 200 um of wire from the control port (estimate), which fits
+891 ps with room to spare.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
@@ -477,7 +478,15 @@ channel, down into P0 below, and east along the channel to P1, P2 and P3. P3
 lies across the bend, about 390 um of wire from the distributor. The FIFO
 macros stand in a row along the north edge of the upper arm with their pins
 facing the descriptor input registers. The control port is at the south side
-of the arm, above P0, and its AXI pins are on the south edge below P0.
+of the arm, above P0. Its AXI pins, ``irq`` and the scan pins are on the south
+edge at the feet of the channels between the partitions, so that their wires
+run north in a channel, whose rows take buffers. The plan put them below P0,
+but a wire over a partition can take no buffer, and at about 190 um of M7
+from a ``BUFx2_ASAP7_75t_R`` driver it reached 75 fF and over 600 ps of slew.
+The channel between P0 and P1 holds the AXI pins, ``irq``, ``scan_mode`` and
+the chains of P0 and of the top. The channel between P1 and P2 holds
+``scan_en`` and P1's chains, and the one between P2 and P3 the chains of P2
+and P3.
 
 Partition floorplan
 ~~~~~~~~~~~~~~~~~~~
@@ -510,8 +519,8 @@ Routing layers
 
 A partition routes on M1 to M6. The top routes signals on M1 to M7, and only
 M7 (vertical) passes over a partition, so all horizontal top wiring runs in the
-channels or the upper arm. The AXI wires reach the control port by running
-north over P0 on M7. M8 and M9 carry the top's power mesh, and M7 straps tie
+channels or the upper arm. The AXI and scan wires run north in the channels
+between the partitions. M8 and M9 carry the top's power mesh, and M7 straps tie
 it down to the partitions' M6 supply pins.
 
 Clock tree
