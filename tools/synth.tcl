@@ -40,6 +40,10 @@ link_design
 set gates [get_cells -hierarchical -filter "ref_name =~ ICG*" *]
 if {[llength $gates]} { set_dont_touch $gates }
 
+# The reset bypass cells are kept as drawn.
+set bypass [get_cells -hierarchical -filter "ref_name =~ AO22x1_ASAP7_75t_R || ref_name =~ INVx1_ASAP7_75t_R" *u_rst_sync*]
+if {[llength $bypass]} { set_dont_touch $bypass }
+
 # constraints
 read_sdc -read_dir /opt/signoff [dict get $settings sdc]
 
