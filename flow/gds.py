@@ -2,6 +2,7 @@
 """Stream a level's final DEF to GDS, with the cells' own layouts merged in."""
 
 import argparse
+import os
 import re
 import sys
 
@@ -22,10 +23,12 @@ def main():
     technology.load(args.tech)
     options = technology.load_layout_options
     lefdef = options.lefdef_config
-    lefdef.lef_files = args.lef
+    # The reader takes relative paths from the DEF's folder, so every path is
+    # made absolute, or a block's LEF and GDS are silently left out.
+    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
     lefdef.read_lef_with_def = False
     # Cells come from their GDS where it has them and stay instances.
-    lefdef.macro_layout_files = args.cells
+    lefdef.macro_layout_files = [os.path.abspath(path) for path in args.cells]
     lefdef.macro_resolution_mode = 0
 
     layout = db.Layout()
@@ -42,12 +45,19 @@ def main():
         stream = db.Layout()
         stream.read(path)
         with_layout.update(cell.name for cell in stream.each_cell())
+    # A cell whose GDS was not merged would stay empty here.
+    empty = sorted(name for name in masters if name in with_layout and layout.cell(name).is_empty())
+    if empty:
+        sys.exit(f"gds: the layout of {', '.join(empty)} was not merged")
     missing = sorted(name for name in masters if name not in with_layout)
     refused = [name for name in missing if not (allowed and allowed.fullmatch(name))]
     if refused:
         sys.exit(f"gds: no layout for {', '.join(refused)}")
 
-    layout.write(args.out)
+    # no time stamps, so that the same layout gives the same file
+    save = db.SaveLayoutOptions()
+    save.gds2_write_timestamps = False
+    layout.write(args.out, save)
     print(f"gds: {args.out}, top cell {top.name}, {top.child_instances()} instances of "
           f"{len(masters)} cells and {len(children) - len(masters)} vias, without layout: {', '.join(missing) or 'none'}")
 
