@@ -334,3 +334,36 @@ ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
 # ---------------------------------------------------------------- own sign-off checks
 
 include scripts/checks.mk
+
+
+# ---------------------------------------------------------------- sign-off
+
+# Both levels to GDS, the sign-off command on each (partition first, since the
+# top reads its verdict), the audit of the final netlists and the project's
+# own checks on the routed layouts. Every step runs; the target fails at the
+# end if any of them failed.
+SIGNOFF_CORES := 6
+SIGNOFF_LOG := $(BUILD)/signoff.log
+
+.PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
+signoff: layout
+	@rm -f $(SIGNOFF_LOG)
+	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check; do \
+	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
+	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
+	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v || echo "audit FAIL" >> $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
+	  TOP_LAYOUT=$(BUILD)/ambleside_acct/final || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
+	@echo "signoff: every level and check passed"
+
+signoff-acct_partition:
+	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES)
+
+signoff-ambleside_acct:
+	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES)
+
+# The committed bump sources must match the top's final mesh.
+bumps-check: $(BUILD)/ambleside_acct/final.def
+	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/ambleside_acct/bumps.toml
+	diff -q signoff/ambleside_acct.bumps.toml $(BUILD)/ambleside_acct/bumps.toml

@@ -100,10 +100,12 @@ XCHECK_SOURCES := rtl/acct_pkg.sv $(filter-out rtl/acct_pkg.sv,$(RTL)) models/fa
 define xcheck
 mkdir -p $(1) && printf '%s\n' $(XCHECK_SOURCES) > $(1)/sources.f && \
 $(RUN_CHECK) --name xcheck --log $(1)/xcheck.log --timeout 600 --items 49 --verdict "XCHECK (PASS|FAIL)" -- \
-  $(call simulate,xcheck_tb,$(1)/sources.f,$(KIT_CLOCK_GATE_MODELS),$(2))
+  $(call simulate,xcheck_tb,$(1)/sources.f,$(KIT_CLOCK_GATE_MODELS) $(CELL_MODEL_FILE),$(2))
 endef
 
-check-xcheck: $(KIT_CLOCK_GATE_MODELS)
+# The reset synchronizers draw their bypass with kit cells, so the RTL needs
+# the cell models as a library too.
+check-xcheck: $(KIT_CLOCK_GATE_MODELS) $(CELL_MODEL_FILE)
 	@$(call xcheck,$(CHECKS)/xcheck,)
 
 
