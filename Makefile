@@ -297,10 +297,11 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 
 # ---------------------------------------------------------------- continuous integration
 
-# The sign-off command's checks that need only the sources, the model's own
-# tests, the partition's flow through global placement and scan stitching with
-# its equivalence proof, the early sign-off of both levels, and the floorplan
-# check. Each own check is also shown to fail on a bad input.
+# The sign-off command's checks that need only the sources (coverage since the
+# RTL freeze), the model's own tests, the partition's flow through global
+# placement and scan stitching with its equivalence proof, the early sign-off
+# of both levels, and the floorplan check. Each own check is also shown to
+# fail on a bad input.
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
@@ -309,8 +310,8 @@ ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-earl
 
 ci-signoff:
 	mkdir -p $(CI)
-	signoff run signoff/ambleside_acct.toml --only lock,design,bench,mutants,goals --out $(CI)/ambleside_acct
-	signoff run signoff/acct_partition.toml --only lock,design,bench,mutants --out $(CI)/acct_partition
+	signoff run signoff/ambleside_acct.toml --only lock,design,bench,coverage,mutants,goals --out $(CI)/ambleside_acct
+	signoff run signoff/acct_partition.toml --only lock,design,bench,coverage,mutants --out $(CI)/acct_partition
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider

@@ -3,8 +3,10 @@ Runs
 
 One row for each run that decided something. Timing is setup at the SS
 corner with ideal clocks and estimated wires, in ps, unless a row says
-otherwise. Hold, overflow and DRC counts start with the clock tree and
-routing, so they are empty for placement runs. Area is the standard-cell,
+otherwise. Hold (at the FF corner), overflow and DRC counts start with the clock tree and
+routing, so they are empty for placement runs. From the clock tree on, clocks
+are propagated; sign-off rows give the command's own figures. The RTL freeze
+is recorded in `RTL freeze`_. Area is the standard-cell,
 tap and macro area of the level.
 
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
@@ -16,7 +18,17 @@ place-2                54d79f9    ambleside_acct placement      -136.5    -661  
 place-3                f2c2349    acct_partition placement      -46.6     -20,814  \-     \-       \-    9,499      `Trial placement`_
 place-4                f2c2349    acct_partition placement      0 (+74.1) 0        \-     \-       \-    9,439      `Trial placement`_
 place-4                f2c2349    ambleside_acct placement      -9.8      -9.8     \-     \-       \-    78,056     `Trial placement`_
+place-5                3ece68d    acct_partition finish         +30.5     0        +7.7   0        0     9,878      `Partition back end`_
+route-R0               f243011    ambleside_acct global route   -564.7    -869,138 -28.9  13       \-    78,323     `Top back end`_
+route-R8               3ece68d    ambleside_acct finish         +36.0     0        +10.9  0        0     78,790     `Top back end`_
+signoff-part-2         0547a47    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,817      `First full sign-off`_
+signoff-top-1          b8e9158    ambleside_acct sign-off FAIL  +42.6     0        +10.7  0        0     78,790     `First full sign-off`_
+signoff-top-2          0547a47    ambleside_acct sign-off PASS  +71.6     0        +10.3  0        0     78,773     `First full sign-off`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
 .. _Trial placement: trial_placement.rst
+.. _Partition back end: partition_route.rst
+.. _Top back end: top_route.rst
+.. _First full sign-off: signoff_first.rst
+.. _RTL freeze: rtl_freeze.rst
