@@ -77,13 +77,14 @@ First review
      - serious
      - Nothing added to the 256x128; 1 mW on each 64x64; 2.5% top and 0.5%
        partition; bumps modelled as points under their pads.
-     - sign-off ``ir`` at both levels (not yet run)
+     - sign-off ``ir`` at both levels (runs ``signoff-part-2``, 0.41%, and
+       ``signoff-top-2``, 1.55%)
    * - 8
      - Five 64x64 macros with free-running port clocks draw about 30 mW in
        the upper arm.
      - serious
      - Each FIFO port clock gated by its enable; FIFO bypassed when empty.
-     - sign-off ``power`` and ``ir`` at the top (not yet run);
+     - sign-off ``power`` and ``ir`` at the top (run ``signoff-top-2``);
        ``test=corner`` (bypass, FIFO full and empty)
    * - 9
      - A read-and-clear two cycles after descriptor D, with a backlog,
@@ -105,7 +106,8 @@ First review
      - minor
      - The flow times shift with ``scan_en`` and ``scan_mode`` free; only
        the sign-off constraints use case analysis.
-     - sign-off slack in mode ``shift`` at the fast corner (not yet run)
+     - sign-off slack in mode ``shift`` at the fast corner (run
+       ``signoff-top-2``, +10.3 ps)
    * - 12
      - Cells and SRAMs alone already fill 54.1% of the planned partition,
        before taps and hold buffers.
@@ -155,7 +157,8 @@ Second review
      - A 20 ps limit on ``clk`` to ``ctl_clk`` pin skew in the integration
        notes, added to the uncertainty between the two clocks (47 ps setup,
        28 ps hold).
-     - sign-off slack between the two clocks in every corner (not yet run);
+     - sign-off slack between the two clocks in every corner (run
+       ``signoff-top-2``);
        early sign-off of the constraints in CI
    * - S3
      - In the top's IR run each partition is one hardened block, and a
@@ -165,7 +168,10 @@ Second review
      - Each partition instance is charged with the power of its own
        sign-off workload at its supply pins (the sign-off command's default
        for a hardened block); the run fails if that load is absent.
-     - sign-off ``ir`` and ``levels`` at the top (not yet run)
+     - sign-off ``power``, ``ir`` and ``levels`` at the top (run
+       ``signoff-top-2``: each partition counts with the 16.8 mW of its own
+       run, and ``levels`` fails while a partition's run is missing or
+       stale)
    * - S4
      - During a core-only reset a write to ``SET_ENABLE`` is accepted and
        lost, or never answered.

@@ -441,8 +441,12 @@ the partition's density of about 0.17 um2 an instance, need about 2,800 um2,
 and the five FIFO macros add 1,170 um2. Together they fill about 47% of the
 117 x 72 um upper arm.
 
-The outline is fixed at RTL freeze from the trial synthesis. Until then the
-figures in this section are estimates.
+The figures above are the plan's estimates. The outline was fixed at RTL
+freeze from the synthesized area: a partition core of 101.088 x 183.600 um,
+channels of 11.664 um between the partitions and 11.880 um above them, and an
+L in a box of 439.344 x 267.570 um with a notch of 326.592 x 72.090 um at the
+northeast (94,012 um2 of die). The routed partition came to 53.2%. The run
+record RTL freeze gives the whole table.
 
 Floorplan
 ---------
