@@ -24,6 +24,7 @@ route-R8               3ece68d    ambleside_acct finish         +36.0     0     
 signoff-part-2         0547a47    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,817      `First full sign-off`_
 signoff-top-1          b8e9158    ambleside_acct sign-off FAIL  +42.6     0        +10.7  0        0     78,790     `First full sign-off`_
 signoff-top-2          0547a47    ambleside_acct sign-off PASS  +71.6     0        +10.3  0        0     78,773     `First full sign-off`_
+signoff-clean          fc38594    both levels    sign-off PASS  +36.3     0        +7.6   0        0     \-         `First full sign-off`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst

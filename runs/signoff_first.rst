@@ -101,6 +101,19 @@ at SS and worst hold +7.7 ps at FF, in both modes), the scan shift through all
 53.2%, channels 11.664 and 11.880 um, the top at 83.8% of the L), and the
 audit of the final netlists (SLVT 1.2% in the partition and 8.6% at the top).
 
-These runs were made on the working build folder, stage by stage. A
-``make signoff`` from a clean checkout is recorded in the runs table when it
-has run.
+These runs were made on the working build folder, stage by stage. Then one
+``make signoff`` ran from a clean checkout of commit ``fc38594`` with an
+empty build folder (run ``signoff-clean``, 38 minutes on 15 cores, after the
+CI run in the same checkout, 7 minutes). It gave the same figures, and its
+``record`` check held them to ``runs/signoff.csv``:
+
+::
+
+    SIGNOFF PASS acct_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS ambleside_acct: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    audit: PASS
+    audit: PASS
+    SCAN SHIFT PASS: 35 chains
+    XCHECK PASS: 49 outputs
+    OUTLINE PASS: 9 items
+    signoff: every level and check passed
