@@ -368,3 +368,40 @@ signoff-ambleside_acct:
 bumps-check: $(BUILD)/ambleside_acct/final.def
 	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/ambleside_acct/bumps.toml
 	diff -q signoff/ambleside_acct.bumps.toml $(BUILD)/ambleside_acct/bumps.toml
+
+
+# ---------------------------------------------------------------- hand-off
+
+# GDS, netlist, parasitics, LEF, Liberty by corner and constraints by mode of
+# each level, with the cell list and the audit of the final netlists.
+HANDOFF := $(BUILD)/handoff
+TOP_HANDOFF_VIEWS := $(BUILD)/ambleside_acct/handoff/ambleside_acct.lef \
+  $(foreach corner,ss tt ff,$(BUILD)/ambleside_acct/handoff/ambleside_acct_$(corner).lib)
+
+$(BUILD)/ambleside_acct/handoff.stamp: FORCE $(BUILD)/ambleside_acct/final.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(BUILD)/ambleside_acct/final.odb \
+	  constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
+
+$(TOP_HANDOFF_VIEWS) &: $(BUILD)/ambleside_acct/handoff.stamp
+	for corner in ss tt ff; do \
+	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib \
+	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(BUILD)/ambleside_acct/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(BUILD)/ambleside_acct/handoff_$$corner.log; exit 1; }; \
+	done
+
+.PHONY: handoff
+handoff: layout $(PARTITION_VIEWS) $(TOP_HANDOFF_VIEWS)
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/acct_partition $(HANDOFF)/ambleside_acct $(HANDOFF)/cells
+	for level in acct_partition ambleside_acct; do \
+	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.flow.sdc $(HANDOFF)/$$level/; \
+	done
+	cp $(PARTITION_VIEWS) $(HANDOFF)/acct_partition/
+	cp $(TOP_HANDOFF_VIEWS) $(HANDOFF)/ambleside_acct/
+	cp $(CELLS)/approved.txt $(HANDOFF)/cells/
+	$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
+	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v
+	cp $(BUILD)/acct_partition/audit.txt $(HANDOFF)/acct_partition/
+	cp $(BUILD)/ambleside_acct/audit.txt $(HANDOFF)/ambleside_acct/
+	@ls -R $(HANDOFF)
