@@ -57,3 +57,13 @@ simulate = $(SIM) -f $(2) $(addprefix -v ,$(3)) --top $(1) $(4)
 # delay-free cell models from Liberty; clock gates get none
 # $(1) Liberty files, $(2) output
 cell_models = gatesyn models $(addprefix --lib ,$(1)) -o $(2)
+
+
+# ---------------------------------------------------------------- installed tools
+
+# The tools that the build needs and cannot install itself.
+.PHONY: check-tools
+check-tools:
+	@for tool in signoff gatesyn laypnr poppy eqcheck verilator openroad; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; done
+	@echo "check-tools: every tool is installed"
