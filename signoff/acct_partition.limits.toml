@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline fixed at RTL freeze: 101.088 x 183.600 um, from the 54% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 18550
+max = 18570

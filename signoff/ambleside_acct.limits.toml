@@ -71,3 +71,10 @@ max = 259.5
 figure = "bench_compactor_width"
 min = 6
 max = 8
+
+# Outline fixed at RTL freeze: the L's bounding box, 439.344 x 267.570 um,
+# with the 326.592 x 72.090 um notch at the northeast.
+[[goal]]
+figure = "die_area_um2"
+min = 117500
+max = 117610
