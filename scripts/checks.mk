@@ -44,7 +44,7 @@ define flat_timing
 status=0; \
 for mode in $(FLAT_MODES); do \
   for corner in $(FLAT_CORNERS); do \
-    $(RUN_CHECK) --name "flat_timing $$mode $$corner" --log $(1)/$$mode.$$corner.log --timeout 900 --items 2 -- \
+    $(RUN_CHECK) --name "flat_timing $$mode $$corner" --log $(1)/$$mode.$$corner.log --timeout 900 --items 3 -- \
       env MODE=$$mode CORNER=$$corner SDC=$(2) TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(CHECKS)/acct_partition \
       REPORT=$(1)/$$mode.$$corner.rpt $(PNR) scripts/flat_timing.tcl || status=1; \
   done; \
@@ -140,6 +140,9 @@ checks-selftest: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PA
 # flat timing against 600 ps of setup uncertainty on clk
 	@$(call run_bad,$(SELFTEST)/flat.txt,$(call flat_timing,$(SELFTEST)/flat,tests/cases/flat_timing_uncertainty.sdc))
 	$(call expect_failure,flat timing,$(SELFTEST)/flat.txt,^FAIL flat_timing func ss setup: worst slack -)
+# flat timing with ctl_clk left out, which leaves the control domain's registers unclocked
+	@$(call run_bad,$(SELFTEST)/flat_clocks.txt,$(call flat_timing,$(SELFTEST)/flat_clocks,tests/cases/flat_timing_no_ctl_clock.sdc))
+	$(call expect_failure,flat timing (clocks),$(SELFTEST)/flat_clocks.txt,^FAIL flat_timing func ss clocks: [0-9]+ of [0-9]+ register clock pins clocked)
 # scan shift against a partition report of 10-flop chains
 	@$(call run_bad,$(SELFTEST)/scan_length.txt,$(call scan_shift,$(SELFTEST)/scan_length,$(SCAN_SOURCES),tests/cases/scan_chains_short.rpt,$(TOP_CHAINS)))
 	$(call expect_failure,scan shift (length),$(SELFTEST)/scan_length.txt,^FAIL scan_shift acct_partition chain scan_in\[0\]: length [0-9]+$(comma) the report gives 10$$)

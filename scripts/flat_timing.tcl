@@ -91,6 +91,34 @@ foreach {side label} {max setup min hold} {
     $verdict $mode $corner $label $wns [expr {min($wns, 0.0)}] $tns $basis]
 }
 
+# clocked registers
+# A register whose clock pin sees no clock has no setup or hold check at all,
+# which the worst slack alone would not show. In shift this also covers the
+# flops behind clock gates, whose test enable is held at one.
+set registers 0
+set unclocked {}
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  if {[llength [get_property $pin clocks]] == 0} {
+    lappend unclocked [get_full_name $pin]
+  }
+}
+set gated 0
+foreach pin [get_fanout -from [get_pins -hierarchical */GCLK] -endpoints_only -flat] {
+  if {[get_property $pin is_register_clock]} {
+    incr gated
+  }
+}
+set verdict [expr {$registers > 0 && [llength $unclocked] == 0 ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  set failed 1
+}
+lappend lines [format "%s flat_timing %s %s clocks: %d of %d register clock pins clocked, %d of them behind clock gates" \
+  $verdict $mode $corner [expr {$registers - [llength $unclocked]}] $registers $gated]
+foreach pin [lrange $unclocked 0 9] {
+  lappend lines "  no clock at $pin"
+}
+
 set handle [open $report w]
 puts $handle [join $lines "\n"]
 close $handle
