@@ -442,35 +442,52 @@ and the five FIFO macros add 1,170 um2. Together they fill about 47% of the
 117 x 72 um upper arm.
 
 The figures above are the plan's estimates. The outline was fixed at RTL
-freeze from the synthesized area: a partition core of 101.088 x 183.600 um,
-channels of 11.664 um between the partitions and 11.880 um above them, and an
-L in a box of 439.344 x 267.570 um with a notch of 326.592 x 72.090 um at the
-northeast (94,012 um2 of die). The routed partition came to 53.2%. The run
-record RTL freeze gives the whole table.
+freeze from the synthesized area, and the sign-off limits hold each level's
+die area to it.
+
+=================================== ============== ===========================
+item                                plan           frozen
+=================================== ============== ===========================
+partition core                      105 x 184 um   101.088 x 183.600 um
+                                                   (18,560 um2)
+channels between partitions         12 um          11.664 um
+channel above the partition row     12 um          11.880 um
+bounding box of the L               456 x 268 um   439.344 x 267.570 um
+                                                   (117,555 um2)
+notch at the northeast              339 x 72 um    326.592 x 72.090 um
+                                                   (23,544 um2, 20.0%)
+upper arm                           117 x 72 um    112.752 x 72.090 um
+area of the L                       97,800 um2     94,011 um2
+=================================== ============== ===========================
+
+The sign-off command reports a level's die area as its bounding box, so the
+top's ``die_area_um2`` is the box's 117,555 um2 and not the 94,011 um2 of the L
+itself. The routed partition came to 53.2% utilization. The run record RTL
+freeze gives the cell counts behind these figures.
 
 Floorplan
 ---------
 
 The outline is an L. The partitions stand in one row along the south edge,
-with 12 um channels between them and a 12 um channel over the whole width
-above the row. The top-level logic and the FIFO sit in the upper arm at the
-northwest.
+with 11.664 um channels between them and an 11.880 um channel over the whole
+width above the row. The top-level logic and the FIFO sit in the upper arm at
+the northwest. The figure gives the frozen outline in um.
 
 ::
 
-           x=0          117                                              456
-    y=268  +--------------+ . . . . . . . . . . . . . . . . . . . . . . . +
-           | FIFO macros  |                                               .
-           | compactor    |           notch (not part of the block)       .
-           | distributor  |                                               .
-           | control port |                                               .
-    y=196  |              +-----------------------------------------------+
-           |        channel: lane bus, relay stage, clock trunk           |
-    y=184  +-------------+--+-------------+--+-------------+--+-----------+
-           |     P0      |  |     P1      |  |     P2      |  |    P3     |
-           |             |  |             |  |             |  |           |
-    y=0    +-------------+--+-------------+--+-------------+--+-----------+
-                        105              222              339
+           x=0        112.752                                          439.344
+  y=267.570 +------------+ . . . . . . . . . . . . . . . . . . . . . . . . +
+            | FIFO macros|                                                 .
+            | compactor  |           notch (not part of the block)         .
+            | distributor|                                                 .
+            | control    |                                                 .
+  y=195.480 |            +-------------------------------------------------+
+            |        channel: lane bus, relay stage, clock trunk           |
+  y=183.600 +-----------+--+-----------+--+-----------+--+-----------------+
+            |    P0     |  |    P1     |  |    P2     |  |       P3        |
+            |           |  |           |  |           |  |                 |
+  y=0       +-----------+--+-----------+--+-----------+--+-----------------+
+            0    101.088   112.752        225.504        338.256   439.344
 
 Data flow
 ~~~~~~~~~
@@ -516,7 +533,7 @@ one quadrant.
 
 All partition pins are on the north edge, facing the channel. The lane
 inputs, the clock pin and the scan pins are at its middle. At ``W`` = 8 a
-partition has 185 pins besides its supplies, on a 105 um edge.
+partition has 185 pins besides its supplies, on its 101.088 um edge.
 
 Routing layers
 ~~~~~~~~~~~~~~
@@ -557,6 +574,14 @@ level                            domain       chains
 ``ambleside_acct``               ``ctl_clk``  ``CTL_SCAN_CHAINS`` = 1
 whole block                                   4 x 6 + 4 + 1 = 29
 ================================ ============ ==========================
+
+The block therefore has 29 chains at its ports (``scan_in[28:0]`` and
+``scan_out[28:0]``). Chains 0 to 23 pass straight through the partitions,
+six for each of ``u_part0`` to ``u_part3`` in turn, chains 24 to 27 are the
+top's own on ``clk`` and chain 28 is the top's ``ctl_clk`` chain. The scan
+shift simulation runs two netlists. It shifts the six chains of the routed
+partition alone, and then all 29 chains of the routed top with its four
+partitions, which is why its record counts 35 chains.
 
 The reset synchronizers stay off the chains, and ``scan_mode`` bypasses them
 so that the tester drives the domain resets from the pins. The flow times

@@ -27,7 +27,7 @@ notch, at the northeast                     326.592 x 72.090 um, from
                                             (112.752, 195.480) to
                                             (439.344, 267.570), 20.0% of
                                             the box
-die area of the L                           94,012 um2
+die area of the L                           94,011 um2
 partitions                                  x = 0, 112.752, 225.504 and
                                             338.256 um, y = 0, R0
 upper arm                                   112.752 x 72.090 um at the

@@ -97,7 +97,8 @@ run), and leaves out the markers of rules that stock blocks break too.
 The project's own checks passed on the same layouts: flat timing across the
 levels with extracted parasitics and propagated clocks (worst setup +30.5 ps
 at SS and worst hold +7.7 ps at FF, in both modes), the scan shift through all
-35 chains, the four-state reset check (49 outputs), the outline (partition
+35 chains (the 6 of the partition netlist alone, then the 29 of the top with
+its four partitions, 24 of which pass through the partitions), the four-state reset check (49 outputs), the outline (partition
 53.2%, channels 11.664 and 11.880 um, the top at 83.8% of the L), and the
 audit of the final netlists (SLVT 1.2% in the partition and 8.6% at the top).
 
