@@ -344,6 +344,7 @@ include scripts/checks.mk
 # own checks on the routed layouts. Every step runs; the target fails at the
 # end if any of them failed.
 SIGNOFF_CORES := 6
+SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
 
 .PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
@@ -359,10 +360,18 @@ signoff: layout
 	@echo "signoff: every level and check passed"
 
 signoff-acct_partition:
-	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-ambleside_acct:
-	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# A release applies the sign-off command's release bars at both levels, then
+# collects the hand-off from the same build.
+.PHONY: release
+release:
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	$(MAKE) --no-print-directory handoff
+	@echo "release: both levels signed off with the release bars, hand-off collected"
 
 # The committed bump sources must match the top's final mesh.
 bumps-check: $(BUILD)/ambleside_acct/final.def
