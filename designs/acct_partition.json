@@ -40,6 +40,7 @@
       "rtl/acct_ctl_port.sv",
       "rtl/acct_core_ctl.sv",
       "rtl/ambleside_acct.sv",
+      "models/fakeram_backdoor_pkg.sv",
       "tb/acct_tb_pkg.sv",
       "tb/acct_axi_checker.sv",
       "tb/acct_desc_checker.sv",
@@ -62,7 +63,8 @@
       "+test=axi",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ctl +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

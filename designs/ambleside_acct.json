@@ -52,6 +52,7 @@
   "bench": {
     "top": "ambleside_acct_tb",
     "files": [
+      "models/fakeram_backdoor_pkg.sv",
       "tb/acct_tb_pkg.sv",
       "tb/acct_axi_checker.sv",
       "tb/acct_desc_checker.sv",
@@ -73,7 +74,8 @@
       "+test=axi",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
       "+test=reset_ctl +verilator+rand+reset+2 +verilator+seed+12",
-      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13"
+      "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
+      "+test=wrap"
     ]
   },
   "spec": "doc/specification.rst",

@@ -4,7 +4,8 @@ Test plan
 The top-level testbench ``ambleside_acct_tb`` works the unit through its ports
 alone: the descriptor link, the AXI4-Lite control port, ``irq`` and the two
 resets. It was written from the Interface document and the specification, and
-it never looks inside ``dut``. The partitions are tested where they stand, so
+it looks inside ``dut`` only to load counter words into the SRAM models
+(section Backdoor loads). The partitions are tested where they stand, so
 every partition behaviour is reached through the top.
 
 How the testbench checks
@@ -92,18 +93,22 @@ The review findings are numbered as in the Design review document.
        values are checked.
      - 2
    * - ``+test=corner``
-     - A command in the init sweep ends with error, and the first command and
-       the first descriptor right after it work. Disabled sets and empty
+     - A read of a counter that holds a count fills ``RESULT`` before both
+       resets. A command in the init sweep after them ends with error, and all
+       four ``RESULT`` registers must read zero. The first command and the
+       first descriptor right after the sweep work. Disabled sets and empty
        descriptors change nothing. The FIFO is filled by a held source and
        then starved, with read-and-clears across both. One bank's queue is
        kept full with no credit while 40 commands go to that bank. Bursts of
        one, W+1, 2W+1 and 17 set bits take ceil(n/W) cycles each.
      - 1, 5, 8, 13
    * - ``+test=axi``
-     - The reset value of every register, the masks and byte strobes of
-       every writable register, read-only registers and unmapped addresses
-       (SLVERR with zero data). ``CMD`` while busy is answered SLVERR and
-       dropped, and ``CMD`` and ``INJ_CTRL`` are written with empty and
+     - The reset value of every register, the masks and byte strobes of every
+       writable register, read-only registers and unmapped addresses (SLVERR
+       with zero data). ``CMD`` while busy is answered SLVERR and dropped, so
+       the running command ends with its own status and all four ``RESULT``
+       words of its counter, and the counter of the dropped read-and-clear
+       keeps its count. ``CMD`` and ``INJ_CTRL`` are written with empty and
        partial strobes. ``bready`` and ``rready`` are held low, address comes
        before data and data before address, and a read and a write of one
        register are taken together.
@@ -111,14 +116,17 @@ The review findings are numbered as in the Design review document.
    * - ``+test=reset_core``
      - ``rst_n`` alone at its minimum length in mid-traffic. During it,
        ``STATUS`` is read, a ``CMD`` write is answered at once and ends with
-       error, and a ``SET_ENABLE`` write and an ``ECC_UNCORR_COUNT`` read are
-       held and finish after it. An armed injection is cancelled,
-       ``IRQ_STATUS`` and ``irq`` are kept, and the held descriptor is taken
-       as ``desc_ready`` rises. A core reset with the FIFO full must bring
-       none of its old descriptors back once the FIFO fills again. Also a
-       command in the init sweep, both resets together and overlapped, and
-       both resets with ``scan_mode`` high, with accesses while it stays
-       high.
+       error and zero ``RESULT`` registers, and a ``SET_ENABLE`` write and an
+       ``ECC_UNCORR_COUNT`` read are held and finish after it. An armed
+       injection is cancelled, ``IRQ_STATUS`` and ``irq`` are kept, and the
+       held descriptor is taken as ``desc_ready`` rises. A core reset with the
+       FIFO full must bring none of its old descriptors back once the FIFO
+       fills again. Also a command in the init sweep, which must end with
+       error and zero ``RESULT`` registers, and both resets together and
+       overlapped. The overlapped pair cuts a read-and-clear in flight, after
+       which ``CMD_STATUS`` and ``RESULT`` must read zero. Every one of these
+       commands follows a read that leaves a count in ``RESULT``. Last come
+       both resets with ``scan_mode`` high, with accesses while it stays high.
      - 3, 13, S4
    * - ``+test=reset_ctl``
      - ``ctl_rst_n`` alone at its minimum length in mid-traffic, with a read
@@ -130,26 +138,67 @@ The review findings are numbered as in the Design review document.
      - 3, 10
    * - ``+test=reset_sweep``
      - A read-and-clear cut by ``rst_n``, by ``ctl_rst_n`` and by both, at
-       every ``clk`` cycle of its life from the first AXI cycle of the
-       ``CMD`` write to its last result read, so through both crossings. The
-       outcome must be one that the Interface document allows (error and no
-       result, or the result, and cleared or not), and it may change only
-       once along the sweep.
+       every ``clk`` cycle of its life from the first AXI cycle of the ``CMD``
+       write to its last result read, so through both crossings. The outcome
+       must be one that the Interface document allows (error and no result, or
+       the result, and cleared or not), and it may change only once along the
+       sweep. Each swept command follows a read of another counter that leaves
+       its count in ``RESULT``, and where the outcome is error, ``CMD_STATUS``
+       must read done and error and all four ``RESULT`` registers zero.
      - 3
+   * - ``+test=wrap``
+     - Counter words near their wrap are loaded through the SRAM backdoor
+       (below) into all 16 banks. Plain updates carry the byte counts from
+       bit 40 through bit 63 and past 2^64, and the packet counts past 2^48,
+       and leave the upper 24 byte bits at zero, ``0x010000``, ``0x555555``,
+       ``0xAAAAAA`` and ``0xFFFFFF``. Four updates of one counter at
+       descriptor spacings 1 to 6 carry at the second update, so the
+       forwarded states hold both values of every byte bit from 40 up. All
+       these counters are read and then read-and-cleared. Single flips in
+       byte bits 40 to 63 and packet bits 40 to 47 are corrected by a read,
+       a read-and-clear or an update at the wrap, with the corrected status
+       and ``ECC_CORR_COUNT`` checked.
+     - A1
 
 The reset runs also start from a random state of every register and memory
 (``+verilator+rand+reset+2`` with a seed of their own), and every port check
 waits until both resets have been held for their minimum length.
 
+Backdoor loads
+--------------
+
+No run can add 2^48 packets or 2^64 bytes, so ``+test=wrap`` writes chosen
+counter words straight into the SRAM models. This is the one place where the
+testbench reaches past the ports. The package ``fakeram_backdoor_pkg`` in
+``models/fakeram_backdoor_pkg.sv`` holds a queue of loads for each of the 16
+banks, and ``models/fakeram_256x128.sv`` serves it. Each model instance reads
+its partition and bank once at time zero from its own instance name (the
+digit after ``u_part`` and the index after ``g_bank[``). A fixed path in the
+testbench would not hold in every simulation, because the RTL has
+``u_part0.g_bank[0].u_ram.u_macro``, the top's netlist keeps the partitions
+as ``u_u_part0``, and the partition's netlist names the macro
+``u_g_bank[0].u_ram.u_macro``. A model writes its loads on the falling edge
+of ``clk``, between the edges at which the bank uses the SRAM, and is
+otherwise unchanged. The package is compiled ahead of the models in the
+bench of both designs and in the scan shift and four-state simulations.
+
+The testbench encodes each word with its own Hsiao functions (checked against
+the vectors first), places it by the address map of the Interface document
+(section Counter index and BFR-id) and sets the scoreboard to the loaded
+count. It loads only after the init sweep has ended, with ``desc_ready`` high
+and ``STATUS[1]`` set, and only while every bank is idle, so no operation on
+the word is in flight and no write-back can land over the load. Before the
+first load it checks that exactly one model serves each bank, and after each
+batch that every load was taken.
+
 What is not covered
 -------------------
 
-Counter wrap and the saturation of the ECC counts need 2^48 packets or 2^32
-errors, so no run reaches them. For the same reason the high bits of the byte
-counts (about bit 40 and up) are never set in a run. Scan shift lies outside
-this testbench and has its own netlist simulation. The ``RESULT`` registers
-after a command that ended with error are not checked yet, although the
-Interface document now says that they read zero.
+The saturation of the ECC counts needs 2^32 errors, so no run reaches it.
+Counter wrap and the byte count bits from about bit 40 up are reached only in
+``+test=wrap``, from words loaded through the backdoor, and never by traffic
+alone. Scan shift lies outside this testbench and has its own netlist
+simulation.
 
 Mutants that survive
 --------------------

@@ -23,4 +23,17 @@ module fakeram_256x128 (
     end
   end
 
+  // testbench backdoor, served between clock edges
+  int backdoor_slot;
+
+  initial begin
+    backdoor_slot = fakeram_backdoor_pkg::slot_of($sformatf("%m"));
+    if (backdoor_slot >= 0) fakeram_backdoor_pkg::attach(backdoor_slot);
+  end
+
+  always @(negedge clk) begin
+    fakeram_backdoor_pkg::load_t entry;
+    while (fakeram_backdoor_pkg::next_load(backdoor_slot, entry)) memory[entry.address] <= entry.word;
+  end
+
 endmodule

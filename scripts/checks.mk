@@ -70,8 +70,8 @@ CELL_MODEL_FILE := $(CHECKS)/models/cells.v
 $(CHECKS)/models/sequential_%.v: $(KIT_SEQUENTIAL_MODELS)
 	@mkdir -p $(dir $@)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
-SCAN_SOURCES = rtl/acct_pkg.sv $(CELL_MODEL_FILE) models/fakeram_256x128.sv models/fakeregfile_64x64.sv \
-  $(CHECKS)/acct_partition/netlist.v $(CHECKS)/ambleside_acct/netlist.v tb/scan_shift_tb.sv
+SCAN_SOURCES = rtl/acct_pkg.sv $(CELL_MODEL_FILE) models/fakeram_backdoor_pkg.sv models/fakeram_256x128.sv \
+  models/fakeregfile_64x64.sv $(CHECKS)/acct_partition/netlist.v $(CHECKS)/ambleside_acct/netlist.v tb/scan_shift_tb.sv
 
 $(CHECKS)/models/inputs.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(KIT_LIBS) --text "$(SYNTH_VERSION)"
@@ -93,8 +93,8 @@ check-scan-shift: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(P
 
 # ---------------------------------------------------------------- four-state reset
 
-XCHECK_SOURCES := rtl/acct_pkg.sv $(filter-out rtl/acct_pkg.sv,$(RTL)) models/fakeram_256x128.sv \
-  models/fakeregfile_64x64.sv tb/xcheck_tb.sv
+XCHECK_SOURCES := rtl/acct_pkg.sv $(filter-out rtl/acct_pkg.sv,$(RTL)) models/fakeram_backdoor_pkg.sv \
+  models/fakeram_256x128.sv models/fakeregfile_64x64.sv tb/xcheck_tb.sv
 
 # $(1) folder, $(2) plusargs
 define xcheck

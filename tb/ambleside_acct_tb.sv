@@ -263,12 +263,12 @@ module ambleside_acct_tb;
     count = pending[n].size();
     if (delta > 48'(count)) begin
       fail($sformatf("%s counter %0d: %0d packets, expected %0d to %0d", what, n, packets,
-                     base_packets[n], base_packets[n] + 64'(count)));
+                     base_packets[n], 48'(base_packets[n] + 64'(count))));
       scoreboard_set(n, clear ? 64'd0 : bytes, clear ? 48'd0 : packets);
       return;
     end
     if (exact && delta != 48'(count)) begin
-      fail($sformatf("%s counter %0d: %0d packets, expected %0d", what, n, packets, base_packets[n] + 64'(count)));
+      fail($sformatf("%s counter %0d: %0d packets, expected %0d", what, n, packets, 48'(base_packets[n] + 64'(count))));
     end
     sum = base_bytes[n];
     for (int j = 0; j < int'(delta); j++) sum += 64'(pending[n][j]);
@@ -1757,6 +1757,11 @@ module ambleside_acct_tb;
     longint start;
     command_result_t result;
 
+    // a count in RESULT ahead of the resets
+    send_update(256 * 2 + 41, random_len());
+    drain(40);
+    check_counter(256 * 2 + 41, 1'b0, 1'b1, "read ahead of the resets");
+
     // first descriptor and first command around the init sweep
     send_update(256 * 1 + 77, random_len());
     rst_n = 1'b0;
@@ -1771,6 +1776,7 @@ module ambleside_acct_tb;
     if (result.status[CMD_ERROR] !== 1'b1 || result.status[CMD_BUSY] !== 1'b0) begin
       fail($sformatf("command in the init sweep: CMD_STATUS 0x%02h, expected error", result.status[4:0]));
     end
+    expect_result_zero("RESULT of a command in the init sweep");
     wait_ready("both resets");
     if (cycle - released > INIT_CYCLES + 24) fail($sformatf("desc_ready rose %0d cycles after reset", cycle - released));
     wait_init_done("both resets");
@@ -1914,6 +1920,7 @@ module ambleside_acct_tb;
     logic [31:0] data;
     logic [31:0] value;
     logic [31:0] shadow [4];
+    logic [31:0] running_result [4];
     logic [31:0] masks [4];
     logic [11:0] addresses [4];
     logic [3:0] strb;
@@ -2007,8 +2014,8 @@ module ambleside_acct_tb;
     reg_expect(CMD_ADDR, cmd_word(77, 1'b0), "CMD after a write while busy");
     wait_command_done();
     reg_expect(CMD_STATUS_ADDR, 32'd2, "CMD_STATUS after the first command");
-    reg_read(RESULT_BYTES_LO_ADDR, data);
-    if (data !== 32'd1000) fail($sformatf("read of counter 77 returned %0d bytes", data));
+    running_result = '{32'd1000, 32'd0, 32'd1, 32'd0};
+    expect_results(running_result, "RESULT of the command that was busy");
     check_counter(3000, 1'b0, 1'b1, "counter of the dropped read-and-clear");
     reg_expect(CMD_ADDR, cmd_word(3000, 1'b0), "CMD after a command");
     reg_write(CMD_ADDR, 32'hFFFF_FFFF);
@@ -2136,6 +2143,14 @@ module ambleside_acct_tb;
     reg_expect(RESULT_PACKETS_HI_ADDR, values[3], what);
   endtask
 
+  // status and result of a command that could not run
+  task automatic expect_result_zero(input string what, input logic [4:0] status = 5'b00110);
+    logic [31:0] zero [4];
+    zero = '{32'd0, 32'd0, 32'd0, 32'd0};
+    reg_expect(CMD_STATUS_ADDR, {27'd0, status}, what);
+    expect_results(zero, what);
+  endtask
+
   task automatic test_reset_core();
     logic [127:0] raw;
     logic [31:0] data;
@@ -2183,8 +2198,11 @@ module ambleside_acct_tb;
     drain();
     send_update(armed, random_len());
     drain(40);
-    expect_command(armed, 1'b0, 5'b00010, "read of a counter whose injection a core reset cancelled");
     expect_command(bad, 1'b0, 5'b00010, "read of a bad counter after a core reset");
+
+    // The armed counter holds a count, so its read goes last and leaves a
+    // result that the failing command below must not show.
+    expect_command(armed, 1'b0, 5'b00010, "read of a counter whose injection a core reset cancelled");
 
     // a command during a core reset ends with error, a core register write waits
     queue_traffic(200, 2, 9, 11);
@@ -2204,6 +2222,7 @@ module ambleside_acct_tb;
     if (answered <= last_core_release) fail("SET_ENABLE write answered while the core was in reset");
     set_enable_model = 16'hFDFF;
     reg_expect(CMD_STATUS_ADDR, 32'h4, "CMD_STATUS of a command written during a core reset", 32'h5);
+    expect_result_zero("RESULT of a command written during a core reset");
     wait_ready("a core reset with a held write");
     reg_expect(SET_ENABLE_ADDR, 32'hFDFF, "SET_ENABLE written during a core reset");
 
@@ -2236,6 +2255,7 @@ module ambleside_acct_tb;
     for (int k = 0; k < 90; k++) send_bits(bank_bits(10, 16), 7, random_len());
     drain();
     for (int m = 0; m < 16; m++) check_counter(256 * 6 + 16 * m + 5, 1'b0, 1'b1, "counter fed before a core reset with the FIFO full");
+    check_counter(256 * 7 + 10, 1'b0, 1'b1, "counter fed after a core reset with the FIFO full");
 
     // a command in the init sweep ends with error, the first one after it runs
     n = 256 * 9 + 200;
@@ -2245,20 +2265,31 @@ module ambleside_acct_tb;
     if (result.status[CMD_ERROR] !== 1'b1 || result.status[CMD_BUSY] !== 1'b0) begin
       fail($sformatf("command in the init sweep: CMD_STATUS 0x%02h", result.status[4:0]));
     end
+    expect_result_zero("RESULT of a command in the init sweep");
     wait_init_done("a core reset");
     check_counter(n, 1'b0, 1'b0, "first command after the init sweep");
 
-    // both resets together in mid-traffic
+    // both resets together in mid-traffic, with a read-and-clear in flight
+    n = 256 * 12 + 57;
+    send_update(n, random_len());
+    drain(40);
+    check_counter(n, 1'b0, 1'b1, "read ahead of both resets");
     queue_traffic(300, 1, 2, 3);
     steps(200);
+    ctl_align();
     fork
-      pulse_reset(1'b1, 1'b0);
+      counter_command(n, 1'b1, result);
       begin
-        steps(3);
+        steps(12);
+        pulse_reset(1'b1, 1'b0);
+      end
+      begin
+        steps(15);
         pulse_reset(1'b0, 1'b1);
       end
     join
     wait_ready("both resets");
+    expect_result_zero("RESULT of a read-and-clear cut by both resets", 5'b00000);
     expect_irq(1'b0, "after both resets");
     expect_reset_values("after both resets", 1'b1, 1'b1);
     wait_sent();
@@ -2366,6 +2397,7 @@ module ambleside_acct_tb;
   // kind 0 core, 1 control, 2 both
   task automatic reset_sweep(input int kind, input int life);
     int n;
+    int ahead;
     logic [63:0] value_bytes;
     logic [47:0] value_packets;
     logic [31:0] previous [4];
@@ -2381,15 +2413,22 @@ module ambleside_acct_tb;
 
     name = (kind == 0) ? "core reset" : (kind == 1) ? "control reset" : "both resets";
     n = 256 * (3 + kind) + 16 * 5 + 6 + kind;
+    ahead = n + 1;
     ran_before = 1'b0;
     done_before = 1'b0;
     cut_seen = 1'b0;
     for (int k = 0; k <= life; k++) begin
       send_update(n, 1 + random_below(16383));
       send_update(n, 1 + random_below(16383), 3);
+      send_update(ahead, 1 + random_below(16383));
       drain(40);
       value_bytes = expected_bytes(n);
       value_packets = expected_packets(n);
+
+      // A read of another counter leaves its count in RESULT, so a cut
+      // command that keeps it, or a finished one that never replaced it, is
+      // seen.
+      check_counter(ahead, 1'b0, 1'b1, "read ahead of the swept read-and-clear");
       ctl_align();
       fork
         counter_command(n, 1'b1, result);
@@ -2401,6 +2440,7 @@ module ambleside_acct_tb;
       if (kind != 1) wait_ready(name);
       else steps(8);
       reg_read(CMD_STATUS_ADDR, status);
+      if (status[CMD_ERROR] === 1'b1) expect_result_zero($sformatf("RESULT after a %s %0d cycles into a command", name, k));
 
       if (kind == 0) begin
         done = status[CMD_DONE] === 1'b1 && status[CMD_ERROR] === 1'b0;
@@ -2465,6 +2505,163 @@ module ambleside_acct_tb;
     void'($value$plusargs("kinds=%s", kinds));
     for (int k = 0; k < kinds.len(); k++) reset_sweep(kinds[k] - "0", life);
     check_touched(0);
+  endtask
+
+  // backdoor loads of counter words
+  // No run can add 2^48 packets, so counters near their wrap are written
+  // straight into the SRAM models, only while every bank is idle after the
+  // init sweep.
+  task automatic check_backdoor();
+    int seen [16];
+    int slot;
+    foreach (seen[s]) seen[s] = 0;
+    for (int k = 0; k < fakeram_backdoor_pkg::attached.size(); k++) begin
+      slot = fakeram_backdoor_pkg::attached[k];
+      if (slot >= 0 && slot < 16) seen[slot]++;
+    end
+    foreach (seen[s]) begin
+      if (seen[s] != 1) fail($sformatf("%0d SRAM models take backdoor loads for bank %0d of partition %0d", seen[s], s % 4, s / 4));
+    end
+  endtask
+
+  function automatic logic [63:0] bytes_below(input logic [23:0] high, input int below);
+    return {high, 40'd0} - 64'(below);
+  endfunction
+
+  function automatic logic [47:0] packets_below(input logic [7:0] high, input int below);
+    return {high, 40'd0} - 48'(below);
+  endfunction
+
+  task automatic backdoor_load(input int n, input logic [63:0] bytes, input logic [47:0] packets,
+                               input logic [127:0] flip = '0);
+    logic [11:0] index;
+    index = 12'(n);
+    fakeram_backdoor_pkg::load(int'(index[1:0]), int'(index[3:2]), {index[11:8], index[7:4]},
+                               hsiao_encode({8'd0, packets, bytes}) ^ flip);
+    scoreboard_set(n, bytes, packets);
+    touched[n] = 1'b1;
+  endtask
+
+  task automatic backdoor_wait(input string what);
+    int count;
+    count = 0;
+    while (fakeram_backdoor_pkg::waiting() > 0 && count < 8) begin
+      step();
+      count++;
+    end
+    if (fakeram_backdoor_pkg::waiting() > 0) fail($sformatf("%0d backdoor loads of %s not taken", fakeram_backdoor_pkg::waiting(), what));
+    steps(2);
+  endtask
+
+  // counter wrap and the high count bits
+  task automatic test_wrap();
+    logic [23:0] plain_high [6];
+    int plain_below [6];
+    logic [7:0] plain_packet_high [6];
+    int plain_len [6];
+    logic [23:0] chain_high [5];
+    logic [7:0] chain_packet_high [5];
+    int spacings [6];
+    int plain [6][16];
+    int chain [6][5];
+    int flipped [2][32];
+    int position;
+    int i;
+    logic [127:0] flip;
+    logic [255:0] bits;
+
+    plain_high = '{24'h000000, 24'h000000, 24'h010000, 24'h555555, 24'hAAAAAA, 24'hFFFFFF};
+    plain_below = '{1000, 5000, 1000, 1000, 1000, 1000};
+    plain_packet_high = '{8'h00, 8'h00, 8'h01, 8'h55, 8'hAA, 8'hFF};
+    plain_len = '{1000, 16383, 1001 + random_below(15383), 1001 + random_below(15383), 1001 + random_below(15383), 16383};
+    chain_high = '{24'h000000, 24'h010000, 24'h555555, 24'hAAAAAA, 24'hFFFFFF};
+    chain_packet_high = '{8'h00, 8'h01, 8'h55, 8'hAA, 8'hFF};
+    spacings = '{1, 2, 3, 4, 5, 6};
+
+    check_vectors();
+    check_backdoor();
+    wait_init_done("power-up");
+    if (desc_ready !== 1'b1) fail("desc_ready low after the init sweep");
+
+    // Plain updates carry from bit 40 up: the byte counts go from
+    // {high, 40'd0} - below to {high, 40'd0} + len - below and the packet
+    // counts from {high, 40'd0} - 1 to {high, 40'd0}. One descriptor reaches
+    // one counter in each of the 16 banks.
+    drain();
+    for (int p = 0; p < 6; p++) begin
+      for (int b = 0; b < 16; b++) begin
+        plain[p][b] = 256 * (p + 1) + 16 * ((3 * p + b) % 16) + b;
+        backdoor_load(plain[p][b], bytes_below(plain_high[p], plain_below[p]), packets_below(plain_packet_high[p], 1));
+      end
+    end
+    backdoor_wait("plain counters");
+    for (int p = 0; p < 6; p++) check_counter(plain[p][(5 * p) % 16], 1'b0, 1'b1, "read of a loaded counter");
+    for (int p = 0; p < 6; p++) begin
+      bits = '0;
+      for (int b = 0; b < 16; b++) bits[plain[p][b] % 256] = 1'b1;
+      send_bits(bits, p + 1, plain_len[p]);
+    end
+    drain();
+    for (int p = 0; p < 6; p++) begin
+      for (int b = 0; b < 16; b++) check_counter(plain[p][b], 1'b0, 1'b1, "read after a wrap or a carry past bit 40");
+    end
+    for (int p = 0; p < 6; p++) begin
+      for (int b = 0; b < 16; b++) check_counter(plain[p][b], 1'b1, 1'b1, "read-and-clear after a wrap or a carry past bit 40");
+    end
+
+    // Four updates of one counter at each descriptor spacing, forwarded from
+    // one to the next. The second carries, so the forwarded states hold
+    // {high, 40'd0} - 1 and {high, 40'd0} in their upper bits.
+    drain();
+    foreach (spacings[d]) begin
+      for (int p = 0; p < 5; p++) begin
+        chain[d][p] = 256 * (8 + p) + 16 * spacings[d] + (5 * d + 3 * p) % 16;
+        backdoor_load(chain[d][p], bytes_below(chain_high[p], 15000), packets_below(chain_packet_high[p], 2));
+      end
+    end
+    backdoor_wait("forwarded counters");
+    foreach (spacings[d]) begin
+      for (int p = 0; p < 5; p++) begin
+        for (int j = 0; j < 4; j++) send_update(chain[d][p], 8000 + random_below(7000), j == 0 ? 12 : spacings[d] - 1);
+      end
+    end
+    drain();
+    foreach (spacings[d]) begin
+      for (int p = 0; p < 5; p++) begin
+        check_counter(chain[d][p], 1'b0, 1'b1, $sformatf("read after four updates %0d apart across a carry", spacings[d]));
+        check_counter(chain[d][p], 1'b1, 1'b1, $sformatf("read-and-clear after four updates %0d apart across a carry", spacings[d]));
+      end
+    end
+
+    // Single flips in byte bits 40 to 63 and packet bits 40 to 47. A command
+    // corrects a wrapped count, and an update corrects a count at its wrap
+    // before it adds.
+    drain();
+    for (int k = 0; k < 32; k++) begin
+      position = (k < 24) ? 40 + k : 64 + 40 + (k - 24);
+      flip = 128'd1 << position;
+      i = (37 * k) % 256;
+      flipped[0][k] = 256 * 13 + i;
+      flipped[1][k] = 256 * 14 + i;
+      backdoor_load(flipped[0][k], 64'(16'h1234 + k), 48'(k + 1), flip);
+      backdoor_load(flipped[1][k], bytes_below(24'h000000, 1000), packets_below(8'h00, 1), flip);
+    end
+    backdoor_wait("flipped counters");
+    for (int k = 0; k < 32; k++) begin
+      position = (k < 24) ? 40 + k : 64 + 40 + (k - 24);
+      expect_command(flipped[0][k], k % 2 == 1, 5'b01010, $sformatf("command on a flip in word bit %0d", position));
+      corr_expected++;
+    end
+    expect_counts("flips found by commands");
+    bits = '0;
+    for (int k = 0; k < 32; k++) bits[flipped[1][k] % 256] = 1'b1;
+    send_bits(bits, 14, 1000 + random_below(15384));
+    drain();
+    corr_expected += 32;
+    expect_counts("flips found by updates");
+    for (int k = 0; k < 32; k++) check_counter(flipped[1][k], 1'b0, 1'b1, "read after an update corrected a flip and wrapped");
+    check_touched(0);
+    expect_counts("end of the wrap run");
   endtask
 
   // main sequence
@@ -2574,7 +2771,15 @@ module ambleside_acct_tb;
 
   initial begin
     @(test_go);
-    if (!(test_name inside {"workload", "traffic", "hazard", "ecc", "ecc_sweep", "corner", "axi", "reset_core", "reset_ctl", "reset_sweep"})) begin
+    if (test_name == "wrap") begin
+      test_wrap();
+      ->test_done;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (!(test_name inside {"workload", "traffic", "hazard", "ecc", "ecc_sweep", "corner", "axi", "reset_core", "reset_ctl", "reset_sweep", "wrap"})) begin
       fail($sformatf("no test named %s", test_name));
       ->test_done;
     end
