@@ -422,8 +422,12 @@ module acct_ctl_port
   end
 
   // result copy
+  // A new command clears the old result, so that one that ends with error reads zero.
   always_ff @(posedge ctl_clk) begin
     if (!ctl_rst_n) begin
+      result_bytes_copy <= '0;
+      result_packets_copy <= '0;
+    end else if (command_start) begin
       result_bytes_copy <= '0;
       result_packets_copy <= '0;
     end else if (result_load) begin
