@@ -162,8 +162,9 @@ Counter commands
 A write to ``CMD`` with any strobe bit set starts a read (``[16]`` = 0) or a
 read-and-clear (``[16]`` = 1) of the counter ``CMD[11:0]``. Bytes whose strobe
 is clear keep their old value. Starting a command clears done, error,
-corrected and uncorrectable. ``CMD_STATUS`` then reads busy until the result
-has been copied into the four ``RESULT`` registers, and then done. Corrected
+corrected and uncorrectable, and the four ``RESULT`` registers read zero from
+then on. ``CMD_STATUS`` then reads busy until the result has been copied into
+the four ``RESULT`` registers, and then done. Corrected
 (``[3]``) is set when the command itself read the word from the SRAM and
 corrected a single-bit error in it, and uncorrectable (``[4]``) when the word
 held an uncorrectable error, read by the command or inherited from an
