@@ -414,3 +414,40 @@ handoff: layout $(PARTITION_VIEWS) $(TOP_HANDOFF_VIEWS)
 	cp $(BUILD)/acct_partition/audit.txt $(HANDOFF)/acct_partition/
 	cp $(BUILD)/ambleside_acct/audit.txt $(HANDOFF)/ambleside_acct/
 	@ls -R $(HANDOFF)
+
+
+# ---------------------------------------------------------------- added cells
+
+# Cells that each level's layout adds to its synthesized netlist, by kind and
+# cause, read from the final DEF. A level fails when one of its files is
+# missing, when its counts do not add up to the synthesis report and the final
+# netlist, or when the layout holds cells of another synthesis run.
+# ADDED_CELLS_DEF_<level> points a level at another DEF.
+ADDED_CELLS := $(BUILD)/added_cells
+ADDED_CELLS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+ADDED_CELLS_RUN := openroad -python -no_splash -threads 2 -exit scripts/added_cells.py
+
+# $(1) level, $(2) macro LEFs
+define added_cells_level
+ADDED_CELLS_DEF_$(1) ?= $(BUILD)/$(1)/final.def
+
+.PHONY: added-cells-$(1)
+added-cells-$(1):
+	@mkdir -p $(ADDED_CELLS)
+	@rm -f $(ADDED_CELLS)/$(1).txt
+	@for file in $(ADDED_CELLS_LEFS) $(2) $$(ADDED_CELLS_DEF_$(1)) $(BUILD)/$(1)/final.v \
+	  $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/results.txt flow/$(1).json; do \
+	  [ -f $$$$file ] || { echo "added-cells: FAIL $(1), missing $$$$file"; exit 1; }; done
+	$(ADDED_CELLS_RUN) --level $(1) --def $$(ADDED_CELLS_DEF_$(1)) --netlist $(BUILD)/$(1)/synth/netlist.v \
+	  --synthesis-results $(BUILD)/$(1)/synth/results.txt --final-netlist $(BUILD)/$(1)/final.v \
+	  --settings flow/$(1).json $(addprefix --lef ,$(ADDED_CELLS_LEFS) $(2)) --out $(ADDED_CELLS)/$(1).txt \
+	  > $(ADDED_CELLS)/$(1).log 2>&1 || { grep "^added_cells:" $(ADDED_CELLS)/$(1).log || tail -20 $(ADDED_CELLS)/$(1).log; exit 1; }
+	@grep -q "^added_cells: PASS $(1):" $(ADDED_CELLS)/$(1).txt || { echo "added-cells: FAIL $(1), no verdict in $(ADDED_CELLS)/$(1).txt"; exit 1; }
+	@grep "^added_cells:" $(ADDED_CELLS)/$(1).txt
+endef
+
+$(eval $(call added_cells_level,acct_partition,$(LEF_DIR)/fakeram_256x128.lef))
+$(eval $(call added_cells_level,ambleside_acct,$(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/acct_partition/acct_partition.lef))
+
+.PHONY: added-cells
+added-cells: added-cells-acct_partition added-cells-ambleside_acct
