@@ -144,7 +144,10 @@ The review findings are numbered as in the Design review document.
        the result, and cleared or not), and it may change only once along the
        sweep. Each swept command follows a read of another counter that leaves
        its count in ``RESULT``, and where the outcome is error, ``CMD_STATUS``
-       must read done and error and all four ``RESULT`` registers zero.
+       must read done and error and all four ``RESULT`` registers zero. The
+       control reset cuts a counter of bank 0 in partition 0 while address 0
+       of that bank, where the cleared ``CMD`` register points, holds a count.
+       That count is read exactly after every cut and must not have changed.
      - 3
    * - ``+test=wrap``
      - Counter words near their wrap are loaded through the SRAM backdoor

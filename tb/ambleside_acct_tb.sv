@@ -2398,6 +2398,7 @@ module ambleside_acct_tb;
   task automatic reset_sweep(input int kind, input int life);
     int n;
     int ahead;
+    int address_zero;
     logic [63:0] value_bytes;
     logic [47:0] value_packets;
     logic [31:0] previous [4];
@@ -2413,6 +2414,14 @@ module ambleside_acct_tb;
 
     name = (kind == 0) ? "core reset" : (kind == 1) ? "control reset" : "both resets";
     n = 256 * (3 + kind) + 16 * 5 + 6 + kind;
+
+    // A control reset clears the CMD register, and with it the command address
+    // sent to the partitions, while the command it sent still runs. That sweep
+    // takes a counter of bank 0 in partition 0 and keeps a count at address 0
+    // of the same bank, where the cleared register points. The cut command
+    // must leave that count alone.
+    if (kind == 1) n = 256 * 4 + 16 * 5;
+    address_zero = n & 15;
     ahead = n + 1;
     ran_before = 1'b0;
     done_before = 1'b0;
@@ -2421,6 +2430,7 @@ module ambleside_acct_tb;
       send_update(n, 1 + random_below(16383));
       send_update(n, 1 + random_below(16383), 3);
       send_update(ahead, 1 + random_below(16383));
+      if (kind == 1) send_update(address_zero, 1 + random_below(16383));
       drain(40);
       value_bytes = expected_bytes(n);
       value_packets = expected_packets(n);
@@ -2475,6 +2485,8 @@ module ambleside_acct_tb;
           ran_before |= ran;
           cut_seen |= !ran;
           scoreboard_set(n, result.bytes, result.packets);
+          check_counter(address_zero, 1'b0, 1'b1, $sformatf("read after a %s %0d cycles into a read-and-clear of %0d",
+                                                            name, k, n));
         end
       end
     end
