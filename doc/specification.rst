@@ -585,10 +585,12 @@ partitions, which is why its record counts 35 chains.
 
 The reset synchronizers stay off the chains, and ``scan_mode`` bypasses them
 so that the tester drives the domain resets from the pins. The flow times
-shift with ``scan_en`` and ``scan_mode`` left free, and only the sign-off
-constraints hold them by case analysis. With ``scan_en`` held at one, the
-timer passes no clock edge through the kit's clock gate, and the flow would
-repair no chain hold behind the gates.
+shift with ``scan_en`` and ``scan_mode`` left free, so that repair sees the
+capture and the shift paths together, and only the sign-off constraints hold
+them by case analysis. With ``scan_en`` held at one, the timers of the
+sign-off and of the flat check still pass the clock through the kit's gate,
+so every flop behind a gate is timed in ``shift`` too (run record Shift
+timing behind the clock gates).
 
 Power and IR drop
 -----------------

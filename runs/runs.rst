@@ -21,10 +21,12 @@ place-4                f2c2349    ambleside_acct placement      -9.8      -9.8  
 place-5                3ece68d    acct_partition finish         +30.5     0        +7.7   0        0     9,878      `Partition back end`_
 route-R0               f243011    ambleside_acct global route   -564.7    -869,138 -28.9  13       \-    78,323     `Top back end`_
 route-R8               3ece68d    ambleside_acct finish         +36.0     0        +10.9  0        0     78,790     `Top back end`_
-signoff-part-2         0547a47    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,817      `First full sign-off`_
+signoff-part-2         0547a47    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,878      `First full sign-off`_
 signoff-top-1          b8e9158    ambleside_acct sign-off FAIL  +42.6     0        +10.7  0        0     78,790     `First full sign-off`_
 signoff-top-2          0547a47    ambleside_acct sign-off PASS  +71.6     0        +10.3  0        0     78,773     `First full sign-off`_
 signoff-clean          fc38594    both levels    sign-off PASS  +36.3     0        +7.6   0        0     \-         `First full sign-off`_
+signoff-part-3         8277d8b    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,878      `Closure`_
+signoff-top-3          8277d8b    ambleside_acct sign-off PASS  +54.7     0        +11.1  0        0     78,870     `Closure`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -33,3 +35,4 @@ signoff-clean          fc38594    both levels    sign-off PASS  +36.3     0     
 .. _Top back end: top_route.rst
 .. _First full sign-off: signoff_first.rst
 .. _RTL freeze: rtl_freeze.rst
+.. _Closure: closure.rst
