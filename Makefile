@@ -381,11 +381,49 @@ bumps-check: $(BUILD)/ambleside_acct/final.def
 
 # ---------------------------------------------------------------- hand-off
 
-# GDS, netlist, parasitics, LEF, Liberty by corner and constraints by mode of
-# each level, with the cell list and the audit of the final netlists.
+# Each level's views for chip integration, in build/handoff/LEVEL with a
+# MANIFEST.txt: GDS, LEF and netlist, the parasitics and Liberty of every corner
+# that sign-off timed, constraints of each mode and corner written by the timer
+# and read back against the sign-off slack, the cell list, the audit and the
+# figures of the sign-off run. Sessions and their logs stay in build/handoff/work.
 HANDOFF := $(BUILD)/handoff
+HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+SIGNOFF_RUNS := $(BUILD)/signoff
+SIGNOFF_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_THREADS := 4
+HANDOFF_WRITER := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_READER := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_VERSIONS = $(shell openroad -version) $(shell sta -version)
 TOP_HANDOFF_VIEWS := $(BUILD)/ambleside_acct/handoff/ambleside_acct.lef \
   $(foreach corner,ss tt ff,$(BUILD)/ambleside_acct/handoff/ambleside_acct_$(corner).lib)
+
+# The top times each partition by its views. CORNER stands for ss, tt or ff.
+HANDOFF_LEF_ambleside_acct := $(word 1,$(PARTITION_VIEWS))
+HANDOFF_LIBERTY_ambleside_acct := $(BUILD)/acct_partition/acct_partition_CORNER.lib
+HANDOFF_READBACK_LIBERTY_ambleside_acct := $(HANDOFF)/acct_partition/acct_partition_CORNER.lib
+HANDOFF_READBACK_NEEDS_ambleside_acct := $(HANDOFF_WORK)/acct_partition/views.stamp
+
+handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
+handoff_at = $(subst CORNER,$(call handoff_lower,$(2)),$(1))
+
+# The kit's Liberty of one corner as sign-off reads it, and the macros. The
+# sign-off run reads the sequential cells from copies of its own, in which the
+# clock gates' falling CLK to GCLK arc has no when condition: the timer turns
+# that arc off while the test enable is held at one, and would then time no
+# flop behind a gate in shift. Both sessions read the same copies.
+# $(1) level, $(2) corner
+handoff_liberty = $(foreach vt,RVT LVT SLVT,\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
+  $(SIGNOFF_RUNS)/$(1)/liberty$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) $(MACRO_LIBS)
+
+# $(1) level, $(2) suffix after LEVEL_MODE_CORNER
+handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(call handoff_lower,$(corner))$(2)))
 
 $(BUILD)/ambleside_acct/handoff.stamp: FORCE $(BUILD)/ambleside_acct/final.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(BUILD)/ambleside_acct/final.odb \
@@ -398,22 +436,80 @@ $(TOP_HANDOFF_VIEWS) &: $(BUILD)/ambleside_acct/handoff.stamp
 	    || { tail -30 $(BUILD)/ambleside_acct/handoff_$$corner.log; exit 1; }; \
 	done
 
+# One mode and corner: the timer writes the constraints in a session set up as
+# sign-off's, and a fresh session reads them back on the hand-off's own files.
+# $(1) level, $(2) mode, $(3) corner
+define handoff_session
+$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(BUILD)/$(1)/final.v LEFS="$(GDS_KIT_LEFS) $(HANDOFF_LEF_$(1))" \
+	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(3))" \
+	  SPEF=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef OUT=$$@ SLACKS=$$(basename $$@).tsv \
+	  $(HANDOFF_WRITER) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
+
+$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).readback.tsv: $(HANDOFF_WORK)/$(1)/views.stamp \
+  $(HANDOFF_READBACK_NEEDS_$(1)) scripts/handoff_check.tcl scripts/handoff_slacks.tcl
+	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_READBACK_LIBERTY_$(1)),$(3))" \
+	  SPEF=$(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(3)).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc \
+	  SLACKS=$$@ $(HANDOFF_READER) scripts/handoff_check.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
+endef
+
+# $(1) level, $(2) its LEF and Liberty views, $(3) options that mark Liberty as an estimate
+define handoff_level
+# The sign-off run must be of this layout; its summary is rewritten only when it changes.
+$(HANDOFF_WORK)/$(1)/signoff.txt: FORCE $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+	$(PYTHON) scripts/handoff_manifest.py signoff --level $(1) --report $(SIGNOFF_RUNS)/$(1)/report.json \
+	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $$@
+
+$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE $(HANDOFF_WORK)/$(1)/signoff.txt $(BUILD)/$(1)/final.v $(HANDOFF_LEF_$(1)) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)))
+	@$(PYTHON) scripts/stamp.py $$@ scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl $(BUILD)/$(1)/final.v \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(SIGNOFF_HELPER) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef \
+	    $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)) $(filter $(SIGNOFF_RUNS)/%,$(call handoff_liberty,$(1),$(corner)))) \
+	  $(HANDOFF_LEF_$(1)) --text "$$(HANDOFF_VERSIONS) $(GDS_KIT_LEFS) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(filter-out $(SIGNOFF_RUNS)/%,$(call handoff_liberty,$(1),$(corner))))"
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_session,$(1),$(mode),$(corner)))))
+
+# The folder is collected afresh and checked before the readback.
+$(HANDOFF_WORK)/$(1)/views.stamp: $(call handoff_sessions,$(1),.sdc) $(HANDOFF_WORK)/$(1)/signoff.txt \
+  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(2) $(CELLS)/approved.txt $(SIGNOFF_RUNS)/$(1)/report.json \
+  scripts/handoff_manifest.py scripts/handoff_compare.py
+	rm -rf $(HANDOFF)/$(1)
+	mkdir -p $(HANDOFF)/$(1)/source
+	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
+	cp $(filter %.lef,$(2)) $(HANDOFF)/$(1)/$(1).lef
+	for corner in $(HANDOFF_CORNERS); do \
+	  cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$${corner,,}.spef; done
+	$(PYTHON) scripts/handoff_manifest.py liberty --netlist $(BUILD)/$(1)/final.v $(3) --out $(HANDOFF)/$(1) \
+	  $(filter %.lib,$(2))
+	cp $(call handoff_sessions,$(1),.sdc) $(HANDOFF)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(HANDOFF)/$(1)/source/
+	cp $(CELLS)/approved.txt $(HANDOFF_WORK)/$(1)/signoff.txt $(HANDOFF)/$(1)/
+	$(MAKE) --no-print-directory audit-$(1) PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
+	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v -o $(BUILD)/$(1)/final.v
+	cp $(BUILD)/$(1)/audit.txt $(HANDOFF)/$(1)/
+	$(PYTHON) scripts/handoff_compare.py sdc $(addprefix $(HANDOFF)/$(1)/,$(notdir $(call handoff_sessions,$(1),.sdc)))
+	touch $$@
+
+$(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_sessions,$(1),.readback.tsv)
+	$(PYTHON) scripts/handoff_compare.py slack --level $(1) --report $(SIGNOFF_RUNS)/$(1)/report.json \
+	  --work $(HANDOFF_WORK)/$(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/$(1)/timing.txt
+	$(PYTHON) scripts/handoff_manifest.py manifest --level $(1) --dir $(HANDOFF)/$(1) \
+	  --report $(SIGNOFF_RUNS)/$(1)/report.json --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+
+.PHONY: handoff-$(1)
+handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt
+endef
+
+$(eval $(call handoff_level,acct_partition,$(PARTITION_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64))
+$(eval $(call handoff_level,ambleside_acct,$(TOP_HANDOFF_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64 --blocks acct_partition))
+
 .PHONY: handoff
-handoff: layout $(PARTITION_VIEWS) $(TOP_HANDOFF_VIEWS)
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/acct_partition $(HANDOFF)/ambleside_acct $(HANDOFF)/cells
-	for level in acct_partition ambleside_acct; do \
-	  cp $(BUILD)/$$level/final.gds $(BUILD)/$$level/final.v $(BUILD)/$$level/final.spef $(HANDOFF)/$$level/; \
-	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc constraints/$$level.flow.sdc $(HANDOFF)/$$level/; \
-	done
-	cp $(PARTITION_VIEWS) $(HANDOFF)/acct_partition/
-	cp $(TOP_HANDOFF_VIEWS) $(HANDOFF)/ambleside_acct/
-	cp $(CELLS)/approved.txt $(HANDOFF)/cells/
-	$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
-	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v
-	cp $(BUILD)/acct_partition/audit.txt $(HANDOFF)/acct_partition/
-	cp $(BUILD)/ambleside_acct/audit.txt $(HANDOFF)/ambleside_acct/
-	@ls -R $(HANDOFF)
+handoff: handoff-acct_partition handoff-ambleside_acct
+	@echo "handoff: $(HANDOFF)/acct_partition and $(HANDOFF)/ambleside_acct, each with its MANIFEST.txt"
 
 
 # ---------------------------------------------------------------- added cells

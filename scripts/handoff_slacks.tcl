@@ -1,0 +1,25 @@
+# Worst setup and hold slack of every timed endpoint, for the hand-off sessions
+
+# One line an endpoint and side: max or min, 1 for a port, slack in ns, name
+proc write_endpoint_slacks {path} {
+  set handle [open $path w]
+  foreach side {max min} {
+    set worst [dict create]
+    foreach end [find_timing_paths -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
+      set pin [get_property $end endpoint]
+      set name [get_full_name $pin]
+      set slack [$end slack]
+      if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 1]} {
+        dict set worst $name [list [get_property $pin is_port] $slack]
+      }
+    }
+    if {[dict size $worst] == 0} {
+      error "no timed endpoint for [dict get {max setup min hold} $side]"
+    }
+    dict for {name values} $worst {
+      lassign $values port slack
+      puts $handle [format "%s\t%d\t%.6f\t%s" $side $port [expr {$slack * 1e9}] $name]
+    }
+  }
+  close $handle
+}
