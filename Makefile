@@ -475,12 +475,12 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # The folder is collected afresh and checked before the readback.
 $(HANDOFF_WORK)/$(1)/views.stamp: $(call handoff_sessions,$(1),.sdc) $(HANDOFF_WORK)/$(1)/signoff.txt \
   $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(2) $(CELLS)/approved.txt $(SIGNOFF_RUNS)/$(1)/report.json \
-  scripts/handoff_manifest.py scripts/handoff_compare.py
+  scripts/handoff_manifest.py scripts/handoff_compare.py scripts/lef_outline.py
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/source
 	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	cp $(filter %.lef,$(2)) $(HANDOFF)/$(1)/$(1).lef
+	$(PYTHON) scripts/lef_outline.py --def $(BUILD)/$(1)/final.def --lef $(filter %.lef,$(2)) --out $(HANDOFF)/$(1)/$(1).lef
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$${corner,,}.spef; done
 	$(PYTHON) scripts/handoff_manifest.py liberty --netlist $(BUILD)/$(1)/final.v $(3) --out $(HANDOFF)/$(1) \
