@@ -2,93 +2,140 @@ Integration notes
 =================
 
 ambleside-acct is placed once for each egress pipeline, eight times on the
-router chip. It is a hard L-shaped block in a box of about 456 x 268 um, with
-the northeast 339 x 72 um notched out for the egress modifier's buffer
-memories. The outline figures are estimates until RTL freeze. The ports and
-registers are given in the Interface document, and the design and its
-derivations in the Specification.
+router chip. It is a hard L-shaped block, routed and signed off on its own,
+with four copies of the hardened partition ``acct_partition`` inside it. The
+ports and registers are given in the Interface document and the design and
+its derivations in the Specification. This note says what the chip must
+provide at the block's boundary and what it gets in the hand-off.
 
-The chip must guarantee the clock relation and pin skew, running clocks and
-minimum lengths for the resets, the port budgets, the test-mode controls and
-the bump array that our IR analysis assumes. Each is given in its section
-below.
+Figures here come from the sign-off runs ``signoff-part-3`` and
+``signoff-top-3`` of the run table, unless a figure names another run.
 
-Outline and pins
-----------------
+Outline and keep-outs
+---------------------
 
-All signal pins are on the west edge of the upper arm and the channel, and on
+The block's outline is the L of the figure, in um, with the origin at its
+southwest corner. The northeast notch is not part of the block and is left
+free for the egress modifier's buffer memories.
+
+::
+
+           x=0        112.752                                          439.344
+  y=267.570 +------------+ . . . . . . . . . . . . . . . . . . . . . . . . +
+            |  top logic |                                                 .
+            |  and FIFO  |               notch, free for the chip          .
+  y=195.480 |            +-------------------------------------------------+
+            |                 channel above the partitions                 |
+  y=183.600 +-----------+--+-----------+--+-----------+--+-----------------+
+            |  u_part0  |  |  u_part1  |  |  u_part2  |  |  u_part3        |
+  y=0       +-----------+--+-----------+--+-----------+--+-----------------+
+            0    101.088   112.752        225.504        338.256   439.344
+
+============================== ==============================================
+item                           value
+============================== ==============================================
+bounding box                   439.344 x 267.570 um (117,555 um2)
+notch                          (112.752, 195.480) to (439.344, 267.570),
+                               326.592 x 72.090 um
+area of the L                  94,011 um2
+partitions                     101.088 x 183.600 um each, at x = 0, 112.752,
+                               225.504 and 338.256 um, y = 0
+============================== ==============================================
+
+The block uses every routing layer inside its outline, M1 to M7 for signals
+and M8 and M9 for its power mesh, so the chip routes nothing across it. The
+chip may place and route in the notch freely. A LEF macro is a rectangle, so
+the hand-off LEF gives the block's bounding box as its size and obstructs
+only the L on every layer. ASAP7's technology LEF has no overlap layer that
+could draw the L otherwise, so the memories in the notch overlap the block's
+LEF rectangle, and the chip's floorplan must allow that.
+
+Pins
+----
+
+All signal pins sit on the west edge of the upper arm and the channel, and on
 the south edge at the feet of the three channels between the partitions. No
-pin is placed on the notch edges, on the north edge of the upper arm, on the
-east edge, or on the south edge under a partition.
+pin is placed on the notch edges, the north edge, the east edge, or the south
+edge under a partition. Pins on the west edge alternate between M4 and M6, and
+pins on the south edge between M5 and M7.
 
-======= ============================ ===================================== =======
-edge    span                         pins                                  count
-======= ============================ ===================================== =======
-west    upper arm and channel,       ``clk``, ``ctl_clk``, ``rst_n``,      280
-        y = 184 to 268 um            ``ctl_rst_n``, ``desc_valid``,
-                                     ``desc_ready``, ``desc_bitstring``,
-                                     ``desc_si``, ``desc_len``
-south   channel P0 to P1,            ``s_axi_*`` (106), ``irq``,           130
-        x = 101.1 to 112.8 um        ``scan_mode``, the scan chains of P0
-                                     and of the top
-south   channel P1 to P2,            ``scan_en``, the scan chains of P1    13
-        x = 213.8 to 225.5 um
-south   channel P2 to P3,            the scan chains of P2 and P3          24
-        x = 326.6 to 338.3 um
-======= ============================ ===================================== =======
+======= ================================ ====================================== =====
+edge    span                             pins                                   count
+======= ================================ ====================================== =====
+west    y = 183.7 to 258.5 um            ``clk``, ``ctl_clk``, ``rst_n``,       280
+                                         ``ctl_rst_n`` (y = 183.7 to 190.6),
+                                         ``desc_*`` (y = 230.2 to 258.5)
+south   x = 101.2 to 112.6 um,           ``s_axi_*`` (106), ``irq``,            130
+        channel of P0 and P1             ``scan_mode``, the chains of P0
+                                         and of the top
+south   x = 214.2 to 225.0 um,           ``scan_en``, the chains of P1          13
+        channel of P1 and P2
+south   x = 327.0 to 337.8 um,           the chains of P2 and P3                24
+        channel of P2 and P3
+======= ================================ ====================================== =====
 
-The block uses all routing layers up to M9 inside its outline (M1 to M7 for
-signals, M8 and M9 for its power mesh), so the chip routes no signal across
-it. The notch is outside the block and is free for the chip.
+The LEF gives every pin's exact shape. ``VDD`` and ``VSS`` are pins on the M9
+straps of the mesh.
 
-Clocks and resets
------------------
+Clocks
+------
 
 ``clk`` is the 1.1 GHz core clock (909 ps). ``ctl_clk`` must come from the
 same source, divided by 2, with its rising edges on every other rising edge of
-``clk``. Either parity of ``clk`` edge may be chosen. The block times all
-paths between the two as a synchronous 2:1 pair and has no synchronizer
+``clk``. Either parity of ``clk`` edge may be chosen. The block times every
+path between the two as a synchronous 2:1 pair and has no synchronizer
 between them.
 
 The skew between the ``clk`` and ``ctl_clk`` pins must stay within 20 ps at
 every corner and in both modes. The two clocks enter on separate ports, so our
-timing cannot see how the chip's branches to them differ, and no synchronizer
-absorbs the difference. Our constraints add the 20 ps to the uncertainty
-between the two clocks (47 ps for setup, 28 ps for hold). A larger skew would
-break hold paths that we closed at small slack. For scale, 200 ps of
-unshared branch at 5% OCV is already 20 ps, so the chip should split the two
-clocks as close to our pins as it can.
+timing cannot see how the chip's branches to them differ. Our constraints add
+the 20 ps to the uncertainty between the two clocks (47 ps for setup, 28 ps
+for hold). For scale, 200 ps of unshared branch at 5% OCV is already 20 ps, so the chip
+should split the two clocks as close to our pins as it can.
 
-Our clock pins are sinks of the chip's tree. The Liberty model gives our
-insertion delay at each clock pin, and the chip drives both pins early by it,
-so that our port registers line up with the chip's registers.
+Our clock pins are sinks of the chip's tree. The Liberty views give the
+insertion delay from each clock pin to our registers, and the port budgets
+below are measured against the mean clock arrival at our port registers, so
+the chip balances its tree to those views.
+
+In scan shift the tester drives the same 10 ns clock into both pins, in phase,
+with the chip's divider bypassed. The 20 ps skew limit holds there as well.
+
+Resets
+------
 
 ``rst_n`` (core) and ``ctl_rst_n`` (control) are active low and asynchronous
 at the pins. Each is synchronized inside the block, on assertion and on
 release. The chip must keep both clocks running while either reset is low, and
-must hold each reset low for at least its minimum length:
+hold each reset low for at least its minimum length. The resets may be applied
+alone or together.
 
-================ ============================== =============================
-reset            minimum low time               equal to
-================ ============================== =============================
-``rst_n``        16 ``clk`` cycles              about 14.5 ns
-``ctl_rst_n``    8 ``ctl_clk`` cycles           about 14.5 ns
-================ ============================== =============================
+================ ===================== ===================================================
+reset            minimum low time      what it clears
+================ ===================== ===================================================
+``rst_n``        16 ``clk`` cycles     the FIFO, compactor, distributor, all four
+                 (about 14.5 ns)       partitions, ``SET_ENABLE``, the ECC counts and log
+                                       and an armed injection. After release every
+                                       counter is zeroed in 256 cycles, with
+                                       ``desc_ready`` low until then.
+``ctl_rst_n``    8 ``ctl_clk`` cycles  the AXI port and the control-domain registers,
+                 (about 14.5 ns)       and ``irq`` falls. Counting goes on.
+================ ===================== ===================================================
 
-The resets may be applied alone or together. After ``rst_n`` is released the
-block zeroes its counters for 256 cycles and keeps ``desc_ready`` low until it
-has done so.
+The Interface document (section Resets) gives the outcome of a transfer or a
+command in flight at either reset.
 
 Port budgets
 ------------
 
 The chip must meet these budgets at our pins. They are measured against the
 mean clock arrival at our port registers, and the minimum external delay is
-zero at all ports.
+zero at every port. The ``func`` budgets are the specification's, and the
+``shift`` ones are 40% of the tester period.
 
-============================== ========= ============ =================================
+============================== ========= ============ ====================================
 ports                          mode      clock        the chip's share
-============================== ========= ============ =================================
+============================== ========= ============ ====================================
 ``desc_*`` inputs              func      ``clk``      data at our pins within 360 ps
                                                       of the clock edge
 ``desc_ready``                 func      ``clk``      410 ps from our pin to the chip's
@@ -96,34 +143,68 @@ ports                          mode      clock        the chip's share
 ``s_axi_*`` inputs             func      ``ctl_clk``  data at our pins within 900 ps
 ``s_axi_*`` outputs, ``irq``   func      ``ctl_clk``  900 ps from our pin to the chip's
                                                       register, setup included
+``scan_*`` inputs and outputs  func      ``clk``,     100 ps (static in ``func``;
+                                         ``ctl_clk``  ``scan_mode`` on ``ctl_clk``)
+``rst_n``, ``ctl_rst_n``       func      own domain   within one period of that domain
+                                                      to the first synchronizer stage,
+                                                      no hold requirement
 all ports                      shift     tester       4.0 ns in and out
-============================== ========= ============ =================================
+============================== ========= ============ ====================================
 
 Our inputs are timed as driven by a ``BUFx2_ASAP7_75t_R`` and our outputs into
 a 5 fF load. A weaker driver, or a longer wire at an output, must be buffered
 at our pin by the chip.
 
-Power and bumps
----------------
+Power grid and IR drop
+----------------------
 
-The static IR limit of the block is 3% on VDD and on VSS, measured from the
-bumps. We assume that each rail's bumps are 50 um apart and staggered against
-the other rail's, which puts about 40 bumps of each rail over the L. Each bump
-has a 16 um pad, and our IR analysis models it as source points on the M9
-straps under that pad. The drop before the bumps (package and bump) is the
-chip's. A chip bump map that differs from this assumption must be checked by
-rerunning our IR analysis with it. The 256x128 SRAMs are taken at 3 mW each
-and the 64x64 FIFO macros at 1 mW each, active every cycle.
+The block's mesh runs on M8 and M9, straps of 2.0 um every 8.64 um in each
+direction, tied down to M7 straps and to each partition's M6 supply pins. We
+assume the chip's bump array over the block: each rail's bumps 50 um apart,
+the ``VSS`` grid shifted by half a pitch in both directions against the
+``VDD`` grid, each bump with a 16 um pad. The IR analysis feeds each bump as
+source points on the M9 straps under its pad, 67 points for ``VDD`` and 53
+for ``VSS`` over the L. A chip bump map that differs from this must be checked
+by rerunning our IR analysis with it.
+
+The specification allows 3% of static drop on ``VDD`` and on ``VSS`` from
+the bumps to the cells, and we split it into 2.5% for the top and 0.5% inside
+a partition. The block's own drop is given below, and the rest of the 3% is
+left to the chip's package and bumps.
+
+========= ========== ============== =========== ===================
+rail      top        partition      block       left to the chip
+========= ========== ============== =========== ===================
+``VDD``   1.56%      0.41%          1.97%       1.03%
+``VSS``   0.81%      0.40%          1.20%       1.80%
+========= ========== ============== =========== ===================
+
+The SRAMs are taken at 3 mW each and the FIFO macros
+at 1 mW each, active every cycle, and the block draws 79.6 mW in the
+sign-off's workload. Power and drop rest on the typical-only views of the
+SRAMs and register files and are estimates.
 
 Test mode
 ---------
 
-The block has full scan on 29 chains, ``SCAN_CHAINS`` = 4 x 6 + 4 + 1 (six
-for each partition, four for the top's core domain and one for the control
-domain). No chain is longer than 1,500 flops, so a full load takes 1,500 shift
-cycles (15 us at 100 MHz).
+The block has full scan on 29 chains at its ports. The longest holds 903
+flops, so a full load takes 903 shift cycles (9.0 us at 100 MHz). The kit's
+scan flop has only an inverted output, so a chain gives its data at
+``scan_out`` either as shifted in or inverted, as the table says. The scan
+shift check of the sign-off flow shifts every chain on the routed netlists and
+gives the same lengths.
 
-The chip must provide the following in test mode:
+================ ============================== ============ ==========================
+chains           registers                      length       at ``scan_out``
+================ ============================== ============ ==========================
+0 to 4, 6 to 10, the partitions, ``clk``        903 each     inverted
+12 to 16,
+18 to 22
+5, 11, 17, 23    the partitions, ``clk``        902 each     as shifted in
+24 to 26         the top, ``clk``               767 each     inverted
+27               the top, ``clk``               764          as shifted in
+28               the top, ``ctl_clk``           255          inverted
+================ ============================== ============ ==========================
 
 ======================== ==============================================================
 pins                     what the chip drives
@@ -135,26 +216,50 @@ pins                     what the chip drives
 ``scan_en``              high while shifting and low for capture and in functional
                          operation. It is also the test enable of our clock gates.
 ``clk`` and ``ctl_clk``  the same 10 ns tester clock on both pins, in phase, with the
-                         divider bypassed. The 20 ps skew limit holds here as well.
+                         divider bypassed
 ======================== ==============================================================
 
 We time the functional and shift modes only, so capture runs at the tester
-clock and at-speed capture is not covered.
+clock and at-speed capture is not covered. In ``shift`` every flop behind a
+clock gate is timed (run record Shift timing behind the clock gates), which
+needs the clock gate's view described under Hand-off views.
 
 Hand-off views
 --------------
 
-The Makefile builds all views from one clean build.
+``make handoff`` collects the views of each level into ``build/handoff`` after
+``make signoff`` has passed, and ``make release`` runs both from one clean
+build. Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================
-view         contents
+view         contents and what it rests on
 ============ ======================================================================
-GDS          the merged layout of the top, the four partitions and all macros
-LEF          the abstract: the L outline (the notch left free), pins on their
-             edges, routing blockages and the M9 supply pins
-Liberty      timing models at SS (0.63 V, 100 C) and FF (0.77 V, 0 C), with the
-             insertion delay at each clock pin
-netlist      the routed Verilog netlist with the partitions as instances
-SPEF         parasitics at SS and FF, for the top and for the partition
-SDC          one file for each mode, ``func`` and ``shift``, as signed off
+GDS          the merged layout. The top's GDS holds the four partitions. The kit's
+             SRAM and register file have no layout and stay black boxes.
+LEF          the abstract: the outline (the L at the top, the notch left free),
+             pins on their edges and layers, obstructions and the supply pins
+netlist      the routed Verilog netlist, the top with the partitions as instances
+SPEF         parasitics at SS, TT and FF, as the sign-off timed them. The kit
+             has one set of extraction rules, which serves all three corners.
+Liberty      timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with the
+             insertion delay at each clock pin. They are estimates where paths
+             touch the SRAMs or register files, whose views are typical only.
+SDC          one file for each mode and corner, written by the timer from a
+             session set up as the sign-off's, so that port delays are resolved
+             against the clock tree and nothing outside the file is read. The
+             source constraints stand next to them.
+cell list    the approved cell list that the flow built and used
+audit        the audit of the final netlist, with its SLVT share
+sign-off     the verdict lines and main figures of the level's sign-off run
 ============ ======================================================================
+
+The hand-off SDC is read back into a fresh timing session on the hand-off's
+netlist, SPEF and Liberty, and must give the signed-off worst setup and hold
+of each mode and corner within 1 ps, or ``make handoff`` fails. Both the
+session that writes the SDC and the one that reads it back take the kit's
+sequential Liberty as the sign-off does, with the clock gates' falling
+``CLK`` to ``GCLK`` arc unconditioned. With the kit's files as they are,
+OpenSTA turns that arc off while ``scan_en`` is held at one, and in ``shift``
+the partition then has 681 timed endpoints instead of 11,543. The chip's own
+shift timing must account for this.
