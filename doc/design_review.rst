@@ -106,8 +106,10 @@ First review
      - minor
      - The flow times shift with ``scan_en`` and ``scan_mode`` free; only
        the sign-off constraints use case analysis.
-     - sign-off slack in mode ``shift`` at the fast corner (run
-       ``signoff-top-2``, +10.3 ps)
+     - sign-off slack in mode ``shift`` at the fast corner (runs
+       ``signoff-part-3``, +7.6 ps, and ``signoff-top-3``, +11.1 ps), with
+       every gated flop timed (run record Shift timing behind the clock
+       gates)
    * - 12
      - Cells and SRAMs alone already fill 54.1% of the planned partition,
        before taps and hold buffers.
