@@ -27,6 +27,7 @@ signoff-top-2          0547a47    ambleside_acct sign-off PASS  +71.6     0     
 signoff-clean          fc38594    both levels    sign-off PASS  +36.3     0        +7.6   0        0     \-         `First full sign-off`_
 signoff-part-3         8277d8b    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,878      `Closure`_
 signoff-top-3          8277d8b    ambleside_acct sign-off PASS  +54.7     0        +11.1  0        0     78,870     `Closure`_
+release-1.0            de47c60    both levels    release PASS   +36.3     0        +7.6   0        0     \-         `Release 1.0`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -36,3 +37,4 @@ signoff-top-3          8277d8b    ambleside_acct sign-off PASS  +54.7     0     
 .. _First full sign-off: signoff_first.rst
 .. _RTL freeze: rtl_freeze.rst
 .. _Closure: closure.rst
+.. _Release 1.0: release_1_0.rst
