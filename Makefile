@@ -549,3 +549,25 @@ $(eval $(call added_cells_level,ambleside_acct,$(LEF_DIR)/fakeregfile_64x64.lef 
 
 .PHONY: added-cells
 added-cells: added-cells-acct_partition added-cells-ambleside_acct
+
+
+# ---------------------------------------------------------------- formal
+
+# The proof that the core never answers a command with its own error, with
+# every port free and both resets held for their minimum lengths. The same
+# check with the core reset left free must fail. It runs outside CI.
+FORMAL := $(BUILD)/formal
+FORMAL_PROOF := $(FORMAL)/command_error_proof
+FORMAL_BAD := $(FORMAL)/command_error_free_core_reset
+
+.PHONY: formal-command-error
+formal-command-error:
+	mkdir -p $(FORMAL)
+	cd formal && { sby -f -d $(CURDIR)/$(FORMAL_PROOF) command_error.sby proof > $(CURDIR)/$(FORMAL_PROOF).log 2>&1 || true; }
+	@grep -q "^PASS" $(FORMAL_PROOF)/status 2>/dev/null || { tail -20 $(FORMAL_PROOF).log; \
+	  echo "formal-command-error: FAIL, the proof did not pass"; exit 1; }
+	cd formal && { sby -f -d $(CURDIR)/$(FORMAL_BAD) command_error.sby free_core_reset > $(CURDIR)/$(FORMAL_BAD).log 2>&1 || true; }
+	@grep -q "^FAIL" $(FORMAL_BAD)/status 2>/dev/null || { tail -20 $(FORMAL_BAD).log; \
+	  echo "formal-command-error: FAIL, the check did not fail with the core reset left free"; exit 1; }
+	@grep "summary" $(FORMAL_PROOF).log
+	@echo "formal-command-error: PASS, and the check failed with the core reset left free, as expected"
