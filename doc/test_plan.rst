@@ -206,7 +206,8 @@ simulation.
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draws leave these survivors. Each stays listed
+The sign-off command's mutant draws of release 1.0 leave these survivors, one
+in each draw but the partition's main one (30 of 30 caught). Each stays listed
 until a better test catches it.
 
 .. list-table::
@@ -215,29 +216,33 @@ until a better test catches it.
 
    * - mutant
      - why no run catches it
-   * - ``acct_bank_rmw.sv``: one bit of a forwarding select inverted for byte
-       count bit 46; ``acct_part_response.sv``: byte count bit 56 of a result
-       stuck at 0 (partition draw)
-     - Those bits of a byte count are never set in a run, as above. An
-       injected flip there is corrected on the next read, so it cannot set
-       them either.
    * - ``acct_bank_sched.sv``: the load condition of a bank's command
        address register inverted (partition draw)
      - The register then follows the partition's ``cmd_addr`` input in every
-       cycle but the load. The top holds that input steady from one command
-       to the next, so the command address is the same, and a bench that
-       reaches the partition only through the top cannot change it.
+       cycle but the load. Between commands the top holds that input at the
+       ``CMD`` register's value. A control reset does clear it while a sent
+       command still runs, and ``+test=reset_sweep`` cuts a read-and-clear at
+       every cycle and checks that no other counter changes, but at the bank
+       the input changes one cycle after the register has taken the address,
+       so the issued address is the same. A copy of the RTL with the mutant
+       applied by hand passes the extended sweep, and the draws of runs
+       ``signoff-part-3`` and ``release-1.0`` keep it.
    * - ``acct_core_ctl.sv``: the core's own error answer to a command stuck
        at 0 (top draw)
-     - The control side sends a command only when its registered view says
-       the core is out of reset and past its init sweep, and a core reset
-       clears the core side at once, so the core's own error answer appears
-       unreachable from the ports. This rests on reasoning, not on a proof.
+     - The answer is unreachable. A proof from reset with every port free and
+       both resets held for their minimum lengths shows that the core never
+       starts a command while it is not ready (run record Proof of the core's
+       command-error answer, ``make formal-command-error``). The answer stays
+       in the RTL as a guard, and its mutant cannot be caught.
    * - ``acct_clock_gate.sv``: the clock of one queue entry's gate inverted
        (top draw)
      - The entry then loads on the falling edge, half a cycle early, with
        the same data. Without delays no run can see the difference.
 
+The two survivors of the partition's earlier draw that needed high byte
+count bits (a forwarding select of byte bit 46 in ``acct_bank_rmw.sv``,
+byte bit 56 of a result in ``acct_part_response.sv``) are caught by
+``+test=wrap`` since run ``signoff-part-3``.
 
 The vectors are written again with ``python3 model/gen_vectors.py`` after a
 change to the model's code.
