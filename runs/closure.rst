@@ -95,7 +95,8 @@ runs:
   changes one cycle after the register has taken it, so no run through the
   top sees the mutant.
 - ``acct_core_ctl.sv``, the core's own command-error answer stuck at 0 (top,
-  control logic). See the proof record, below.
+  control logic). The run record Proof of the core's command-error answer
+  shows that no sequence at the ports reaches it.
 - ``acct_clock_gate.sv``, the clock of one queue entry's gate inverted (top).
   The entry loads half a cycle early with the same data, which no simulation
   without delays can see.
