@@ -8,8 +8,8 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from the sign-off runs ``signoff-part-3`` and
-``signoff-top-3`` of the run table, unless a figure names another run.
+Figures here come from run ``release-1.0`` of the run table, the release
+build of both levels, unless a figure names another run.
 
 Outline and keep-outs
 ---------------------
