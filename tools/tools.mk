@@ -21,12 +21,14 @@ endef
 # equivalence of a netlist with the RTL, run in the real path of its folder
 # with the inputs one folder below, since the checker refuses links
 # $(1) top, $(2) netlist, $(3) stages, $(4) run folder, $(5) clocks,
-# $(6) inputs held constant (PORT=VALUE), $(7) outputs the netlist lacks, $(8) RTL sources
+# $(6) inputs held constant (PORT=VALUE), $(7) outputs the netlist lacks, $(8) RTL sources,
+# $(9) modules that stay black boxes, as in synthesis
 define prove_equivalence
 rm -rf $(4)
 mkdir -p $(4)/in
 gatesyn ref --top $(1) $(addprefix --lib ,$(EQUIV_LIBS) $(MACRO_LIBS)) --hierarchical \
-  $(addprefix --remove-port ,$(7)) -o $(4)/in/ref.v --findings $(4)/in/ref.findings $(8) > $(4)/ref.log 2>&1
+  $(addprefix --blackbox ,$(9)) $(addprefix --remove-port ,$(7)) -o $(4)/in/ref.v --findings $(4)/in/ref.findings \
+  $(8) > $(4)/ref.log 2>&1
 $(PYTHON) tools/equiv/drop_ports.py $(2) $(4)/in/netlist.v --top $(1) $(addprefix --port ,$(7))
 cp -r $(3) $(4)/in/stages
 $(PYTHON) tools/equiv/job.py --top $(1) --reference in/ref.v --netlist in/netlist.v --stages in/stages \
@@ -34,6 +36,9 @@ $(PYTHON) tools/equiv/job.py --top $(1) --reference in/ref.v --netlist in/netlis
   --budget $(EQUIV_BUDGET) --threads $(EQUIV_THREADS) -o $(4)/job.yaml
 cd $$(realpath $(4)) && { eqcheck --config job.yaml > run.txt 2>&1 || status=$$?; } && grep -h "Verdict" run.txt && exit $${status:-0}
 endef
+
+# the verdict on a netlist that differs, which the self-test expects in run.txt
+EQUIV_DIFFERENCE := Verdict: NOT-EQUIVALENT (exit 1)
 
 # place and route: one stage script of flow/ in a session of its own
 PNR_VERSION := $(shell laypnr -version 2>&1 | head -1)
