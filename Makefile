@@ -116,11 +116,13 @@ audit-selftest: $(CELLS)/approved.txt
 # ---------------------------------------------------------------- equivalence
 
 PARTITION_EQUIV := $(BUILD)/equiv/acct_partition/synth
+TOP_EQUIV := $(BUILD)/equiv/ambleside_acct/synth
 
-equiv: equiv-acct_partition
+equiv: equiv-acct_partition equiv-ambleside_acct
 
-.PHONY: equiv-acct_partition
+.PHONY: equiv-acct_partition equiv-ambleside_acct
 equiv-acct_partition: $(PARTITION_EQUIV).proved
+equiv-ambleside_acct: $(TOP_EQUIV).proved
 
 $(PARTITION_EQUIV).stamp: FORCE $(PARTITION_SYNTH)/netlist.v
 	@$(PYTHON) scripts/stamp.py $@ $(PARTITION_RTL) $(PARTITION_SYNTH)/netlist.v $(EQUIV_SCRIPTS) \
@@ -150,6 +152,46 @@ $(PARTITION_EQUIV).proved: $(PARTITION_EQUIV).stamp
 	rm -f $@
 	$(call prove_equivalence,acct_partition,$(PARTITION_SYNTH)/netlist.v,$(PARTITION_SYNTH)/stages,$(PARTITION_EQUIV),clk,,,$(PARTITION_RTL))
 	touch $@
+
+# The top with its partitions as black boxes, as synthesis saw them, so the
+# partitions and the FIFO macros are compared at their pins. The proof takes
+# seconds, and the budget stops a run that hangs within the quarter hour.
+TOP_EQUIV_BUDGET := 900
+top_equivalence = $(call prove_equivalence,ambleside_acct,$(1),$(TOP_SYNTH)/stages,$(2),clk ctl_clk,,,$(RTL),acct_partition)
+
+$(TOP_EQUIV).stamp $(TOP_EQUIV).proved equiv-selftest-run: EQUIV_BUDGET := $(TOP_EQUIV_BUDGET)
+
+$(TOP_EQUIV).stamp: FORCE $(TOP_SYNTH)/netlist.v
+	@$(PYTHON) scripts/stamp.py $@ $(RTL) $(TOP_SYNTH)/netlist.v $(EQUIV_SCRIPTS) \
+	  --text "$(EQUIV_VERSION) $(EQUIV_BUDGET) $(EQUIV_LIBS)"
+
+$(TOP_EQUIV).proved: $(TOP_EQUIV).stamp
+	rm -f $@
+	$(call top_equivalence,$(TOP_SYNTH)/netlist.v,$(TOP_EQUIV))
+	touch $@
+
+# The proof must refuse a copy of the top's netlist in which the first AND2 of
+# the compactor is an OR2, and refuse it with a difference, not for another
+# reason. The run goes through a make of its own, so that its exit is caught.
+EQUIV_SELFTEST := $(BUILD)/equiv/selftest
+
+.PHONY: equiv-selftest equiv-selftest-run
+equiv-selftest: $(TOP_SYNTH)/netlist.v
+	@rm -rf $(EQUIV_SELFTEST)
+	@mkdir -p $(EQUIV_SELFTEST)
+	@awk '/^module acct_compactor\(/ { inside = 1 } \
+	  inside && !swapped && /^ +AND2x2_ASAP7_75t_/ { \
+	    sub(/AND2x2_/, "OR2x2_"); swapped = 1; print "equiv-selftest: changed to " $$1 " " $$2 > "/dev/stderr" } \
+	  /^endmodule/ { inside = 0 } { print } END { exit !swapped }' $< > $(EQUIV_SELFTEST)/netlist.v
+	@if $(MAKE) --no-print-directory equiv-selftest-run > $(EQUIV_SELFTEST)/make.txt 2>&1; then \
+	  echo "equiv-selftest: FAIL, the proof passed a netlist with one gate changed"; exit 1; fi
+	@grep -qF "$(EQUIV_DIFFERENCE)" $(EQUIV_SELFTEST)/run/run.txt 2>/dev/null || { tail -20 $(EQUIV_SELFTEST)/make.txt; \
+	  echo "equiv-selftest: FAIL, the proof failed for another reason"; exit 1; }
+	@grep -hF "$(EQUIV_DIFFERENCE)" $(EQUIV_SELFTEST)/run/run.txt
+	@echo "equiv-selftest: PASS, the proof refused the changed gate as expected"
+
+equiv-selftest-run:
+	$(call top_equivalence,$(EQUIV_SELFTEST)/netlist.v,$(EQUIV_SELFTEST)/run)
 
 
 # ---------------------------------------------------------------- layout
@@ -342,9 +384,9 @@ include scripts/checks.mk
 # ---------------------------------------------------------------- sign-off
 
 # Both levels to GDS, the sign-off command on each (partition first, since the
-# top reads its verdict), the audit of the final netlists and the project's
-# own checks on the routed layouts. Every step runs; the target fails at the
-# end if any of them failed.
+# top reads its verdict), the equivalence proofs of both synthesized netlists,
+# the audit of the final netlists and the project's own checks on the routed
+# layouts. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
@@ -352,7 +394,7 @@ SIGNOFF_LOG := $(BUILD)/signoff.log
 .PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
 signoff: layout
 	@rm -f $(SIGNOFF_LOG)
-	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check; do \
+	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition equiv-ambleside_acct; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
 	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v || echo "audit FAIL" >> $(SIGNOFF_LOG)
