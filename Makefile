@@ -495,7 +495,7 @@ $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).readback.tsv: $(HANDOF
 	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v \
 	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_READBACK_LIBERTY_$(1)),$(3))" \
 	  SPEF=$(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(3)).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc \
-	  SLACKS=$$@ $(HANDOFF_READER) scripts/handoff_check.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
+	  SLACKS=$$@ PATHS=$$(basename $$(basename $$@)).paths.rpt $(HANDOFF_READER) scripts/handoff_check.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 endef
 
 # $(1) level, $(2) its LEF and Liberty views, $(3) options that mark Liberty as an estimate
@@ -551,8 +551,12 @@ endef
 $(eval $(call handoff_level,acct_partition,$(PARTITION_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64))
 $(eval $(call handoff_level,ambleside_acct,$(TOP_HANDOFF_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64 --blocks acct_partition))
 
+# The readback sessions also report the worst paths, which the run records
+# quote in short.
 .PHONY: handoff
 handoff: handoff-acct_partition handoff-ambleside_acct
+	$(PYTHON) scripts/worst_paths.py --work $(HANDOFF_WORK) --levels acct_partition ambleside_acct \
+	  --modes $(HANDOFF_MODES) --out $(HANDOFF_WORK)/worst_paths.txt
 	@echo "handoff: $(HANDOFF)/acct_partition and $(HANDOFF)/ambleside_acct, each with its MANIFEST.txt"
 
 

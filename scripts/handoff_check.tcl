@@ -1,6 +1,6 @@
 # Hand-off constraints of one mode and corner, read back in a fresh session
 
-foreach name {LEVEL NETLIST LIBERTY SPEF SDC SLACKS} {
+foreach name {LEVEL NETLIST LIBERTY SPEF SDC SLACKS PATHS} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     error "handoff_check: $name is not set"
   }
@@ -34,4 +34,5 @@ report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 source [file join [file dirname [info script]] handoff_slacks.tcl]
 write_endpoint_slacks $::env(SLACKS)
-puts "handoff_check: $::env(SLACKS)"
+write_worst_paths $::env(PATHS)
+puts "handoff_check: $::env(SLACKS) $::env(PATHS)"

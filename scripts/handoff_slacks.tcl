@@ -23,3 +23,29 @@ proc write_endpoint_slacks {path} {
   }
   close $handle
 }
+
+# Worst setup and hold path with both clock paths, and the worst of each
+# direction between two clocks
+proc write_worst_paths {path} {
+  close [open $path w]
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set groups [list {max {} {}} {min {} {}}]
+  foreach from $clocks {
+    foreach to $clocks {
+      if {$from ne $to} {
+        lappend groups [list max $from $to] [list min $from $to]
+      }
+    }
+  }
+  foreach group $groups {
+    lassign $group side from to
+    set between [expr {$from eq "" ? {} : [list -from [get_clocks $from] -to [get_clocks $to]]}]
+    if {[llength [find_timing_paths -path_delay $side {*}$between]] == 0} {
+      continue
+    }
+    set handle [open $path a]
+    puts $handle "worst [dict get {max setup min hold} $side] path[expr {$from eq "" ? "" : " from $from to $to"}]"
+    close $handle
+    report_checks -path_delay $side {*}$between -format full_clock_expanded -fields {fanout} -digits 1 >> $path
+  }
+}
