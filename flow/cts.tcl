@@ -42,6 +42,104 @@ foreach iterm $macro_clocks {
   puts "$name on a leaf of its own below [$branch getName]"
 }
 
+# Clock pins fed from the branch of a reference pin, or a number of buffers
+# above it, to clock a macro port ahead of the registers that drive it, or to
+# balance two gated branches. The reference is one pin for all, or one for
+# each instance by a change of name. A feed with a buffer of its own climbs
+# until its pins lead the given registers by the given time at FF, since the
+# depth of the tree above them differs from one layout to the next.
+proc reference_net {feed inst pin} {
+  if {[dict exists $feed reference_map]} {
+    lassign [dict get $feed reference_map] from to
+    set reference [$::block findInst [string map [list $from $to] [$inst getName]]]
+    set reference [expr {$reference eq "NULL" ? "" : $reference}]
+  } else {
+    set reference [lindex [find_instances [dict get $feed reference]] 0]
+  }
+  if {$reference eq ""} {
+    error "clock feed finds no reference instance for [$inst getName]"
+  }
+  return [[$reference findITerm $pin] getNet]
+}
+
+proc feed_lead {lead} {
+  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  return [expr {[mean_pin_arrival {*}[dict get $lead late] ff] - [mean_pin_arrival {*}[dict get $lead early] ff]}]
+}
+
+set feed_index 0
+foreach feed [dict get $cts feeds] {
+  set instances [find_instances [dict get $feed instances]]
+  if {[llength $instances] == 0} {
+    error "clock feed matches no instance: [dict get $feed instances]"
+  }
+  set pin [dict get $feed pin]
+  set climb [dict get $feed levels]
+  set starts [lmap inst $instances {reference_net $feed $inst $pin}]
+  set old {}
+  foreach inst $instances {
+    lappend old [[$inst findITerm $pin] getNet]
+    [$inst findITerm $pin] disconnect
+  }
+
+  if {![dict exists $feed buffer]} {
+    foreach inst $instances start $starts {
+      set branch [branch_above $start $climb]
+      [$inst findITerm $pin] connect $branch
+      puts "[$inst getName]/$pin fed from [$branch getName]"
+    }
+  } else {
+    set x 0
+    set y 0
+    foreach inst $instances {
+      lassign [$inst getLocation] inst_x inst_y
+      set x [expr {$x + $inst_x / [llength $instances]}]
+      set y [expr {$y + $inst_y / [llength $instances]}]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [dict get $feed buffer]] clkbuf_feed_$feed_index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $buffer setSourceType TIMING
+    set fed [odb::dbNet_create $block clknet_feed_$feed_index]
+    $fed setSigType CLOCK
+    [$buffer findITerm Y] connect $fed
+    global_connect
+    foreach inst $instances {
+      [$inst findITerm $pin] connect $fed
+    }
+    while {1} {
+      set branch [branch_above [lindex $starts 0] $climb]
+      [$buffer findITerm A] connect $branch
+      if {![dict exists $feed lead]} {
+        break
+      }
+      set lead [feed_lead [dict get $feed lead]]
+      puts [format "clock feed %d: %d buffers above the reference, lead %.1f ps at ff" $feed_index $climb $lead]
+      if {$lead >= [dict get $feed lead ps] || [catch {branch_above $branch 1}]} {
+        break
+      }
+      [$buffer findITerm A] disconnect
+      incr climb
+    }
+    set_dont_touch [get_cells [$buffer getName]]
+    puts "[llength $instances] pins of [dict get $feed instances] fed from [$branch getName] by [$buffer getName]"
+  }
+  foreach net [lsort -unique $old] {
+    remove_idle_clock_buffers $net
+  }
+  incr feed_index
+}
+
+# Scan chains again, leaf by leaf
+# The chains were stitched before the tree existed, so many links run between
+# two leaves, and hold repair buffers about half of them. Each chain keeps its
+# flops and ports and is reordered by leaf.
+if {[dict get $settings scan restitch_after_tree]} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+  restitch_chains
+}
+
 # Budgets and margins against the built tree
 estimate_parasitics -placement
 apply_tree_constraints

@@ -481,6 +481,70 @@ proc nearest_leaf {port x y} {
   return $best
 }
 
+# Instances whose unescaped names match a regular expression
+proc find_instances {pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[regexp -- $pattern [string map {\\ ""} [$inst getName]]]} {
+      lappend found $inst
+    }
+  }
+  return $found
+}
+
+# The clock net a given number of buffers above a net of the tree
+proc branch_above {net levels} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      error "no buffer drives [$net getName], $level levels above the start"
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# A clock buffer left without loads goes, and so do the buffers above it
+# that then drive nothing.
+proc remove_idle_clock_buffers {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isOutputSignal}] 1]
+    set driver [$net getFirstOutput]
+    if {[llength $loads] > 0 || $driver eq "NULL"} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $above
+  }
+}
+
+# Rising-edge clock arrival at a pin, midway between early and late, in ps
+proc pin_arrival {name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 6 [get_pins $name]]
+  if {![regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} {
+    error "no rising clock arrival at $name"
+  }
+  return [expr {($early + $late) / 2.0}]
+}
+
+# Mean arrival over the clock pins of instances that match a pattern
+proc mean_pin_arrival {pattern pin corner} {
+  set times {}
+  foreach inst [find_instances $pattern] {
+    lappend times [pin_arrival [string map {\\ ""} [$inst getName]]/$pin $corner]
+  }
+  if {[llength $times] == 0} {
+    error "no instance matches $pattern"
+  }
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
 # Constraints once the tree stands: port budgets against its mean arrival,
 # and hold margin at the SRAM inputs, whose views are typical only. The
 # macros' clock pins get the SDC's 8 ps of hold uncertainty plus that margin.
