@@ -33,11 +33,17 @@ foreach iterm $macro_clocks {
   $iterm connect $branch
   set inst [$iterm getInst]
   set box [$inst getBBox]
-  set inward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1.0 : -1.0}]
+  set inward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
+  # The buffer carries the SRAM's clock current every cycle. At the row's end
+  # beside the SRAM it drew the deepest IR drop of the partition, so it
+  # stands on the first vertical supply strap at least a micron inward.
+  set strap [dict get $settings pdn straps [dict get $cts macro_buffer_strap]]
+  set steps [expr {([microns $x] + $inward - [dict get $strap offset]) / [dict get $strap pitch]}]
+  set steps [expr {$inward > 0 ? ceil($steps) : floor($steps)}]
+  set buffer_x [expr {[dict get $strap offset] + $steps * [dict get $strap pitch] + [dict get $strap width] / 2}]
   set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
   set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [dict get $cts macro_buffer] \
-    -location [list [expr {[microns $x] + $inward}] [microns $y]] \
-    -buffer_name clkbuf_macro -net_name clknet_macro]
+    -location [list $buffer_x [microns $y]] -buffer_name clkbuf_macro -net_name clknet_macro]
   set_dont_touch $buffer
   puts "$name on a leaf of its own below [$branch getName]"
 }
