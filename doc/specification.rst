@@ -559,6 +559,37 @@ compactor stages and the FIFO ports, always through the clock gate wrapper,
 with their test enable tied to ``scan_en``. The SRAM clocks are not gated,
 because the banks run a slot every cycle.
 
+A few clock pins are moved to chosen branches once the tree stands, where
+the builder's balance costs hold buffers or cycle time:
+
+- Each SRAM clock pin gets a buffer of its own, fed two levels above the
+  nearest register leaf, so the SRAMs are clocked a little ahead of the
+  registers that drive their inputs. The buffer stands on the first M5 strap
+  at least a micron from the pin, because it carries the SRAM's clock current
+  every cycle and drew the partition's deepest IR drop at the end of a row.
+- In each bank the merge gate (forwarding mux and add) is fed from the net of
+  the history gate that captures the loop, so both ends of the forwarding
+  loop are clocked from one branch.
+- At the top the descriptor input registers' gate is fed one buffer higher
+  than the tree placed it. This clocks the input registers about 20 ps ahead
+  of the mean, within the sign-off's 5% of the period for port registers,
+  and saves hold buffers on the 274 inputs, whose minimum external delay is
+  zero at the mean arrival.
+- The ten FIFO port gates share one buffer, fed from the branch above the
+  input registers' gate, as many levels up as it takes for the register
+  files to be clocked at least 40 ps ahead of the input registers at FF. A
+  register-file input needs about 108 ps of hold after its clock (the 58 ps
+  of uncertainty at the macro and its 50 ps of hold), and the lead saves
+  about three buffers on each of the 350 inputs. The write paths keep more
+  than 100 ps of setup room at SS.
+
+``ctl_clk``'s tree is delayed at its root by a chain of ``BUFx2`` cells until
+its mean arrival at SS matches that of ``clk``. Such a chain slows by a
+factor of about 1.9 from FF to SS, the long ``clk`` tree by about 1.67, so at
+FF the control registers are clocked 10 to 20 ps early. A shift of the match
+either way only moves hold buffers from one direction of the crossing to the
+other (run record Clock plan of the top).
+
 Scan
 ----
 
@@ -582,6 +613,14 @@ top's own on ``clk`` and chain 28 is the top's ``ctl_clk`` chain. The scan
 shift simulation runs two netlists. It shifts the six chains of the routed
 partition alone, and then all 29 chains of the routed top with its four
 partitions, which is why its record counts 35 chains.
+
+The chains are stitched by location after the first global placement. At
+the top they are stitched again once the clock tree stands: each chain keeps
+its flops, ports and length, and its flops are reordered leaf by leaf, so
+that few links run between two clock leaves, where a link needs hold
+buffers. The partition's chains keep the first order, because the buffers
+that the second would save take its utilization below the band of its
+frozen outline.
 
 The reset synchronizers stay off the chains, and ``scan_mode`` bypasses them
 so that the tester drives the domain resets from the pins. The flow times
