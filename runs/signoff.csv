@@ -6,18 +6,18 @@ acct_partition,bench_random_updates_per_cycle,7.085
 acct_partition,bench_updates_per_cycle,8
 acct_partition,bench_workload_end_ns,6263.9
 acct_partition,bench_workload_start_ns,261.8
-acct_partition,cell_area_um2,4199.23
+acct_partition,cell_area_um2,4202.87
 acct_partition,core_area_um2,18559.8
 acct_partition,die_area_um2,18559.8
 acct_partition,excepted_endpoints,0
 acct_partition,exceptions,2
-acct_partition,hold_slack_ns,0.007568
+acct_partition,hold_slack_ns,0.005519
 acct_partition,period_ns,0.909
-acct_partition,power_mw,16.8235
-acct_partition,setup_slack_ns,0.036294
+acct_partition,power_mw,16.8198
+acct_partition,setup_slack_ns,0.053109
 acct_partition,synth_cells,21689
 acct_partition,timed_endpoints,23086
-acct_partition,wire_length_um,185535
+acct_partition,wire_length_um,184528
 ambleside_acct,bench_compactor_width,8
 ambleside_acct,bench_cycles,27054
 ambleside_acct,bench_fullset_cycles_per_packet,32
@@ -25,18 +25,18 @@ ambleside_acct,bench_random_updates_per_cycle,7.085
 ambleside_acct,bench_updates_per_cycle,8
 ambleside_acct,bench_workload_end_ns,6263.9
 ambleside_acct,bench_workload_start_ns,261.8
-ambleside_acct,cell_area_um2,3276.8
+ambleside_acct,cell_area_um2,3124.25
 ambleside_acct,core_area_um2,117555
 ambleside_acct,die_area_um2,117555
 ambleside_acct,excepted_endpoints,10
 ambleside_acct,exceptions,8
 ambleside_acct,fullset_lane_cycles,256
-ambleside_acct,hold_slack_ns,0.011078
+ambleside_acct,hold_slack_ns,0.009864
 ambleside_acct,max_delays_ns,2.727
 ambleside_acct,period_ns,0.909
-ambleside_acct,power_mw,79.6473
-ambleside_acct,setup_slack_ns,0.054719
+ambleside_acct,power_mw,79.6969
+ambleside_acct,setup_slack_ns,0.054682
 ambleside_acct,synth_cells,14394
 ambleside_acct,timed_endpoints,15100
 ambleside_acct,update_rate_per_lane,1
-ambleside_acct,wire_length_um,216757
+ambleside_acct,wire_length_um,214020
