@@ -46,8 +46,13 @@ PNR_THREADS := 8
 PNR := laypnr -exit -threads $(PNR_THREADS)
 
 # Options of the router's own for the layout stages, passed by environment.
-# The tree builder spends skew on timing unless -max_skew bounds it (ps).
-PNR_CTS_ARGS := -max_skew 30
+# The tree builder spends skew on timing unless -max_skew bounds it (ps). At
+# the top a bound of 30 ps made it balance the long west-to-east trunk
+# against the gated compactor branches with two more levels, about 30 ps of
+# insertion and 40 buffers more, and the deeper tree cost hold buffers at the
+# descriptor inputs and the clock crossing; 45 ps builds it shallower.
+PNR_CTS_ARGS_acct_partition := -max_skew 30
+PNR_CTS_ARGS_ambleside_acct := -max_skew 45
 
 
 # ---------------------------------------------------------------- own sign-off checks
