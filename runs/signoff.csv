@@ -25,18 +25,18 @@ ambleside_acct,bench_random_updates_per_cycle,7.085
 ambleside_acct,bench_updates_per_cycle,8
 ambleside_acct,bench_workload_end_ns,6263.9
 ambleside_acct,bench_workload_start_ns,261.8
-ambleside_acct,cell_area_um2,3124.25
+ambleside_acct,cell_area_um2,3087.11
 ambleside_acct,core_area_um2,117555
 ambleside_acct,die_area_um2,117555
 ambleside_acct,excepted_endpoints,10
 ambleside_acct,exceptions,8
 ambleside_acct,fullset_lane_cycles,256
-ambleside_acct,hold_slack_ns,0.009864
+ambleside_acct,hold_slack_ns,0.01173
 ambleside_acct,max_delays_ns,2.727
 ambleside_acct,period_ns,0.909
-ambleside_acct,power_mw,79.6969
-ambleside_acct,setup_slack_ns,0.054682
+ambleside_acct,power_mw,79.5547
+ambleside_acct,setup_slack_ns,0.058792
 ambleside_acct,synth_cells,14394
 ambleside_acct,timed_endpoints,15100
 ambleside_acct,update_rate_per_lane,1
-ambleside_acct,wire_length_um,214020
+ambleside_acct,wire_length_um,213331
