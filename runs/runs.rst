@@ -28,6 +28,11 @@ signoff-clean          fc38594    both levels    sign-off PASS  +36.3     0     
 signoff-part-3         8277d8b    acct_partition sign-off PASS  +36.3     0        +7.6   0        0     9,878      `Closure`_
 signoff-top-3          8277d8b    ambleside_acct sign-off PASS  +54.7     0        +11.1  0        0     78,870     `Closure`_
 release-1.0            de47c60    both levels    release PASS   +36.3     0        +7.6   0        0     \-         `Release 1.0`_
+signoff-branch-1       16a51f1    acct_partition sign-off FAIL  +57.9     0        +5.3   0        0     9,895      `Top clock plan`_
+signoff-branch-1       16a51f1    ambleside_acct sign-off FAIL  +40.0     0        +9.5   0        0     78,744     `Top clock plan`_
+signoff-part-4         90c3a77    acct_partition sign-off PASS  +53.1     0        +5.5   0        0     9,882      `Top clock plan`_
+signoff-top-4          90c3a77    ambleside_acct sign-off PASS  +54.7     0        +9.9   0        0     78,718     `Top clock plan`_
+signoff-top-5          a8175dd    ambleside_acct sign-off PASS  +58.8     0        +11.7  0        0     78,680     `Top clock plan`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -38,3 +43,4 @@ release-1.0            de47c60    both levels    release PASS   +36.3     0     
 .. _RTL freeze: rtl_freeze.rst
 .. _Closure: closure.rst
 .. _Release 1.0: release_1_0.rst
+.. _Top clock plan: top_clock_plan.rst
