@@ -213,12 +213,13 @@ gate and the 403 behind each history gate. In release 1.0 bank 3's loop had
 registers at SS and FF, the direction that helps the loop. The partition's
 worst path is now elsewhere.
 
-Two further changes to the partition followed. In the first full sign-off of
+One further change to the partition followed. In the first full sign-off of
 this layout (run ``signoff-branch-1``) its IR drop rose to 0.54% on ``VDD``
 and 0.52% on ``VSS``, over the 0.5% of the partition's share, at the clock
 buffer of bank 2's SRAM, which the legalizer had moved to the end of its
 row, 4 um from the nearest strap. The top in that run passed every check but
-the levels check, which reads the partition's verdict. Each SRAM clock
+the levels check, which reads the partition's verdict, and the record check
+of both levels, whose figures had moved from release 1.0. Each SRAM clock
 buffer now stands on the first M5 strap at least a micron from the pin, and
 the drop is 0.38% on VDD and 0.30% on VSS. The partition then has 27,207
 placed cells (27,104 before), 3,679 hold buffers and 53.2% utilization.
