@@ -78,8 +78,11 @@ def sections(text):
 
 def excerpt(level, mode, corner, title, path):
     data = [stage for stage in path["stages"] if stage["part"] == "launch"]
-    start_at = next((index for index, stage in enumerate(data) if stage["pin"].split("/")[-1] in ("QN", "Q")
-                     or "(in)" in stage["pin"]), 0)
+    # The data path starts at the launching register's output or at the input
+    # port, after the launching clock's own path, which starts at a port too.
+    starts = [index for index, stage in enumerate(data) if stage["pin"].split("/")[-1] in ("QN", "Q")
+              or stage["cell"] == "in"]
+    start_at = starts[-1] if starts else 0
     largest = sorted(data[start_at:], key=lambda stage: -stage["delay"])[:3]
     lines = [f"{level} {mode} {corner}: {title}",
              f"  from {path['start']}",
