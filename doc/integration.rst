@@ -8,7 +8,7 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-1.0`` of the run table, the release
+Figures here come from run ``release-1.1`` of the run table, the release
 build of both levels, unless a figure names another run.
 
 Outline and keep-outs
@@ -175,12 +175,12 @@ left to the chip's package and bumps.
 ========= ========== ============== =========== ===================
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
-``VDD``   1.56%      0.41%          1.97%       1.03%
-``VSS``   0.81%      0.40%          1.20%       1.80%
+``VDD``   1.56%      0.38%          1.94%       1.06%
+``VSS``   0.88%      0.30%          1.18%       1.82%
 ========= ========== ============== =========== ===================
 
 The SRAMs are taken at 3 mW each and the FIFO macros
-at 1 mW each, active every cycle, and the block draws 79.6 mW in the
+at 1 mW each, active every cycle, and the block draws 79.55 mW in the
 sign-off's workload. Power and drop rest on the typical-only views of the
 SRAMs and register files and are estimates.
 

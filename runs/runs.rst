@@ -33,6 +33,7 @@ signoff-branch-1       16a51f1    ambleside_acct sign-off FAIL  +40.0     0     
 signoff-part-4         90c3a77    acct_partition sign-off PASS  +53.1     0        +5.5   0        0     9,882      `Top clock plan`_
 signoff-top-4          90c3a77    ambleside_acct sign-off PASS  +54.7     0        +9.9   0        0     78,718     `Top clock plan`_
 signoff-top-5          a8175dd    ambleside_acct sign-off PASS  +58.8     0        +11.7  0        0     78,680     `Top clock plan`_
+release-1.1            f7f3a8e    both levels    release PASS   +53.1     0        +5.5   0        0     \-         `Release 1.1`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -44,3 +45,4 @@ signoff-top-5          a8175dd    ambleside_acct sign-off PASS  +58.8     0     
 .. _Closure: closure.rst
 .. _Release 1.0: release_1_0.rst
 .. _Top clock plan: top_clock_plan.rst
+.. _Release 1.1: release_1_1.rst
