@@ -283,8 +283,9 @@ The targets of at most 2,300 hold buffers, 22,500 placed cells of the top's
 own and 131,000 placed cells in the block are not met. The attempts above
 that moved them most were the FIFO feed, the second stitch of the chains,
 the earlier input registers and the shallower tree. What remains is paid
-mostly for the derate on two unshared clock trees (the descriptor inputs
-against their reference register, and the crossing) and for the 4,065
+mostly for the derate on clock paths that have no common part to take it
+back (the descriptor inputs against their reference register, and the
+crossing) and for the 4,065
 crosstalk cures, and we found no change that reduces them without giving up
 a margin or the router's guard against coupling.
 
