@@ -285,9 +285,9 @@ that moved them most were the FIFO feed, the second stitch of the chains,
 the earlier input registers and the shallower tree. What remains is paid
 mostly for the derate on clock paths that have no common part to take it
 back (the descriptor inputs against their reference register, and the
-crossing) and for the 4,065
-crosstalk cures, and we found no change that reduces them without giving up
-a margin or the router's guard against coupling.
+crossing) and for the 4,065 crosstalk cures, and we found no change that
+reduces them without giving up a margin or the router's guard against
+coupling.
 
 What was not checked
 --------------------
