@@ -279,6 +279,10 @@ block placed cells                  134,074        132,210
 The FIFO's hold buffers came back up with the 45 ps tree (693 against the
 535 of the 30 ps tree), because the builder now puts a buffer under each
 register-file gate, but the descriptor inputs and the crossing gained more.
+Taking the ten gates off the clock net while the tree is built, as the SRAM
+clock pins are, did not help: the builder then made a different tree, the
+feed had to climb six buffers for its 40 ps, and the layout needed 3,634
+hold buffers (974 at the register files), so it was dropped.
 The targets of at most 2,300 hold buffers, 22,500 placed cells of the top's
 own and 131,000 placed cells in the block are not met. The attempts above
 that moved them most were the FIFO feed, the second stitch of the chains,
