@@ -206,8 +206,8 @@ simulation.
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draws of release 1.0 leave these survivors, one
-in each draw but the partition's main one (30 of 30 caught). Each stays listed
+The sign-off command's mutant draws of releases 1.0 and 1.1 leave these
+survivors, one in each draw but the partition's main one (30 of 30 caught). Each stays listed
 until a better test catches it.
 
 .. list-table::
@@ -226,7 +226,7 @@ until a better test catches it.
        the input changes one cycle after the register has taken the address,
        so the issued address is the same. A copy of the RTL with the mutant
        applied by hand passes the extended sweep, and the draws of runs
-       ``signoff-part-3`` and ``release-1.0`` keep it.
+       ``signoff-part-3``, ``release-1.0`` and ``release-1.1`` keep it.
    * - ``acct_core_ctl.sv``: the core's own error answer to a command stuck
        at 0 (top draw)
      - The answer is unreachable. A proof from reset with every port free and

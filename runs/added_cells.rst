@@ -1,6 +1,10 @@
 Cells added by the layout
 =========================
 
+This record reads the layouts of release 1.0. The counts of release 1.1,
+after the clock plan of the run record Clock plan of the top, are in the
+run record Release 1.1.
+
 Each partition grows from 21,689 standard cells at synthesis to 27,104 routed,
 and the top's own logic from 14,275 to 24,668. The synthesis reports give
 21,693 and 14,284, because they also count the four SRAMs, and the four
