@@ -166,7 +166,13 @@ and an ``XNOR2x2`` of 64.4 ps. Hold at FF, +5.5 ps, from the input
 ``scan_in[5]`` to the scan input of ``g_bank[1].u_rmw/selected_high[7]``
 (clocked at 150.4 ps against a reference register at 131.9 ps), through the
 port buffer (19.0 ps) and one hold buffer (20.1 ps). The worst hold path in
-``shift`` is the same path. The worst setup path in ``shift`` has 5,712 ps.
+``shift`` is the same path.
+
+Partition, ``shift``. Setup at SS, +5,712 ps, from ``u_response/rsp_data[16]``
+(clocked at 259.5 ps) to the output ``rsp_data[16]``, whose 4.0 ns budget
+counts from the reference register at 256.4 ps, with its largest stages the
+register's output (108.9 ps), the port buffer (90.9 ps) and an ``INVx1``
+(56.8 ps).
 
 Top, ``func``. Setup at SS, +58.8 ps, from
 ``u_compactor/sum_group_total[3]`` (474.1 ps) to
@@ -191,10 +197,12 @@ direction         check  path                                         clock arri
 ``clk``           at FF  ``u_core_ctl/request_seen[0]``
 ================= ====== ============================================ ===================== ========
 
-In ``shift`` the top's worst hold path and the paths between the clocks at
-FF are those of ``func``. Its worst setup path has 1,428 ps, from the input
-``ctl_rst_n`` through the control reset synchronizer's bypass to
-``s_axi_awready``.
+Top, ``shift``. Setup at SS, +1,428 ps, from the input ``ctl_rst_n``
+through the control reset synchronizer's bypass to the output
+``s_axi_awready``, both counted from the reference register of ``ctl_clk``
+at 482.6 ps, with its largest stages three ``BUFx2`` repeaters of 62.9, 56.4
+and 54.3 ps. The worst hold path at FF and the worst paths between the
+clocks at FF are those of ``func``.
 
 Hand-off
 --------
