@@ -241,6 +241,8 @@ The top's tree is now bounded to 45 ps of skew, the partition's stays at 30
 ps. The top's mean insertion falls to 450 ps at SS (266 ps at FF), the tree
 stage has 185 buffers, and the layout 2,644 hold buffers. A bound of 30 ps
 with clusters of 30 sinks or a cluster span of 60 um gave 512 ps and 487 ps.
+A bound of 60 ps built the same tree as 45 ps (450.0 ps) and gave 2,641 hold
+buffers and 225 more repeaters, so the bound no longer binds at 45 ps.
 The sign-off of the 45 ps layout (run ``signoff-top-5``) passed with +58.8 ps
 of setup at SS and +11.7 ps of hold at FF. Its clocks check puts the
 earliest descriptor input register 25.7 ps ahead of the mean at SS and 17.2
