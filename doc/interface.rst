@@ -74,7 +74,7 @@ port                dir   width   clock     function
 ``s_axi_rready``    in    1       ctl_clk   read data ready
 ``s_axi_rdata``     out   32      ctl_clk   read data
 ``s_axi_rresp``     out   2       ctl_clk   read response, OKAY (0) or SLVERR (2)
-``irq``             out   1       ctl_clk   uncorrectable-error interrupt, active high level
+``irq``             out   1       ctl_clk   interrupt, active high level
 ``scan_en``         in    1                 scan shift enable
 ``scan_mode``       in    1                 scan test mode, bypasses the reset synchronizers
 ``scan_in``         in    SC                scan chain inputs
@@ -134,8 +134,11 @@ address     name                   access domain   reset value and function
 ``0x008``   ``STATUS``             R      ctl      ``[0]`` core in reset, ``[1]`` init sweep done,
                                                    ``[2]`` injection armed
 ``0x010``   ``SET_ENABLE``         RW     core     ``0xFFFF``, bit ``s`` enables set ``s``
-``0x020``   ``IRQ_ENABLE``         RW     ctl      ``0``, ``[0]`` enables ``irq`` for uncorrectable errors
-``0x024``   ``IRQ_STATUS``         RW1C   ctl      ``0``, ``[0]`` an uncorrectable error was seen
+``0x020``   ``IRQ_ENABLE``         RW     ctl      ``0``, ``[0]`` enables ``irq`` for uncorrectable errors,
+                                                   ``[1]`` for the corrected-error limit
+``0x024``   ``IRQ_STATUS``         RW1C   ctl      ``0``, ``[0]`` an uncorrectable error was seen,
+                                                   ``[1]`` the corrected-error count reached the limit
+``0x028``   ``ECC_CORR_LIMIT``     RW     ctl      ``0``, corrected-error limit, ``0`` disables it
 ``0x030``   ``ECC_CORR_COUNT``     R, WC  core     ``0``, corrected words, saturates at ``0xFFFF_FFFF``
 ``0x034``   ``ECC_UNCORR_COUNT``   R, WC  core     ``0``, uncorrectable detections, saturates
 ``0x038``   ``ECC_LAST_FAIL``      R      core     ``0``, ``[12:0]`` last failing BFR-id, ``[31]`` valid
@@ -155,6 +158,11 @@ address     name                   access domain   reset value and function
 
 WC means that any write with a nonzero strobe clears the whole register. RW1C
 means that writing a one clears that bit.
+
+Release 1.2 added ``ECC_CORR_LIMIT`` and bit 1 of ``IRQ_ENABLE`` and
+``IRQ_STATUS``. In release 1.1 and before, ``0x028`` is answered SLVERR, bit 1
+of both registers reads zero, and write data bits 31 to 17 are ignored. From
+release 1.2 all 32 write data bits are captured.
 
 Counter commands
 ~~~~~~~~~~~~~~~~
@@ -220,10 +228,52 @@ the forwarded count and writes a clean word over it.
 Interrupt
 ~~~~~~~~~
 
-``irq`` is high while ``IRQ_STATUS[0]`` and ``IRQ_ENABLE[0]`` are both set. It
-is a register output on ``ctl_clk``. When an uncorrectable error arrives in the
-same ``ctl_clk`` cycle as a write that clears ``IRQ_STATUS[0]``, the bit stays
-set.
+``irq`` is a register output on ``ctl_clk``. It is high while a bit of
+``IRQ_STATUS`` and the same bit of ``IRQ_ENABLE`` are both set, one cycle after
+they are. A status bit is set whether or not it is enabled. When a status bit
+is set in the same ``ctl_clk`` cycle as a write that clears it, the bit stays
+set. While the control domain is in reset no status bit is set.
+
+``IRQ_STATUS[0]`` is set by an uncorrectable error.
+
+``IRQ_STATUS[1]`` reports that the corrected-error count reached the limit in
+``ECC_CORR_LIMIT``, so that software can plan a scrub before a second bit
+fails in the same word. At every ``ctl_clk`` edge the control domain
+registers ``at_limit``, which is true when ``ECC_CORR_LIMIT`` is nonzero and
+``ECC_CORR_COUNT`` is at or above it. The count can rise by up to 16 in one
+core cycle, so the test is never for equality. A flag ``armed`` decides when
+a crossing may set the bit. The bit is set at the edge after one where
+``at_limit`` and ``armed`` are both true, and that edge clears ``armed``.
+``armed`` is set again at every edge where one of these holds:
+
+- ``at_limit`` is false;
+- a write to ``ECC_CORR_LIMIT`` with a nonzero strobe is performed;
+- a write that clears ``ECC_CORR_COUNT`` reached the core in the ``ctl_clk``
+  cycle before the edge.
+
+A write to the limit also reads ``at_limit`` false for one cycle, so the new
+limit is first compared at the next edge and the old limit's result is never
+taken against it. A clear keeps the corrected words of its own core cycle
+(see the table below), so after a clear the count can still be at the limit
+and ``at_limit`` may never fall. The third rule re-arms the crossing in that
+case, and the bit is set again. A control reset clears the limit, the status
+and enable bits and ``at_limit``, and sets ``armed``. A core reset clears the
+count, which re-arms the crossing. A limit of ``0xFFFF_FFFF`` is reached
+when the count saturates, and stays reached.
+
+For example, with a limit of 16 and the bit enabled, suppose the count moves
+from 14 to 17 in one core cycle. ``at_limit`` is true at the next
+``ctl_clk`` edge, ``IRQ_STATUS[1]`` at the one after, and ``irq`` one edge
+later. Software reads the counters, scrubs, and clears ``IRQ_STATUS[1]``.
+While the count stays at 17 the bit is not set again. Software then writes
+``ECC_CORR_COUNT`` to clear it. If one corrected word lands in the clear's own
+core cycle the count reads 1, ``at_limit`` falls, and the next crossing of 16
+sets the bit. With a limit of 1, that same word would leave the count at the
+limit, and the clear would set the bit again at once.
+
+Writing a limit at or below the present count sets the bit. To lower the
+limit, software therefore clears the count first and then writes the new
+limit. Writing ``0`` disables the limit and leaves the status bit as it is.
 
 Order where requests meet
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -238,6 +288,17 @@ read-and-clear against a queued update           updates already in the bank que
 read and write accepted in one ``ctl_clk`` cycle the read returns the value before the write
 write to ``CMD`` while busy                      SLVERR, the command is dropped
 ``IRQ_STATUS`` clear against a new error         the bit stays set
+``IRQ_STATUS[1]`` clear while at the limit       the bit is cleared and stays clear until
+                                                 the crossing is re-armed
+``ECC_CORR_COUNT`` clear with corrected words in the count restarts from those words, the
+its core cycle                                   crossing is re-armed one ``ctl_clk`` cycle
+                                                 after the clear reaches the core, and the
+                                                 bit is set again if the count is still at
+                                                 the limit
+``ECC_CORR_LIMIT`` write against a crossing      a crossing of the old limit seen before
+                                                 the write sets the bit; from the write on
+                                                 only the new limit counts, and a new limit
+                                                 at or below the count sets the bit
 ``ECC_*_COUNT`` clear against new events         events of that cycle are counted after the
                                                  clear
 ``INJ_CTRL`` arm against a write to the target   the injection takes the next write after
@@ -269,9 +330,12 @@ reset                       effect
                             Accesses to core-domain registers (``SET_ENABLE``,
                             ``ECC_*``, ``INJ_CTRL``) are held, with their readies low,
                             until the core's registered reset has ended; ``CMD``
-                            writes are answered at once and end with error.
-``ctl_rst_n`` alone         clears the AXI port and the control-domain registers, and
-                            ``irq`` falls. Counting goes on, and ``SET_ENABLE`` keeps its
+                            writes are answered at once and end with error. The
+                            cleared ``ECC_CORR_COUNT`` re-arms the corrected-error
+                            limit, and ``IRQ_STATUS[1]`` keeps its value.
+``ctl_rst_n`` alone         clears the AXI port and the control-domain registers
+                            (``ECC_CORR_LIMIT`` and both interrupt bits among them),
+                            and ``irq`` falls. Counting goes on, and ``SET_ENABLE`` keeps its
                             value. A command already sent to the core still runs (a
                             read-and-clear still clears); its result is dropped. A
                             write to a core-domain register in flight may or may not

@@ -122,6 +122,23 @@ cycles, and the core acts on a request once. The core holds its signals to
 the control domain for at least two ``clk`` cycles, so that a ``ctl_clk`` edge
 takes it whichever phase it starts in.
 
+Corrected-error limit
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds an interrupt for corrected errors (``ECC_CORR_LIMIT`` and
+bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS``, Interface document, section
+Interrupt). The control port compares ``ECC_CORR_COUNT``, which it already
+reads straight from the core's flops, with the limit, and registers the
+result as ``at_limit``. That compare is a ``clk`` to ``ctl_clk`` path of one
+core cycle with the 47 ps crossing uncertainty, and nothing else is compared
+in that cycle. The ``armed`` flag, the status and enable bits and ``irq``
+follow one ``ctl_clk`` cycle each. To take the 32-bit limit, the write data is
+captured at all 32 bits, 15 more port registers than before.
+
+The change was made as a functional ECO on the routed top of release 1.1.
+The partition is untouched. The RTL change is a patch that the build applies
+to a copy of the sources, and the run record of the ECO gives its steps.
+
 Bank queues and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
