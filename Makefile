@@ -347,7 +347,7 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
+ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan ci-eco
 	@echo "ci: all checks passed"
 
 # The goals check is left to make signoff, because the die area goal needs a
@@ -359,6 +359,15 @@ ci-signoff:
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
+
+# The ECO's patched copy: its sources through the sign-off command, the
+# patched model's tests, and the proof of the resynthesized top.
+.PHONY: ci-eco
+ci-eco: eco-source
+	mkdir -p $(CI)
+	signoff run signoff/ambleside_acct_corr_limit.toml --only lock,design,bench,coverage,mutants --out $(CI)/ambleside_acct_corr_limit
+	cd $(ECO_SOURCE)/model && $(PYTHON) -m pytest -q -p no:cacheprovider
+	$(MAKE) --no-print-directory eco-equiv
 
 ci-flow: $(BUILD)/acct_partition/scan_stitch.odb
 
@@ -381,36 +390,49 @@ ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
 include scripts/checks.mk
 
 
+# ---------------------------------------------------------------- functional ECO
+
+include eco/eco.mk
+
+
 # ---------------------------------------------------------------- sign-off
 
-# Both levels to GDS, the sign-off command on each (partition first, since the
-# top reads its verdict), the equivalence proofs of both synthesized netlists,
-# the audit of the final netlists and the project's own checks on the routed
-# layouts. Every step runs; the target fails at the end if any of them failed.
+# Both levels to GDS and the ECO on the top, the sign-off command on the
+# partition and on the top with the ECO (partition first, since the top reads
+# its verdict), the equivalence proofs of the synthesized netlists, the audit
+# of the final netlists and the project's own checks on the routed layouts.
+# Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
+SIGNED_TOP := $(ECO_LAYOUT)/final
 
-.PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
-signoff: layout
+.PHONY: signoff signoff-acct_partition signoff-ambleside_acct signoff-ambleside_acct_corr_limit bumps-check
+signoff: layout eco-gds
 	@rm -f $(SIGNOFF_LOG)
-	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition equiv-ambleside_acct; do \
+	@for step in signoff-acct_partition signoff-ambleside_acct_corr_limit bumps-check equiv-acct_partition \
+	  equiv-ambleside_acct eco-equiv; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
-	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v || echo "audit FAIL" >> $(SIGNOFF_LOG)
+	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
-	  TOP_LAYOUT=$(BUILD)/ambleside_acct/final || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	  TOP_LAYOUT=$(SIGNED_TOP) TOP_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt XCHECK_RTL="$(ECO_RTL)" \
+	  || echo "checks FAIL" >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
 	@echo "signoff: every level and check passed"
 
 signoff-acct_partition:
 	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# the top of release 1.1, without the ECO
 signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# A release applies the sign-off command's release bars at both levels, then
-# collects the hand-off from the same build.
+signoff-ambleside_acct_corr_limit: eco-gds
+	signoff run signoff/ambleside_acct_corr_limit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# A release applies the sign-off command's release bars to the partition and
+# the top with the ECO, then collects the hand-off from the same build.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -418,7 +440,7 @@ release:
 	@echo "release: both levels signed off with the release bars, hand-off collected"
 
 # The committed bump sources must match the top's final mesh.
-bumps-check: $(BUILD)/ambleside_acct/final.def
+bumps-check: $(SIGNED_TOP).def
 	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/ambleside_acct/bumps.toml
 	diff -q signoff/ambleside_acct.bumps.toml $(BUILD)/ambleside_acct/bumps.toml
 

@@ -93,7 +93,9 @@ check-scan-shift: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(P
 
 # ---------------------------------------------------------------- four-state reset
 
-XCHECK_SOURCES := rtl/acct_pkg.sv $(filter-out rtl/acct_pkg.sv,$(RTL)) models/fakeram_backdoor_pkg.sv \
+# XCHECK_RTL points the check at a patched copy of the RTL.
+XCHECK_RTL ?= $(RTL)
+XCHECK_SOURCES := $(filter %/acct_pkg.sv,$(XCHECK_RTL)) $(filter-out %/acct_pkg.sv,$(XCHECK_RTL)) models/fakeram_backdoor_pkg.sv \
   models/fakeram_256x128.sv models/fakeregfile_64x64.sv tb/xcheck_tb.sv
 
 # $(1) folder, $(2) plusargs
