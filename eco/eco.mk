@@ -6,7 +6,7 @@
 ECO := $(BUILD)/eco/corr_limit
 ECO_SOURCE := $(ECO)/source
 ECO_PATCHES := $(sort $(wildcard eco/corr_limit/*.patch))
-ECO_COPIED := rtl tb model models designs
+ECO_COPIED := rtl tb model models designs tests
 ECO_DESIGN := $(ECO)/design.json
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL))
 ECO_SYNTH := $(ECO)/synth
@@ -113,3 +113,22 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.stamp
 	  --cells $(BUILD)/acct_partition/final.gds --allow-empty "$(GDS_EMPTY)" --out $@ > $(ECO_LAYOUT)/gds.log 2>&1 \
 	  || { cat $(ECO_LAYOUT)/gds.log; exit 1; }
 	@tail -1 $(ECO_LAYOUT)/gds.log
+
+# Pictures of the top with the ECO: the whole die, and the channel above P1
+# with the ECO's logic and flops highlighted.
+ECO_PICTURE_AREA := 100 165 225 196
+ECO_PICTURE_CELLS := u_ctl_port/eco_* u_ctl_port/corr_limit* u_ctl_port/at_limit* u_ctl_port/armed* u_ctl_port/limit_*
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/ambleside_acct_corr_limit_routed.png doc/images/ambleside_acct_corr_limit_region.png
+
+doc/images/ambleside_acct_corr_limit_routed.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
+	LEVEL=ambleside_acct $(TOP_VIEW_ENV) DEF=$< IMAGE=$(ECO_LAYOUT)/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture_routed.log; exit 1; }
+	convert $(ECO_LAYOUT)/routed.png -resize $(PICTURE_WIDTH)x $@
+
+doc/images/ambleside_acct_corr_limit_region.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
+	LEVEL=ambleside_acct $(TOP_VIEW_ENV) DEF=$< IMAGE=$(ECO_LAYOUT)/region.png AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.03 \
+	  HIGHLIGHT="$(ECO_PICTURE_CELLS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_region.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture_region.log; exit 1; }
+	convert $(ECO_LAYOUT)/region.png -resize 720x $@
