@@ -227,3 +227,83 @@ Architecture change
        reset beside its partition.
      - placement runs of the top; ``test=reset_core`` (reset reaches all
        four partitions)
+
+Review of the corrected-error limit
+-----------------------------------
+
+Release 1.2 adds the corrected-error limit interrupt as a functional ECO on
+the routed top of release 1.1 (Specification, section Corrected-error limit).
+The plan of that change was reviewed in the same way before any work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - The control port captured only ``s_axi_wdata[16:0]`` and answered
+       SLVERR outside its map, so a write of ``0xFFFF_FFFF`` to ``0x028``
+       would store ``0x0001_FFFF`` and answer SLVERR.
+     - serious
+     - Write data captured at 32 bits (15 new port registers), ``0x028`` in
+       both decoders, the unread-input entry for ``s_axi_wdata`` removed.
+     - ``test=corr_limit`` (write and read back ``0x0``, ``0x1``,
+       ``0x8000_0000``, ``0xFFFF_FFFF`` with OKAY); sign-off ``structure``,
+       ``slack`` and ``clocks`` on the ECO'd top
+   * - C2
+     - With a limit of 1 and the status set, a count clear with one
+       corrected word in its own core cycle leaves the count at 1, so
+       ``at_limit`` never falls and no second interrupt ever comes.
+     - serious
+     - The ``armed`` flag, set again one ``ctl_clk`` cycle after a count
+       clear has reached the core.
+     - ``test=corr_limit`` (a corrected word in the clear's core cycle at
+       limits 1 and 16, then a second crossing)
+   * - C3
+     - The router's incremental passes also move neighbouring wires, clock
+       trunks included, so "route the changed nets only" cannot be promised.
+     - serious
+     - Only the nets of new and rewired cells are routed anew; the count of
+       nets whose wiring changed is measured and held by a goal; hold is
+       checked over the whole top at FF in both modes.
+     - sign-off ``frozen`` and ``goals``, ``slack`` at FF in ``func`` and
+       ``shift``, flat timing (run record ECO: corrected-error limit)
+   * - C4
+     - About 51 new flops on the nearest ``ctl_clk`` leaves would slow the
+       port registers' clock against the port-skew bound and the crossing.
+     - serious
+     - Two new leaf buffers fed from the branch above; released leaves keep
+       their loads.
+     - sign-off ``clocks`` and ``slack``; the record's leaf arrivals
+   * - C5
+     - No top cell can stand over a hardened partition; the free rows near
+       ``u_ctl_port`` are channel rows, the most crowded at global route.
+     - minor
+     - New cells go into the nearest channel squares below 60% density,
+       with fill removed there.
+     - sign-off ``placement`` and ``routing``; the record's congestion
+       figures
+   * - C6
+     - A resynthesized cone sweeps released gates, and removing them breaks
+       the frozen placement.
+     - minor
+     - No released gate is removed: the changed registers keep their cones
+       and take the new case at their D pins.
+     - sign-off ``frozen`` (no released cell moved or removed)
+   * - C7
+     - The released bench expects SLVERR at ``0x028`` and ``IRQ_ENABLE`` to
+       read ``0x1`` after an all-ones write; the model lists ``0x028`` as
+       unmapped.
+     - minor
+     - The ECO's bench and model patches change those checks.
+     - ``test=axi`` on the patched copy, the patched model's tests
+   * - C8
+     - Lowering the limit below the present count sets the bit before
+       software clears the count.
+     - minor
+     - The Interface document tells software to clear the count first.
+     - ``test=corr_limit`` (a limit written at or below the count)
