@@ -251,7 +251,7 @@ The plan of that change was reviewed in the same way before any work.
      - serious
      - Write data captured at 32 bits (15 new port registers), ``0x028`` in
        both decoders, the unread-input entry for ``s_axi_wdata`` removed.
-     - ``test=corr_limit`` (write and read back ``0x0``, ``0x1``,
+     - ``test=axi +then=corr_limit`` (write and read back ``0x0``, ``0x1``,
        ``0x8000_0000``, ``0xFFFF_FFFF`` with OKAY); sign-off ``structure``,
        ``slack`` and ``clocks`` on the ECO'd top
    * - C2
@@ -261,7 +261,7 @@ The plan of that change was reviewed in the same way before any work.
      - serious
      - The ``armed`` flag, set again one ``ctl_clk`` cycle after a count
        clear has reached the core.
-     - ``test=corr_limit`` (a corrected word in the clear's core cycle at
+     - ``test=axi +then=corr_limit`` (a corrected word in the clear's core cycle at
        limits 1 and 16, then a second crossing)
    * - C3
      - The router's incremental passes also move neighbouring wires, clock
@@ -306,4 +306,4 @@ The plan of that change was reviewed in the same way before any work.
        software clears the count.
      - minor
      - The Interface document tells software to clear the count first.
-     - ``test=corr_limit`` (a limit written at or below the count)
+     - ``test=axi +then=corr_limit`` (a limit written at or below the count)

@@ -242,6 +242,7 @@ $d connect [gate AND2x2_ASAP7_75t_R [list A $old B $write_limit_n]]
 # too slow for the one core cycle from the count to at_limit once placed in
 # the channel. The stage builds it as a prefix tree instead: per bit, count
 # above limit and count equal to limit, then five levels that merge pairs.
+set compare_first [expr {$gate_count + 1}]
 set greater {}
 set equal {}
 for {set bit 0} {$bit < 32} {incr bit} {
@@ -286,6 +287,13 @@ set no_limit_write [gate OR2x2_ASAP7_75t_R [list A $write_limit_n B $no_strobe]]
 set compare_n [gate NAND3x1_ASAP7_75t_R [list A $reset B $no_limit_write C $at_or_above]]
 set at_limit_flop [lindex [find_instances "^$instance/at_limit\\\$"] 0]
 [$at_limit_flop findITerm D] connect [gate NOR2x1_ASAP7_75t_R [list A $compare_n B $limit_zero]]
+set compare_cells [list $at_limit_flop]
+for {set index $compare_first} {$index <= $gate_count} {incr index} {
+  lappend compare_cells [$block findInst $prefix$index]
+}
+foreach inst [find_instances "^$instance/corr_limit\\\["] {
+  lappend compare_cells $inst
+}
 
 # interrupt
 set limit_irq [gate NOR2x1_ASAP7_75t_R [list A $limit_enable_q B $limit_status_q]]
@@ -350,48 +358,24 @@ for {set round 0} {$round < 30} {incr round} {
   }
 }
 
-# ---------------------------------------------------------------- clock
-
-# The new flops do not load the released leaves, which clock the port
-# registers and the crossing within their bounds. They are split into two
-# groups along their longer spread, each on a new leaf buffer fed from the
-# net above the nearest released leaf of the control port.
-set flop_points {}
-foreach flop $new_flops {
-  lappend flop_points [dict get $position [$flop getName]]
+# The compare, the limit registers and at_limit start beside the count's
+# registers, whose paths into at_limit have one core cycle. Left to the mean
+# of their pins, the limit registers settled between the write data in the
+# west and the read data, and the compare's wires took the router's
+# crosstalk buffers, up to 350 ps in all.
+set sum_x 0
+set sum_y 0
+set count_flops [find_instances {^u_core_ctl/corr_count\[}]
+foreach inst $count_flops {
+  lassign [$inst getLocation] x y
+  incr sum_x $x
+  incr sum_y $y
 }
-set xs [lmap point $flop_points {lindex $point 0}]
-set ys [lmap point $flop_points {lindex $point 1}]
-set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-set ordered [lsort -integer -index 1 [lmap flop $new_flops point $flop_points {list $flop [lindex $point $axis]}]]
-set half [expr {[llength $ordered] / 2}]
-set groups [list [lrange $ordered 0 [expr {$half - 1}]] [lrange $ordered $half end]]
-
-set leaf_count 0
-set clock_cells {}
-foreach group $groups {
-  set sum_x 0
-  set sum_y 0
-  foreach item $group {
-    lassign [dict get $position [[lindex $item 0] getName]] x y
-    incr sum_x $x
-    incr sum_y $y
-  }
-  set x [expr {$sum_x / [llength $group]}]
-  set y [expr {$sum_y / [llength $group]}]
-  set leaf [nearest_leaf ctl_clk $x $y]
-  set branch [branch_above $leaf 1]
-  set leaf_master [[[[$leaf getFirstOutput] getInst] getMaster] getName]
-  set net [odb::dbNet_create $block ${prefix}ctl_clk_leaf[incr leaf_count]]
-  $net setSigType CLOCK
-  set buffer [add_cell ${prefix}ctl_clk_buffer$leaf_count $leaf_master [list A $branch Y $net]]
-  lappend clock_cells $buffer
-  dict set position [$buffer getName] [list $x $y]
-  foreach item $group {
-    [[lindex $item 0] findITerm CLK] connect $net
-  }
-  puts "eco: leaf [$net getName] ($leaf_master) on [$branch getName], above [$leaf getName], [llength $group] flops"
+set count_place [list [expr {$sum_x / [llength $count_flops]}] [expr {$sum_y / [llength $count_flops]}]]
+foreach inst $compare_cells {
+  dict set position [$inst getName] $count_place
 }
+puts "eco: [llength $compare_cells] cells of the compare start at [format %.1f [microns [lindex $count_place 0]]] [format %.1f [microns [lindex $count_place 1]]] um"
 
 # ---------------------------------------------------------------- scan
 
@@ -415,9 +399,6 @@ if {$control_chain eq ""} {
 
 # The write data bits 31 to 17 now have loads, and get port buffers as the
 # others did when the tree was built.
-foreach inst $clock_cells {
-  dict set is_new [$inst getName] 1
-}
 set before_ports [llength $added]
 foreach inst [$block getInsts] {
   set is_old [dict exists $before [$inst getName]]
@@ -464,11 +445,15 @@ proc off_blocks {x y} {
   return [list $x $y]
 }
 
-# Row area and cell area in squares of 2 um. New cells go to the nearest
-# square that stays below the density limit with them. Packed into the gaps
-# next to their drivers (a limit of 0.85), they left the detailed router
-# about 2,000 markers in the channel; at 0.6 it finished clean.
+# Row area and cell area in squares of 2 um. Each new cell goes to the
+# square within 40 um that costs least: its distance in um plus 40 um for a
+# full square, scaled by the square's density with the cell. No square goes
+# above 60%. Packed into the gaps next to their drivers (a limit of 0.85),
+# the new cells left the detailed router about 2,000 markers in the channel
+# above P1. The cost draws them into the empty channel between P1 and P2,
+# beside the count's registers, where the channel above is at 56% to 67%.
 set density_limit 0.6
+set density_weight 40.0
 set fill_buckets [dict create]
 set row_area [dict create]
 set cell_area [dict create]
@@ -489,26 +474,31 @@ foreach inst [$block getInsts] {
 }
 proc free_square {x y area} {
   lassign [bucket $x $y] row column
-  for {set radius 0} {$radius <= 20} {incr radius} {
-    set best ""
-    for {set r [expr {$row - $radius}]} {$r <= $row + $radius} {incr r} {
-      for {set c [expr {$column - $radius}]} {$c <= $column + $radius} {incr c} {
-        if {abs($r - $row) + abs($c - $column) != $radius} {
-          continue
-        }
-        set key [list $r $c]
-        if {![dict exists $::row_area $key] || ![dict exists $::fill_buckets $key]} {
-          continue
-        }
-        set used [expr {[dict exists $::cell_area $key] ? [dict get $::cell_area $key] : 0}]
-        if {($used + $area) <= $::density_limit * [dict get $::row_area $key]} {
-          dict incr ::cell_area $key [expr {round($area)}]
-          return $key
-        }
+  set best ""
+  set best_cost 0
+  for {set r [expr {$row - 20}]} {$r <= $row + 20} {incr r} {
+    for {set c [expr {$column - 20}]} {$c <= $column + 20} {incr c} {
+      set key [list $r $c]
+      if {![dict exists $::row_area $key] || ![dict exists $::fill_buckets $key]} {
+        continue
+      }
+      set rows [dict get $::row_area $key]
+      set used [expr {([dict exists $::cell_area $key] ? [dict get $::cell_area $key] : 0) + $area}]
+      if {$used > $::density_limit * $rows} {
+        continue
+      }
+      set cost [expr {2.0 * (abs($r - $row) + abs($c - $column)) + $::density_weight * $used / $rows}]
+      if {$best eq "" || $cost < $best_cost} {
+        set best $key
+        set best_cost $cost
       }
     }
   }
-  error "no square below the density limit within 40 um of [microns $x] [microns $y]"
+  if {$best eq ""} {
+    error "no square below the density limit within 40 um of [microns $x] [microns $y]"
+  }
+  dict incr ::cell_area $best [expr {round($area)}]
+  return $best
 }
 
 set fill_removed 0
@@ -543,7 +533,7 @@ proc legalize {} {
     foreach inst [$::block getInsts] {
       if {![dict exists $::is_new [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend ::held $inst
+        lappend ::held [$inst getName]
       }
     }
   }
@@ -632,6 +622,98 @@ foreach line $report_lines {
   puts $handle $line
 }
 close $handle
+
+# ---------------------------------------------------------------- clock
+
+# The new flops do not load the released leaves, which clock the port
+# registers and the crossing within their bounds. Once placed, they are
+# split along the longer side of their spread until each group spans at most
+# 60 um, and each group gets a new leaf buffer (the tree's largest) at its
+# middle, fed from the net above the nearest released leaf of the control
+# port. The first trial's two BUFx6f leaves of 25 flops each left 16 clock
+# pins at 116 ps of slew at TT, against the 60 ps limit.
+proc split_flops {flops} {
+  set xs {}
+  set ys {}
+  foreach flop $flops {
+    lassign [$flop getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= [dbu 60.0] || [llength $flops] <= 4} {
+    return [list $flops]
+  }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set ordered [lmap item [lsort -integer -index 1 [lmap flop $flops {list $flop [lindex [$flop getLocation] $axis]}]] {lindex $item 0}]
+  set half [expr {[llength $ordered] / 2}]
+  return [concat [split_flops [lrange $ordered 0 [expr {$half - 1}]]] [split_flops [lrange $ordered $half end]]]
+}
+
+set leaf_count 0
+set clock_cells {}
+foreach group [split_flops $new_flops] {
+  set sum_x 0
+  set sum_y 0
+  foreach flop $group {
+    lassign [$flop getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set x [expr {$sum_x / [llength $group]}]
+  set y [expr {$sum_y / [llength $group]}]
+  set leaf [nearest_leaf ctl_clk $x $y]
+  set branch [branch_above $leaf 1]
+  set leaf_master [lindex [dict get $settings cts buffers] end]
+  set net [odb::dbNet_create $block ${prefix}ctl_clk_leaf[incr leaf_count]]
+  $net setSigType CLOCK
+  set buffer [add_cell ${prefix}ctl_clk_buffer$leaf_count $leaf_master [list A $branch Y $net]]
+  dict set is_new [$buffer getName] 1
+  lappend clock_cells $buffer
+  foreach flop $group {
+    [$flop findITerm CLK] connect $net
+  }
+  set key [free_square $x $y [expr {double([[$buffer getMaster] getWidth]) * [[$buffer getMaster] getHeight]}]]
+  if {[dict exists $fill_buckets $key]} {
+    foreach filler [dict get $fill_buckets $key] {
+      odb::dbInst_destroy $filler
+      incr fill_removed
+    }
+    dict unset fill_buckets $key
+  }
+  lassign $key row column
+  $buffer setLocation [expr {$column * $bucket_size + $bucket_size / 2}] [expr {$row * $bucket_size + $bucket_size / 2}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: leaf [$net getName] ($leaf_master) on [$branch getName], above [$leaf getName], [llength $group] flops"
+}
+
+# at_limit takes its clock through one delay buffer below its new leaf, about
+# 25 ps late. The compare from the count has one core cycle and the 47 ps of
+# crossing uncertainty, and without the delay it missed by 22 ps; the paths
+# that at_limit starts have a whole ctl_clk cycle.
+set at_limit_clock [$at_limit_flop findITerm CLK]
+set leaf_net [$at_limit_clock getNet]
+set late_net [odb::dbNet_create $block ${prefix}ctl_clk_late]
+$late_net setSigType CLOCK
+set late_buffer [add_cell ${prefix}ctl_clk_late_buffer [dict get $settings cts delay_buffer] [list A $leaf_net Y $late_net]]
+dict set is_new [$late_buffer getName] 1
+lappend clock_cells $late_buffer
+$at_limit_clock disconnect
+$at_limit_clock connect $late_net
+lassign [$at_limit_flop getLocation] x y
+set key [free_square $x $y [expr {double([[$late_buffer getMaster] getWidth]) * [[$late_buffer getMaster] getHeight]}]]
+if {[dict exists $fill_buckets $key]} {
+  foreach filler [dict get $fill_buckets $key] {
+    odb::dbInst_destroy $filler
+    incr fill_removed
+  }
+  dict unset fill_buckets $key
+}
+lassign $key row column
+$late_buffer setLocation [expr {$column * $bucket_size + $bucket_size / 2}] [expr {$row * $bucket_size + $bucket_size / 2}]
+$late_buffer setPlacementStatus PLACED
+legalize
 
 # ---------------------------------------------------------------- routing
 
@@ -738,8 +820,11 @@ foreach inst [$block getInsts] {
 # ---------------------------------------------------------------- fill and checks
 
 filler_placement -prefix ECO_FILLER_ $fillers
-foreach inst $held {
-  $inst setPlacementStatus PLACED
+foreach name $held {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
 }
 global_connect
 check_legal eco_corr_limit
@@ -810,7 +895,7 @@ foreach corner {ss ff} {
     set net [[$buffer findITerm Y] getNet]
     set times {}
     foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK"} {
         set pin "[string map {\\ ""} [[$iterm getInst] getName]]/CLK"
         lappend times [pin_arrival $pin $corner]
       }

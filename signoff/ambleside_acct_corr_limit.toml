@@ -8,13 +8,11 @@ def = "build/eco/corr_limit/layout/final.def"
 gds = "build/eco/corr_limit/layout/final.gds"
 
 # The ECO is laid on the routed top of release 1.1. No released cell moves,
-# and ports, pins and outline stay. Fill is taken out where the new cells go
-# and laid again around them.
+# and ports, pins and outline stay. The check leaves fill aside, which the
+# ECO takes out where its cells go and lays again around them.
 [frozen]
 start = "build/ambleside_acct/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
-except = ["FILLER_*"]
-reason = "fill cells are removed where the ECO's cells are placed, and the gaps left are filled again"
 
 [[goal]]
 figure = "cells_moved"
