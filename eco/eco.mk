@@ -116,7 +116,7 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.stamp
 
 # Pictures of the top with the ECO: the whole die, and the channel above P1
 # with the ECO's logic and flops highlighted.
-ECO_PICTURE_AREA := 100 165 225 196
+ECO_PICTURE_AREA := 140 150 230 196
 ECO_PICTURE_CELLS := u_ctl_port/eco_* u_ctl_port/corr_limit* u_ctl_port/at_limit* u_ctl_port/armed* u_ctl_port/limit_*
 
 .PHONY: eco-pictures

@@ -34,5 +34,23 @@ if {[info exists ::env(CONGESTION_LAYERS)]} {
   lappend options -display_option {Nets/Signal false} -display_option {{Heat Maps/Routing Congestion} true}
 }
 
+# A part of the die (AREA, x0 y0 x1 y1 in um), with the cells whose names
+# match HIGHLIGHT drawn in the first highlight colour and the wires left out.
+# Highlights need the GUI, started offscreen.
+if {[info exists ::env(AREA)]} {
+  lappend options -area $::env(AREA) -display_option {Nets/Signal false} -display_option {Nets/Clock false}
+}
+if {[info exists ::env(HIGHLIGHT)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    foreach pattern $::env(HIGHLIGHT) {
+      if {[string match $pattern [string map {\\ ""} $name]]} {
+        gui::highlight_inst $name 0
+        break
+      }
+    }
+  }
+}
+
 file mkdir [file dirname $image]
-save_image -resolution 0.04 {*}$options [file normalize $image]
+save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.04}] {*}$options [file normalize $image]
