@@ -40,3 +40,25 @@ ambleside_acct,synth_cells,14394
 ambleside_acct,timed_endpoints,15100
 ambleside_acct,update_rate_per_lane,1
 ambleside_acct,wire_length_um,213331
+ambleside_acct-corr_limit,bench_compactor_width,8
+ambleside_acct-corr_limit,bench_cycles,27054
+ambleside_acct-corr_limit,bench_fullset_cycles_per_packet,32
+ambleside_acct-corr_limit,bench_random_updates_per_cycle,7.085
+ambleside_acct-corr_limit,bench_updates_per_cycle,8
+ambleside_acct-corr_limit,bench_workload_end_ns,6263.9
+ambleside_acct-corr_limit,bench_workload_start_ns,261.8
+ambleside_acct-corr_limit,cell_area_um2,3172.84
+ambleside_acct-corr_limit,core_area_um2,117555
+ambleside_acct-corr_limit,die_area_um2,117555
+ambleside_acct-corr_limit,excepted_endpoints,10
+ambleside_acct-corr_limit,exceptions,8
+ambleside_acct-corr_limit,fullset_lane_cycles,256
+ambleside_acct-corr_limit,hold_slack_ns,0.011686
+ambleside_acct-corr_limit,max_delays_ns,2.727
+ambleside_acct-corr_limit,period_ns,0.909
+ambleside_acct-corr_limit,power_mw,79.6494
+ambleside_acct-corr_limit,setup_slack_ns,0.011599
+ambleside_acct-corr_limit,synth_cells,14608
+ambleside_acct-corr_limit,timed_endpoints,15304
+ambleside_acct-corr_limit,update_rate_per_lane,1
+ambleside_acct-corr_limit,wire_length_um,240586

@@ -14,9 +14,21 @@ gds = "build/eco/corr_limit/layout/final.gds"
 start = "build/ambleside_acct/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
 
+# The ECO's own goals. The added cells and rerouted nets are those of the
+# first trial that passed sign-off (run eco-3, record ECO: corrected-error
+# limit); the first layout added 787 cells but left 16 clock pins over the
+# slew limit.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 798
+
+[[goal]]
+figure = "nets_rerouted"
+max = 2243
 
 [[macro]]
 name = "fakeregfile_64x64"
