@@ -8,8 +8,28 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-1.1`` of the run table, the release
+Figures here come from run ``release-1.2`` of the run table, the release
 build of both levels, unless a figure names another run.
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 adds the corrected-error limit interrupt as a functional ECO on
+the top of release 1.1. For chip integration:
+
+- The register map has ``ECC_CORR_LIMIT`` at ``0x028``, and bit 1 of
+  ``IRQ_ENABLE`` and ``IRQ_STATUS`` (Interface document, sections Registers
+  and Interrupt). ``0x028`` is answered OKAY, where release 1.1 answered
+  SLVERR. ``irq`` now also rises for the limit when its enable is set.
+- All 32 bits of ``s_axi_wdata`` are captured, so bits 31 to 17 now have
+  port registers, with the 900 ps input budget of the other AXI inputs. In
+  release 1.1 they were read by nothing.
+- Ports, pins, pin order, the outline, the supply pins and the partition's
+  views are those of release 1.1. The partition's GDS and sign-off are the
+  same; the top's views (GDS, LEF, netlist, SPEF, Liberty and SDC) are new.
+- The top's clock latency at SS rose by about 14 ps on both clocks, and
+  ``ctl_clk`` stays matched to ``clk``. The insertion delays in the new
+  Liberty views give the figures.
 
 Outline and keep-outs
 ---------------------

@@ -137,7 +137,16 @@ captured at all 32 bits, 15 more port registers than before.
 
 The change was made as a functional ECO on the routed top of release 1.1.
 The partition is untouched. The RTL change is a patch that the build applies
-to a copy of the sources, and the run record of the ECO gives its steps.
+to a copy of the sources, and the run record ECO: corrected-error limit
+gives its steps. In the layout the compare from the count to ``at_limit`` is
+a prefix tree rather than the ripple that synthesis gives, because the
+ripple missed the one core cycle by 300 ps once placed. The compare stands in
+the top of the channel between P1 and P2, beside the count's registers, and
+``at_limit`` is clocked through one delay buffer below its leaf, about 28 ps
+after the other control registers, which the compare needs; the paths that
+``at_limit`` starts have a whole ``ctl_clk`` cycle. The other 50 new flops hang
+on four new leaves of their own, and the control chain takes all 51 (306
+flops).
 
 Bank queues and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -194,6 +194,58 @@ the word is in flight and no write-back can land over the load. Before the
 first load it checks that exactly one model serves each bank, and after each
 batch that every load was taken.
 
+The corrected-error limit (release 1.2)
+---------------------------------------
+
+The ECO's bench is a patch (``eco/corr_limit/bench.patch``) that the build
+applies to a copy of the released bench, together with the model's patch,
+and it was written from the Interface document by someone other than the
+author of the RTL patch. It changes the released checks that the new map
+breaks (``0x028`` no longer answers SLVERR, ``IRQ_ENABLE`` reads ``0x3``
+after an all-ones write) and adds two tests. The design file holds twelve
+runs at most, and the release already uses twelve, so each new test follows
+a released one in the same simulation (``+then=NAME``), after both resets
+are pulsed.
+
+======================================================= ===========================================
+run                                                     what it adds
+======================================================= ===========================================
+``+test=axi +then=corr_limit``                          write and read back of ``0x0``, ``0x1``,
+                                                        ``0x8000_0000`` and ``0xFFFF_FFFF`` with
+                                                        OKAY; single steps to a limit of 5; jumps
+                                                        of 1, 8 and 16 onto a limit of 16; limits
+                                                        ``0x100``, ``0x8000_0000``, ``0xFFFF_FFFF``
+                                                        and ``0``; a limit written at or below
+                                                        the count; a limit write and a status
+                                                        clear each swept from two edges before to
+                                                        two edges after the crossing; a count
+                                                        clear swept across one corrected word at
+                                                        limits 1 and 16 in both phases of
+                                                        ``ctl_clk``, each followed by a second
+                                                        crossing; ``irq`` with ``IRQ_ENABLE[1]``
+                                                        set and clear
+``+test=reset_ctl ... +then=corr_limit_reset``          ``rst_n`` alone for 16 cycles in
+                                                        mid-traffic (limit, status and ``irq``
+                                                        kept, the count cleared and the crossing
+                                                        re-armed); ``ctl_rst_n`` alone for 8
+                                                        ``ctl_clk`` cycles with corrected words
+                                                        landing around it; ``ctl_rst_n`` cutting a
+                                                        count clear at every ``clk`` cycle of its
+                                                        write; both resets together at their
+                                                        minimum lengths
+======================================================= ===========================================
+
+The bench cannot look inside the design, so it measures two delays once and
+holds every later case to them: a control write takes effect one
+``ctl_clk`` edge after its handshake, and ``irq`` rises 17 or 18 edges
+after a corrected word is sent, depending on the slot phase. Cases that the
+Interface document fixes to the edge are checked to the edge; jumps of 8 or
+16 words are checked in a window of four edges, because the document does
+not say how the banks' words fall into core cycles. The saturated count of
+``0xFFFF_FFFF`` needs 2^32 corrected words, so only the model covers a limit
+reached at saturation. The chained test after ``reset_ctl`` inherits its
+random start state through that run and has no random start of its own.
+
 What is not covered
 -------------------
 
@@ -238,6 +290,33 @@ until a better test catches it.
        (top draw)
      - The entry then loads on the falling edge, half a cycle early, with
        the same data. Without delays no run can see the difference.
+
+The ECO's configuration draws its own mutants from the patched copy. The
+draw with the default seed leaves the two top-draw survivors above (the
+clock gate and the core's error answer) and one in the patched control port;
+a second draw (``--seed 2``, run outside the sign-off) leaves another.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - mutant
+     - why no run catches it
+   * - ``acct_ctl_port.sv``: the control reset of ``corr_count_clear`` lost
+       (default draw)
+     - The flag is a one-cycle request that falls by itself one cycle after
+       the write that raised it, and in the control port it only re-arms the
+       crossing, which a control reset re-arms anyway (the limit reads zero
+       until written). The Interface document leaves a count clear that a
+       control reset cuts free to take effect or not. The sweep of a control
+       reset across a count clear at every ``clk`` cycle of its write was
+       added for this mutant and does not catch it.
+   * - ``acct_ctl_port.sv``: ``read_address`` loaded without a read taken
+       (``--seed 2``)
+     - The read data and response are taken from the address once, the edge
+       after the handshake, so a later load of an unused address changes
+       nothing at the ports. Reads whose address moves right after the
+       handshake were added for it and do not catch it.
 
 The two survivors of the partition's earlier draw that needed high byte
 count bits (a forwarding select of byte bit 46 in ``acct_bank_rmw.sv``,

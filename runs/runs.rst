@@ -34,6 +34,12 @@ signoff-part-4         90c3a77    acct_partition sign-off PASS  +53.1     0     
 signoff-top-4          90c3a77    ambleside_acct sign-off PASS  +54.7     0        +9.9   0        0     78,718     `Top clock plan`_
 signoff-top-5          a8175dd    ambleside_acct sign-off PASS  +58.8     0        +11.7  0        0     78,680     `Top clock plan`_
 release-1.1            f7f3a8e    both levels    release PASS   +53.1     0        +5.5   0        0     \-         `Release 1.1`_
+eco-B                  \-         ambleside_acct ECO route      -427.2    -427.2   +12.1  16       0     78,756     `ECO corrected-error limit`_
+eco-C                  \-         ambleside_acct ECO route      -322.9    -322.9   +12.2  41       0     \-         `ECO corrected-error limit`_
+eco-1                  d259f70    ambleside_acct sign-off FAIL  +15.1     0        +11.6  32       0     \-         `ECO corrected-error limit`_
+eco-2b                 \-         ambleside_acct ECO route      -236.2    -236.2   +10.5  25       0     \-         `ECO corrected-error limit`_
+eco-3                  6052825    ambleside_acct sign-off PASS  +11.6     0        +11.7  19       0     78,766     `ECO corrected-error limit`_
+eco-4                  \-         ambleside_acct ECO route      0         0        +12.0  19       0     78,766     `ECO corrected-error limit`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -46,3 +52,4 @@ release-1.1            f7f3a8e    both levels    release PASS   +53.1     0     
 .. _Release 1.0: release_1_0.rst
 .. _Top clock plan: top_clock_plan.rst
 .. _Release 1.1: release_1_1.rst
+.. _ECO corrected-error limit: eco_corr_limit.rst

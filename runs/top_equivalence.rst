@@ -14,6 +14,17 @@ compare points of the compactor, ``u_compactor.emit_remaining[4]`` and
     note       not a full proof: 2 of 11233 compare points rest on 20000 random cycles
                (u_compactor.emit_remaining[4], u_compactor.emit_remaining[5])
 
+The number of points that the sign-off's ``rtl`` check leaves to random
+cycles varies from run to run of the same netlist. Release 1.1's run left the
+two above; a later clean ``make signoff`` of commit ``21f061d`` left three
+(``u_compactor.emit_remaining[4]``, ``[5]`` and ``[6]``), and the ECO'd top
+of release 1.2 two again. The proofs below do not depend on that draw: the
+equivalence checker proves the synthesized top equal to the RTL at every
+point, and the sign-off's ``equiv`` proves each routed netlist equal to its
+synthesized one at every register. For the ECO'd top the same pair holds with
+the resynthesized netlist of the patched RTL (``make eco-equiv``, run record
+ECO: corrected-error limit).
+
 What was proved
 ---------------
 
