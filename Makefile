@@ -462,8 +462,13 @@ HANDOFF_THREADS := 4
 HANDOFF_WRITER := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_READER := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_VERSIONS = $(shell openroad -version) $(shell sta -version)
-TOP_HANDOFF_VIEWS := $(BUILD)/ambleside_acct/handoff/ambleside_acct.lef \
-  $(foreach corner,ss tt ff,$(BUILD)/ambleside_acct/handoff/ambleside_acct_$(corner).lib)
+# The top is handed off with the ECO.
+HANDOFF_LAYOUT_acct_partition := $(BUILD)/acct_partition
+HANDOFF_LAYOUT_ambleside_acct := $(ECO_LAYOUT)
+HANDOFF_RUN_acct_partition := acct_partition
+HANDOFF_RUN_ambleside_acct := ambleside_acct-corr_limit
+TOP_HANDOFF_VIEWS := $(ECO_LAYOUT)/handoff/ambleside_acct.lef \
+  $(foreach corner,ss tt ff,$(ECO_LAYOUT)/handoff/ambleside_acct_$(corner).lib)
 
 # The top times each partition by its views. CORNER stands for ss, tt or ff.
 HANDOFF_LEF_ambleside_acct := $(word 1,$(PARTITION_VIEWS))
@@ -485,21 +490,21 @@ handoff_liberty = $(foreach vt,RVT LVT SLVT,\
   $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(2)_nldm_220122.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(2)_nldm_211120.lib.gz \
   $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(2)_nldm_211120.lib.gz \
-  $(SIGNOFF_RUNS)/$(1)/liberty$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) $(MACRO_LIBS)
+  $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/liberty$(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(2)_nldm_220123.lib) $(MACRO_LIBS)
 
 # $(1) level, $(2) suffix after LEVEL_MODE_CORNER
 handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(call handoff_lower,$(corner))$(2)))
 
-$(BUILD)/ambleside_acct/handoff.stamp: FORCE $(BUILD)/ambleside_acct/final.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(BUILD)/ambleside_acct/final.odb \
+$(ECO_LAYOUT)/handoff.stamp: FORCE $(ECO_LAYOUT)/final.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(ECO_LAYOUT)/final.odb \
 	  constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
 
-$(TOP_HANDOFF_VIEWS) &: $(BUILD)/ambleside_acct/handoff.stamp
+$(TOP_HANDOFF_VIEWS) &: $(ECO_LAYOUT)/handoff.stamp
 	for corner in ss tt ff; do \
-	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib \
-	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(BUILD)/ambleside_acct/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(BUILD)/ambleside_acct/handoff_$$corner.log; exit 1; }; \
+	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(ECO_LAYOUT) \
+	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(ECO_LAYOUT)/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(ECO_LAYOUT)/handoff_$$corner.log; exit 1; }; \
 	done
 
 # One mode and corner: the timer writes the constraints in a session set up as
@@ -507,9 +512,9 @@ $(TOP_HANDOFF_VIEWS) &: $(BUILD)/ambleside_acct/handoff.stamp
 # $(1) level, $(2) mode, $(3) corner
 define handoff_session
 $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(BUILD)/$(1)/final.v LEFS="$(GDS_KIT_LEFS) $(HANDOFF_LEF_$(1))" \
+	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF_LAYOUT_$(1))/final.v LEFS="$(GDS_KIT_LEFS) $(HANDOFF_LEF_$(1))" \
 	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(3))" \
-	  SPEF=$(SIGNOFF_RUNS)/$(1)/parasitics/$(3).spef OUT=$$@ SLACKS=$$(basename $$@).tsv \
+	  SPEF=$(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$(3).spef OUT=$$@ SLACKS=$$(basename $$@).tsv \
 	  $(HANDOFF_WRITER) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 
 $(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).readback.tsv: $(HANDOFF_WORK)/$(1)/views.stamp \
@@ -523,15 +528,15 @@ endef
 # $(1) level, $(2) its LEF and Liberty views, $(3) options that mark Liberty as an estimate
 define handoff_level
 # The sign-off run must be of this layout; its summary is rewritten only when it changes.
-$(HANDOFF_WORK)/$(1)/signoff.txt: FORCE $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
-	$(PYTHON) scripts/handoff_manifest.py signoff --level $(1) --report $(SIGNOFF_RUNS)/$(1)/report.json \
+$(HANDOFF_WORK)/$(1)/signoff.txt: FORCE $(HANDOFF_LAYOUT_$(1))/final.def $(HANDOFF_LAYOUT_$(1))/final.gds
+	$(PYTHON) scripts/handoff_manifest.py signoff --level $(1) --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json \
 	  --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $$@
 
-$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE $(HANDOFF_WORK)/$(1)/signoff.txt $(BUILD)/$(1)/final.v $(HANDOFF_LEF_$(1)) \
+$(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE $(HANDOFF_WORK)/$(1)/signoff.txt $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF_LEF_$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)))
-	@$(PYTHON) scripts/stamp.py $$@ scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl $(BUILD)/$(1)/final.v \
+	@$(PYTHON) scripts/stamp.py $$@ scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl $(HANDOFF_LAYOUT_$(1))/final.v \
 	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(SIGNOFF_HELPER) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(1)/parasitics/$(corner).spef \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef \
 	    $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)) $(filter $(SIGNOFF_RUNS)/%,$(call handoff_liberty,$(1),$(corner)))) \
 	  $(HANDOFF_LEF_$(1)) --text "$$(HANDOFF_VERSIONS) $(GDS_KIT_LEFS) \
 	    $(foreach corner,$(HANDOFF_CORNERS),$(filter-out $(SIGNOFF_RUNS)/%,$(call handoff_liberty,$(1),$(corner))))"
@@ -540,31 +545,31 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 # The folder is collected afresh and checked before the readback.
 $(HANDOFF_WORK)/$(1)/views.stamp: $(call handoff_sessions,$(1),.sdc) $(HANDOFF_WORK)/$(1)/signoff.txt \
-  $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(2) $(CELLS)/approved.txt $(SIGNOFF_RUNS)/$(1)/report.json \
+  $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF_LAYOUT_$(1))/final.v $(2) $(CELLS)/approved.txt $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json \
   scripts/handoff_manifest.py scripts/handoff_compare.py scripts/lef_outline.py
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/source
-	cp $(BUILD)/$(1)/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(BUILD)/$(1)/final.v $(HANDOFF)/$(1)/$(1).v
-	$(PYTHON) scripts/lef_outline.py --def $(BUILD)/$(1)/final.def --lef $(filter %.lef,$(2)) --out $(HANDOFF)/$(1)/$(1).lef
+	cp $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
+	cp $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
+	$(PYTHON) scripts/lef_outline.py --def $(HANDOFF_LAYOUT_$(1))/final.def --lef $(filter %.lef,$(2)) --out $(HANDOFF)/$(1)/$(1).lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(SIGNOFF_RUNS)/$(1)/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$${corner,,}.spef; done
-	$(PYTHON) scripts/handoff_manifest.py liberty --netlist $(BUILD)/$(1)/final.v $(3) --out $(HANDOFF)/$(1) \
+	  cp $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$${corner,,}.spef; done
+	$(PYTHON) scripts/handoff_manifest.py liberty --netlist $(HANDOFF_LAYOUT_$(1))/final.v $(3) --out $(HANDOFF)/$(1) \
 	  $(filter %.lib,$(2))
 	cp $(call handoff_sessions,$(1),.sdc) $(HANDOFF)/$(1)/
 	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(HANDOFF)/$(1)/source/
 	cp $(CELLS)/approved.txt $(HANDOFF_WORK)/$(1)/signoff.txt $(HANDOFF)/$(1)/
-	$(MAKE) --no-print-directory audit-$(1) PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
-	  TOP_NETLIST=$(BUILD)/ambleside_acct/final.v -o $(BUILD)/$(1)/final.v
-	cp $(BUILD)/$(1)/audit.txt $(HANDOFF)/$(1)/
+	$(MAKE) --no-print-directory audit-$(1) PARTITION_NETLIST=$(HANDOFF_LAYOUT_acct_partition)/final.v \
+	  TOP_NETLIST=$(HANDOFF_LAYOUT_ambleside_acct)/final.v -o $(HANDOFF_LAYOUT_$(1))/final.v
+	cp $(HANDOFF_LAYOUT_$(1))/audit.txt $(HANDOFF)/$(1)/
 	$(PYTHON) scripts/handoff_compare.py sdc $(addprefix $(HANDOFF)/$(1)/,$(notdir $(call handoff_sessions,$(1),.sdc)))
 	touch $$@
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_sessions,$(1),.readback.tsv)
-	$(PYTHON) scripts/handoff_compare.py slack --level $(1) --report $(SIGNOFF_RUNS)/$(1)/report.json \
+	$(PYTHON) scripts/handoff_compare.py slack --level $(1) --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json \
 	  --work $(HANDOFF_WORK)/$(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/$(1)/timing.txt
 	$(PYTHON) scripts/handoff_manifest.py manifest --level $(1) --dir $(HANDOFF)/$(1) \
-	  --report $(SIGNOFF_RUNS)/$(1)/report.json --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	  --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt

@@ -1,6 +1,9 @@
 # Top-level views for chip integration: LEF and one corner's timing model
 source [file join [file dirname [info script]] setup.tcl]
 
+# the layout to hand off, when it is not the level's own (a top with an ECO)
+set build_dir [env_or LAYOUT_DIR $build_dir]
+
 # One corner a session, so that no view mixes corners
 set corner [env_or CORNER ss]
 load_stage final 1 $corner
