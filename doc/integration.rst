@@ -30,6 +30,9 @@ the top of release 1.1. For chip integration:
 - The top's clock latency at SS rose by about 14 ps on both clocks, and
   ``ctl_clk`` stays matched to ``clk``. The insertion delays in the new
   Liberty views give the figures.
+- The ``ctl_clk`` scan chain (``scan_in[28]``) takes the 51 new flops and
+  is now 306 long, so its data comes out as shifted in, where release 1.1's
+  255 flops inverted it. The other chains are unchanged.
 
 Outline and keep-outs
 ---------------------
@@ -200,7 +203,7 @@ rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
 
 The SRAMs are taken at 3 mW each and the FIFO macros
-at 1 mW each, active every cycle, and the block draws 79.55 mW in the
+at 1 mW each, active every cycle, and the block draws 79.65 mW in the
 sign-off's workload. Power and drop rest on the typical-only views of the
 SRAMs and register files and are estimates.
 
@@ -223,7 +226,7 @@ chains           registers                      length       at ``scan_out``
 5, 11, 17, 23    the partitions, ``clk``        902 each     as shifted in
 24 to 26         the top, ``clk``               767 each     inverted
 27               the top, ``clk``               764          as shifted in
-28               the top, ``ctl_clk``           255          inverted
+28               the top, ``ctl_clk``           306          as shifted in
 ================ ============================== ============ ==========================
 
 ======================== ==============================================================

@@ -111,10 +111,16 @@ global route overflow              22 and 19 edges, at full capacity of M2 to M6
                                    y 184 to 192 um); detailed route 0 markers
 setup at SS, ``func``              +11.6 ps (``at_limit``), release 1.1 +58.8 ps
 hold at FF, ``func`` and ``shift`` +11.7 ps, release 1.1 +11.7 ps
-port-register skew                 42.5 ps, release 1.1 25.7 ps
+port-register skew, ``func``       28.9 ps on ``clk`` (at most 45.5) and 7.9 ps
+                                   on ``ctl_clk`` (at most 90.9), with the 15 new
+                                   write data registers; the sign-off's worst,
+                                   42.5 ps, is ``at_limit`` in ``shift`` (at most
+                                   500); release 1.1 25.7 ps
 clock latency (sign-off)           466.4 ps, release 1.1 451.8 ps
-static IR drop, top                1.557%, release 1.1 1.557%
-power, block                       79.65 mW, release 1.1 79.55 mW
+static IR drop, top                VDD 1.557%, VSS 0.875%; release 1.1 1.557%
+                                   and 0.88%
+power, block                       79.65 mW, 4.52 mW of it in the top's own
+                                   cells; release 1.1 79.55 and 4.42 mW
 ================================== ================================================
 
 The new leaves hang on the nets above the control port's released leaves

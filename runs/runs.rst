@@ -40,6 +40,7 @@ eco-1                  d259f70    ambleside_acct sign-off FAIL  +15.1     0     
 eco-2b                 \-         ambleside_acct ECO route      -236.2    -236.2   +10.5  25       0     \-         `ECO corrected-error limit`_
 eco-3                  6052825    ambleside_acct sign-off PASS  +11.6     0        +11.7  19       0     78,766     `ECO corrected-error limit`_
 eco-4                  \-         ambleside_acct ECO route      0         0        +12.0  19       0     78,766     `ECO corrected-error limit`_
+release-1.2            659f90d    both levels    release PASS   +11.6     0        +5.5   0        0     \-         `Release 1.2`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -53,3 +54,4 @@ eco-4                  \-         ambleside_acct ECO route      0         0     
 .. _Top clock plan: top_clock_plan.rst
 .. _Release 1.1: release_1_1.rst
 .. _ECO corrected-error limit: eco_corr_limit.rst
+.. _Release 1.2: release_1_2.rst
