@@ -276,15 +276,17 @@ The plan of that change was reviewed in the same way before any work.
      - About 51 new flops on the nearest ``ctl_clk`` leaves would slow the
        port registers' clock against the port-skew bound and the crossing.
      - serious
-     - Two new leaf buffers fed from the branch above; released leaves keep
-       their loads.
+     - New leaf buffers fed from the branch above, four in the end because
+       two broke the clock slew limit, and ``at_limit`` on a delay buffer
+       below one of them; released leaves keep their loads.
      - sign-off ``clocks`` and ``slack``; the record's leaf arrivals
    * - C5
      - No top cell can stand over a hardened partition; the free rows near
        ``u_ctl_port`` are channel rows, the most crowded at global route.
      - minor
-     - New cells go into the nearest channel squares below 60% density,
-       with fill removed there.
+     - Each new cell goes into the channel square of least cost (distance
+       and density, at most 60%), with fill removed there; the compare lands
+       in the empty channel between P1 and P2.
      - sign-off ``placement`` and ``routing``; the record's congestion
        figures
    * - C6
