@@ -347,7 +347,7 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan ci-eco
+ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
 	@echo "ci: all checks passed"
 
 # The goals check is left to make signoff, because the die area goal needs a
@@ -359,15 +359,6 @@ ci-signoff:
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
-
-# The ECO's patched copy: its sources through the sign-off command, the
-# patched model's tests, and the proof of the resynthesized top.
-.PHONY: ci-eco
-ci-eco: eco-source
-	mkdir -p $(CI)
-	signoff run signoff/ambleside_acct_corr_limit.toml --only lock,design,bench,coverage,mutants --out $(CI)/ambleside_acct_corr_limit
-	cd $(ECO_SOURCE)/model && $(PYTHON) -m pytest -q -p no:cacheprovider
-	$(MAKE) --no-print-directory eco-equiv
 
 ci-flow: $(BUILD)/acct_partition/scan_stitch.odb
 
@@ -390,49 +381,38 @@ ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
 include scripts/checks.mk
 
 
-# ---------------------------------------------------------------- functional ECO
-
-include eco/eco.mk
-
-
 # ---------------------------------------------------------------- sign-off
 
-# Both levels to GDS and the ECO on the top, the sign-off command on the
-# partition and on the top with the ECO (partition first, since the top reads
-# its verdict), the equivalence proofs of the synthesized netlists, the audit
-# of the final netlists and the project's own checks on the routed layouts.
-# Every step runs; the target fails at the end if any of them failed.
+# Both levels to GDS, the sign-off command on each (partition first, since the
+# top reads its verdict), the equivalence proofs of both synthesized netlists,
+# the audit of the final netlists and the project's own checks on the routed
+# layouts. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
-SIGNED_TOP := $(ECO_LAYOUT)/final
+SIGNED_TOP := $(BUILD)/ambleside_acct/final
 
-.PHONY: signoff signoff-acct_partition signoff-ambleside_acct signoff-ambleside_acct_corr_limit bumps-check
-signoff: layout eco-gds
+.PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
+signoff: layout
 	@rm -f $(SIGNOFF_LOG)
-	@for step in signoff-acct_partition signoff-ambleside_acct_corr_limit bumps-check equiv-acct_partition \
-	  equiv-ambleside_acct eco-equiv; do \
+	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition \
+	  equiv-ambleside_acct; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
 	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
-	  TOP_LAYOUT=$(SIGNED_TOP) TOP_CHAINS=$(ECO_LAYOUT)/reports/scan_chains.rpt XCHECK_RTL="$(ECO_RTL)" \
-	  || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	  TOP_LAYOUT=$(SIGNED_TOP) || echo "checks FAIL" >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
 	@echo "signoff: every level and check passed"
 
 signoff-acct_partition:
 	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# the top of release 1.1, without the ECO
 signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-ambleside_acct_corr_limit: eco-gds
-	signoff run signoff/ambleside_acct_corr_limit.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# A release applies the sign-off command's release bars to the partition and
-# the top with the ECO, then collects the hand-off from the same build.
+# A release applies the sign-off command's release bars to both levels, then
+# collects the hand-off from the same build.
 .PHONY: release
 release:
 	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
@@ -462,13 +442,13 @@ HANDOFF_THREADS := 4
 HANDOFF_WRITER := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_READER := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_VERSIONS = $(shell openroad -version) $(shell sta -version)
-# The top is handed off with the ECO.
 HANDOFF_LAYOUT_acct_partition := $(BUILD)/acct_partition
-HANDOFF_LAYOUT_ambleside_acct := $(ECO_LAYOUT)
+TOP_LAYOUT_DIR := $(BUILD)/ambleside_acct
+HANDOFF_LAYOUT_ambleside_acct := $(BUILD)/ambleside_acct
 HANDOFF_RUN_acct_partition := acct_partition
-HANDOFF_RUN_ambleside_acct := ambleside_acct-corr_limit
-TOP_HANDOFF_VIEWS := $(ECO_LAYOUT)/handoff/ambleside_acct.lef \
-  $(foreach corner,ss tt ff,$(ECO_LAYOUT)/handoff/ambleside_acct_$(corner).lib)
+HANDOFF_RUN_ambleside_acct := ambleside_acct
+TOP_HANDOFF_VIEWS := $(TOP_LAYOUT_DIR)/handoff/ambleside_acct.lef \
+  $(foreach corner,ss tt ff,$(TOP_LAYOUT_DIR)/handoff/ambleside_acct_$(corner).lib)
 
 # The top times each partition by its views. CORNER stands for ss, tt or ff.
 HANDOFF_LEF_ambleside_acct := $(word 1,$(PARTITION_VIEWS))
@@ -496,15 +476,15 @@ handoff_liberty = $(foreach vt,RVT LVT SLVT,\
 handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
   $(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(call handoff_lower,$(corner))$(2)))
 
-$(ECO_LAYOUT)/handoff.stamp: FORCE $(ECO_LAYOUT)/final.odb
-	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(ECO_LAYOUT)/final.odb \
+$(TOP_LAYOUT_DIR)/handoff.stamp: FORCE $(TOP_LAYOUT_DIR)/final.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(TOP_LAYOUT_DIR)/final.odb \
 	  constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
 
-$(TOP_HANDOFF_VIEWS) &: $(ECO_LAYOUT)/handoff.stamp
+$(TOP_HANDOFF_VIEWS) &: $(TOP_LAYOUT_DIR)/handoff.stamp
 	for corner in ss tt ff; do \
-	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(ECO_LAYOUT) \
-	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(ECO_LAYOUT)/handoff_$$corner.log 2>&1 \
-	    || { tail -30 $(ECO_LAYOUT)/handoff_$$corner.log; exit 1; }; \
+	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(TOP_LAYOUT_DIR) \
+	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(TOP_LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(TOP_LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 
 # One mode and corner: the timer writes the constraints in a session set up as

@@ -28,13 +28,13 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.909,
-      "target_ns": 0.909
+      "period_ns": 0.833,
+      "target_ns": 0.833
     },
     {
       "port": "ctl_clk",
-      "period_ns": 1.818,
-      "target_ns": 1.818
+      "period_ns": 1.666,
+      "target_ns": 1.666
     }
   ],
   "reset": {
@@ -71,9 +71,9 @@
       "+test=ecc",
       "+test=ecc_sweep",
       "+test=corner",
-      "+test=axi",
+      "+test=axi +then=corr_limit",
       "+test=reset_core +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=reset_ctl +verilator+rand+reset+2 +verilator+seed+12",
+      "+test=reset_ctl +verilator+rand+reset+2 +verilator+seed+12 +then=corr_limit_reset",
       "+test=reset_sweep +verilator+rand+reset+2 +verilator+seed+13",
       "+test=wrap"
     ]

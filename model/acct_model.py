@@ -26,6 +26,7 @@ STATUS = 0x008
 SET_ENABLE = 0x010
 IRQ_ENABLE = 0x020
 IRQ_STATUS = 0x024
+ECC_CORR_LIMIT = 0x028
 ECC_CORR_COUNT = 0x030
 ECC_UNCORR_COUNT = 0x034
 ECC_LAST_FAIL = 0x038
@@ -46,6 +47,10 @@ CMD_DONE = 1 << 1
 CMD_ERROR = 1 << 2
 CMD_CORRECTED = 1 << 3
 CMD_UNCORRECTABLE = 1 << 4
+
+IRQ_UNCORR = 1 << 0
+IRQ_LIMIT = 1 << 1
+IRQ_BITS = IRQ_UNCORR | IRQ_LIMIT
 
 
 # Hsiao (128,120) code
@@ -130,6 +135,10 @@ class AcctModel:
     Every bank operation reads the SRAM unless it is marked forwarded, in
     which case it takes the state of the previous operation on the same
     counter, which was still in flight when it issued.
+
+    The corrected-error limit is the one part kept by ctl_clk edge, because
+    its outcome depends on which edge sees the count. Call ctl_cycle() for
+    each edge, or settle() once the inputs have stopped changing.
     """
 
     def __init__(self, width=8):
@@ -178,6 +187,12 @@ class AcctModel:
             self._operate(pending[0], "clear" if pending[1] else "read")
         self.irq_enable = 0
         self.irq_status = 0
+        self.irq_line = False
+        self.corr_limit = 0
+        self.at_limit = False
+        self.limit_armed = True
+        self.limit_written = False
+        self.count_cleared = False
         self.inj_target = 0
         self.inj_bits = 0
         self.cmd = 0
@@ -260,22 +275,48 @@ class AcctModel:
         self.uncorr_count = min(self.uncorr_count + len(counters), COUNT_MASK)
         self.last_fail = (1 << 31) | (min(counters) + 1)
         if not ctl_in_reset:
-            self.irq_status = 1
+            self.irq_status |= IRQ_UNCORR
 
     def irq(self):
+        """Level that irq takes one edge after the present state."""
         return bool(self.irq_status & self.irq_enable)
 
-    def ctl_cycle(self, clear_status=False, error=False):
-        """One control cycle in which a write-1-to-clear and an error may meet."""
-        if clear_status:
-            self.irq_status = 0
+    def ctl_cycle(self, clear_status=0, error=False):
+        """One ctl_clk edge, at which a write-1-to-clear and new sets may meet.
+
+        clear_status is the mask of bits that a write clears at this edge
+        (True stands for bit 0). A limit write or a count clear made since
+        the previous edge counts as performed at this one.
+        """
+        limit_set = self.at_limit and self.limit_armed
+        rearm = not self.at_limit or self.limit_written or self.count_cleared
+        self.irq_line = self.irq()
+
+        self.irq_status &= ~int(clear_status) & IRQ_BITS
         if error:
-            self.irq_status = 1
+            self.irq_status |= IRQ_UNCORR
+        if limit_set:
+            self.irq_status |= IRQ_LIMIT
+
+        # A limit write reads at_limit false for one edge, so the old
+        # limit's result is never taken against the new one.
+        if self.limit_written:
+            self.at_limit = False
+        else:
+            self.at_limit = self.corr_limit != 0 and self.corr_count >= self.corr_limit
+        self.limit_armed = rearm or (self.limit_armed and not limit_set)
+        self.limit_written = False
+        self.count_cleared = False
+
+    def settle(self, edges=4):
+        for _ in range(edges):
+            self.ctl_cycle()
 
     def core_cycle(self, clear_corr=False, clear_uncorr=False, corr_events=0, uncorr_events=()):
         """One core cycle in which a count clear and new events may meet."""
         if clear_corr:
             self.corr_count = 0
+            self.count_cleared = True
         if clear_uncorr:
             self.uncorr_count = 0
         self.corr_count = min(self.corr_count + corr_events, COUNT_MASK)
@@ -331,6 +372,8 @@ class AcctModel:
             return self.irq_enable, OKAY
         if addr == IRQ_STATUS:
             return self.irq_status, OKAY
+        if addr == ECC_CORR_LIMIT:
+            return self.corr_limit, OKAY
         if addr == ECC_CORR_COUNT:
             return self.corr_count, OKAY
         if addr == ECC_UNCORR_COUNT:
@@ -355,9 +398,10 @@ class AcctModel:
 
     def write(self, addr, data, strobe=0xF):
         mapped = {ID, CONFIG, STATUS, SET_ENABLE, IRQ_ENABLE, IRQ_STATUS,
-                  ECC_CORR_COUNT, ECC_UNCORR_COUNT, ECC_LAST_FAIL, INJ_TARGET,
-                  INJ_BITS, INJ_CTRL, CMD, CMD_STATUS, RESULT_BYTES_LO,
-                  RESULT_BYTES_HI, RESULT_PACKETS_LO, RESULT_PACKETS_HI}
+                  ECC_CORR_LIMIT, ECC_CORR_COUNT, ECC_UNCORR_COUNT,
+                  ECC_LAST_FAIL, INJ_TARGET, INJ_BITS, INJ_CTRL, CMD,
+                  CMD_STATUS, RESULT_BYTES_LO, RESULT_BYTES_HI,
+                  RESULT_PACKETS_LO, RESULT_PACKETS_HI}
         if addr not in mapped:
             return SLVERR
         if strobe == 0:
@@ -374,9 +418,12 @@ class AcctModel:
                 self._write_core(addr, data, strobe)
             return OKAY
         if addr == IRQ_ENABLE:
-            self.irq_enable = merge(self.irq_enable, data, strobe) & 1
+            self.irq_enable = merge(self.irq_enable, data, strobe) & IRQ_BITS
         elif addr == IRQ_STATUS:
-            self.irq_status &= ~(data & strobe_mask(strobe)) & 1
+            self.irq_status &= ~(data & strobe_mask(strobe)) & IRQ_BITS
+        elif addr == ECC_CORR_LIMIT:
+            self.corr_limit = merge(self.corr_limit, data, strobe) & COUNT_MASK
+            self.limit_written = True
         elif addr == INJ_TARGET:
             self.inj_target = merge(self.inj_target, data, strobe) & 0xFFF
         elif addr == INJ_BITS:
@@ -388,6 +435,7 @@ class AcctModel:
             self.set_enable = merge(self.set_enable, data, strobe) & 0xFFFF
         elif addr == ECC_CORR_COUNT:
             self.corr_count = 0
+            self.count_cleared = True
         elif addr == ECC_UNCORR_COUNT:
             self.uncorr_count = 0
         elif addr == INJ_CTRL:

@@ -273,14 +273,14 @@ def test_irq_set_wins_against_clear():
 def test_reset_values():
     model = m.AcctModel(7)
     expected = {m.ID: m.ID_VALUE, m.CONFIG: 7, m.STATUS: 2, m.SET_ENABLE: 0xFFFF,
-                m.IRQ_ENABLE: 0, m.IRQ_STATUS: 0, m.ECC_CORR_COUNT: 0,
+                m.IRQ_ENABLE: 0, m.IRQ_STATUS: 0, m.ECC_CORR_LIMIT: 0, m.ECC_CORR_COUNT: 0,
                 m.ECC_UNCORR_COUNT: 0, m.ECC_LAST_FAIL: 0, m.INJ_TARGET: 0,
                 m.INJ_BITS: 0, m.CMD: 0, m.CMD_STATUS: 0}
     for addr, value in expected.items():
         assert model.read(addr) == (value, m.OKAY)
 
 
-@pytest.mark.parametrize("addr", [0x00C, 0x014, 0x028, 0x03C, 0x04C, 0x058, 0x070, 0xFFC])
+@pytest.mark.parametrize("addr", [0x00C, 0x014, 0x02A, 0x02C, 0x03C, 0x04C, 0x058, 0x070, 0x0A8, 0xFFC])
 def test_unmapped_addresses(addr):
     model = m.AcctModel()
     assert model.read(addr) == (0, m.SLVERR)
@@ -320,6 +320,306 @@ def test_count_registers_clear_on_any_write():
     model.write(m.ECC_UNCORR_COUNT, 0, 0x8)
     assert model.uncorr_count == 0
     assert model.last_fail != 0
+
+
+# corrected-error limit
+
+def limit_model(limit, count=0, enable=m.IRQ_LIMIT):
+    model = m.AcctModel()
+    model.write(m.IRQ_ENABLE, enable)
+    model.core_cycle(corr_events=count)
+    model.write(m.ECC_CORR_LIMIT, limit)
+    model.settle()
+    return model
+
+
+def limit_bit(model):
+    return bool(model.read(m.IRQ_STATUS)[0] & m.IRQ_LIMIT)
+
+
+@pytest.mark.parametrize("value", [0x0, 0x1, 0x8000_0000, 0xFFFF_FFFF])
+def test_limit_register_takes_all_32_bits(value):
+    model = m.AcctModel()
+    assert model.write(m.ECC_CORR_LIMIT, value) == m.OKAY
+    assert model.read(m.ECC_CORR_LIMIT) == (value, m.OKAY)
+
+
+def test_limit_register_strobes():
+    model = m.AcctModel()
+    model.write(m.ECC_CORR_LIMIT, 0xFFFF_FFFF)
+    model.write(m.ECC_CORR_LIMIT, 0x1234_5678, 0x4)
+    assert model.corr_limit == 0xFF34_FFFF
+    model.settle()
+
+    # an empty strobe neither writes nor re-arms
+    model.write(m.ECC_CORR_LIMIT, 0, 0x0)
+    assert model.corr_limit == 0xFF34_FFFF
+    assert not model.limit_written
+
+
+def test_interrupt_registers_take_bit_one():
+    model = m.AcctModel()
+    model.write(m.IRQ_ENABLE, 0xFFFF_FFFF)
+    assert model.read(m.IRQ_ENABLE)[0] == 0x3
+    model.irq_status = 0x3
+    model.write(m.IRQ_STATUS, 0x2)
+    assert model.read(m.IRQ_STATUS)[0] == 0x1
+    model.irq_status = 0x3
+    model.write(m.IRQ_STATUS, 0x1)
+    assert model.read(m.IRQ_STATUS)[0] == 0x2
+    model.write(m.IRQ_STATUS, 0xFFFF_FFFF, 0x0)
+    assert model.read(m.IRQ_STATUS)[0] == 0x2
+
+
+def test_limit_reached_by_single_steps():
+    model = limit_model(3)
+    for _ in range(2):
+        model.core_cycle(corr_events=1)
+        model.settle()
+        assert not limit_bit(model)
+    model.core_cycle(corr_events=1)
+    model.ctl_cycle()
+    assert model.at_limit and not limit_bit(model)
+    model.ctl_cycle()
+    assert limit_bit(model) and not model.irq_line
+    model.ctl_cycle()
+    assert model.irq_line
+
+
+@pytest.mark.parametrize("count, jump", [(14, 3), (15, 16), (9, 8), (0, 16)])
+def test_limit_reached_by_a_jump(count, jump):
+    model = limit_model(16, count)
+    assert not limit_bit(model)
+    model.core_cycle(corr_events=jump)
+    model.settle()
+    assert limit_bit(model) and model.irq_line
+
+
+def test_jump_short_of_the_limit():
+    model = limit_model(16)
+    model.core_cycle(corr_events=15)
+    model.settle()
+    assert not limit_bit(model)
+    model.core_cycle(corr_events=1)
+    model.settle()
+    assert limit_bit(model)
+
+
+def test_limit_zero_disables_and_keeps_the_bit():
+    model = limit_model(0, 40)
+    assert not limit_bit(model)
+    model.write(m.ECC_CORR_LIMIT, 40)
+    model.settle()
+    assert limit_bit(model)
+    model.write(m.ECC_CORR_LIMIT, 0)
+    model.settle()
+    assert limit_bit(model) and not model.at_limit
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.core_cycle(corr_events=16)
+    model.settle()
+    assert not limit_bit(model)
+
+
+@pytest.mark.parametrize("limit", [0x8000_0000, 0xFFFF_FFFF])
+def test_large_limits_are_unsigned(limit):
+    model = limit_model(limit, 20)
+    assert not model.at_limit and not limit_bit(model)
+
+
+def test_all_ones_limit_is_reached_at_saturation():
+    model = limit_model(0xFFFF_FFFF)
+    model.corr_count = m.COUNT_MASK - 10
+    model.settle()
+    assert not limit_bit(model)
+    model.core_cycle(corr_events=16)
+    model.settle()
+    assert model.corr_count == m.COUNT_MASK and limit_bit(model)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.core_cycle(corr_events=16)
+    model.settle()
+    assert model.at_limit and not limit_bit(model)
+
+
+def test_limit_written_at_or_below_the_count_sets_the_bit():
+    model = limit_model(0, 7)
+    model.write(m.ECC_CORR_LIMIT, 7)
+    model.ctl_cycle()
+    assert not model.at_limit
+    model.ctl_cycle()
+    assert model.at_limit and not limit_bit(model)
+    model.ctl_cycle()
+    assert limit_bit(model) and not model.irq_line
+    model.ctl_cycle()
+    assert model.irq_line
+
+    # lowered while the bit is clear and the crossing is spent
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    assert not limit_bit(model)
+    model.write(m.ECC_CORR_LIMIT, 3)
+    model.settle()
+    assert limit_bit(model)
+
+
+def test_new_limit_is_first_compared_an_edge_after_the_write():
+    model = limit_model(2, 5)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    model.write(m.ECC_CORR_LIMIT, 4)
+    model.ctl_cycle()
+    model.ctl_cycle()
+    assert not limit_bit(model)
+    model.ctl_cycle()
+    assert limit_bit(model)
+
+
+def test_status_clear_at_the_limit_waits_for_a_rearm():
+    model = limit_model(2, 3)
+    assert limit_bit(model)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.core_cycle(corr_events=5)
+    model.settle(10)
+    assert not limit_bit(model)
+
+    # a limit write re-arms
+    model.write(m.ECC_CORR_LIMIT, 2)
+    model.settle()
+    assert limit_bit(model)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    assert not limit_bit(model)
+
+    # so does a count clear that leaves the count at the limit
+    model.core_cycle(clear_corr=True, corr_events=2)
+    model.settle()
+    assert limit_bit(model)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+
+    # and the count falling below the limit
+    model.write(m.ECC_CORR_COUNT, 0)
+    model.settle()
+    assert not limit_bit(model)
+    model.core_cycle(corr_events=2)
+    model.settle()
+    assert limit_bit(model)
+
+
+@pytest.mark.parametrize("limit", [1, 16])
+def test_count_clear_with_a_word_in_its_cycle(limit):
+    model = limit_model(limit, limit + 1)
+    assert limit_bit(model)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    model.core_cycle(clear_corr=True, corr_events=1)
+    model.settle()
+    assert model.corr_count == 1
+    assert limit_bit(model) == (limit == 1)
+
+    # the second crossing
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    if limit == 1:
+        model.write(m.ECC_CORR_COUNT, 0)
+    model.settle()
+    assert not limit_bit(model)
+    model.core_cycle(corr_events=limit - model.corr_count)
+    model.settle()
+    assert limit_bit(model)
+
+
+def test_count_clear_rearms_even_when_at_limit_never_falls():
+    model = limit_model(1, 1)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    model.core_cycle(clear_corr=True, corr_events=1)
+    model.ctl_cycle()
+    assert model.at_limit and model.limit_armed and not limit_bit(model)
+    model.ctl_cycle()
+    assert limit_bit(model)
+
+
+def test_limit_set_and_clear_at_one_edge_keep_the_bit():
+    model = limit_model(1)
+    model.core_cycle(corr_events=1)
+    model.ctl_cycle()
+    assert model.at_limit and model.limit_armed
+    model.ctl_cycle(clear_status=m.IRQ_LIMIT)
+    assert limit_bit(model)
+    model.ctl_cycle(clear_status=m.IRQ_LIMIT)
+    assert not limit_bit(model)
+    model.settle()
+    assert not limit_bit(model)
+
+
+def test_limit_write_against_a_crossing():
+    # crossing seen at the edge before the write: the bit is set
+    model = limit_model(4, 3)
+    model.core_cycle(corr_events=1)
+    model.ctl_cycle()
+    model.write(m.ECC_CORR_LIMIT, 0)
+    model.ctl_cycle()
+    assert limit_bit(model)
+
+    # crossing and write meet at one edge: only the new limit counts
+    model = limit_model(4, 3)
+    model.core_cycle(corr_events=1)
+    model.write(m.ECC_CORR_LIMIT, 0)
+    model.settle()
+    assert not limit_bit(model)
+    model = limit_model(4, 3)
+    model.core_cycle(corr_events=1)
+    model.write(m.ECC_CORR_LIMIT, 4)
+    model.ctl_cycle()
+    model.ctl_cycle()
+    assert not limit_bit(model)
+    model.ctl_cycle()
+    assert limit_bit(model)
+
+
+def test_irq_follows_the_enable_of_bit_one():
+    model = limit_model(1, 1, enable=0)
+    assert limit_bit(model) and not model.irq_line
+    model.write(m.IRQ_ENABLE, m.IRQ_UNCORR)
+    model.settle()
+    assert not model.irq_line
+    model.write(m.IRQ_ENABLE, m.IRQ_LIMIT)
+    model.ctl_cycle()
+    assert model.irq_line
+    model.write(m.IRQ_ENABLE, 0)
+    model.ctl_cycle()
+    assert not model.irq_line
+
+
+def test_core_reset_keeps_the_limit_and_rearms():
+    model = limit_model(2, 2, enable=m.IRQ_BITS)
+    model.write(m.IRQ_STATUS, m.IRQ_LIMIT)
+    model.settle()
+    assert not model.limit_armed
+    model.reset_core()
+    model.settle()
+    model.release_core()
+    model.end_init()
+    assert model.read(m.ECC_CORR_LIMIT)[0] == 2
+    assert model.read(m.IRQ_ENABLE)[0] == m.IRQ_BITS
+    assert model.corr_count == 0 and not limit_bit(model)
+    model.core_cycle(corr_events=2)
+    model.settle()
+    assert limit_bit(model)
+    model.reset_core()
+    model.settle()
+    assert limit_bit(model) and model.irq_line
+
+
+def test_control_reset_clears_the_limit():
+    model = limit_model(2, 5, enable=m.IRQ_BITS)
+    assert model.irq_line
+    model.reset_ctl()
+    assert model.read(m.ECC_CORR_LIMIT)[0] == 0
+    assert model.read(m.IRQ_STATUS)[0] == 0 and model.read(m.IRQ_ENABLE)[0] == 0
+    assert not model.at_limit and model.limit_armed and not model.irq_line
+    assert model.corr_count == 5
+    model.write(m.ECC_CORR_LIMIT, 5)
+    model.settle()
+    assert limit_bit(model)
 
 
 # resets

@@ -1,3 +1,6 @@
+# Release 2.0 closes the partition at 1.2 GHz. The uncertainties, the IR
+# share, the routing layers and the outline fixed at RTL freeze are those of
+# the 1.1 GHz releases.
 kind = "block"
 kit = "asap7"
 cells = 52000
@@ -12,7 +15,7 @@ top_supply_layer = "M6"
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

@@ -1,3 +1,8 @@
+# Release 2.0 closes the block at 1.2 GHz, with the control clock divided by
+# two from the core clock. The port budgets keep their values in ns, so the
+# block's own share of each port path shrinks with the period. The
+# uncertainties, the IR share, the routing layers, the throughput and the
+# outline fixed at RTL freeze are those of the 1.1 GHz releases.
 kind = "block"
 kit = "asap7"
 cells = 32000
@@ -15,13 +20,13 @@ macro_mw.fakeregfile_64x64 = 1.0
 [[timing.clock]]
 name = "ctl_clk"
 modes = ["func"]
-period_ns = 1.818
+period_ns = 1.666
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909
+period_ns = 0.833
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]

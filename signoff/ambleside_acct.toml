@@ -42,13 +42,6 @@ from = ["rst_n", "ctl_rst_n"]
 modes = ["shift"]
 reason = "in test mode scan_mode passes the tester's reset pins past the synchronizers"
 
-# The control port's data bus is 32 bits wide, and no register has a writable
-# bit above bit 16.
-[[allow]]
-what = "unread_input"
-names = ["s_axi_wdata"]
-reason = "AXI4-Lite write data bits 31 to 17 have no writable register bit behind them"
-
 [[mode]]
 name = "func"
 sdc = ["constraints/ambleside_acct.func.sdc"]

@@ -8,6 +8,7 @@ package acct_tb_pkg;
   localparam logic [11:0] SET_ENABLE_ADDR = 12'h010;
   localparam logic [11:0] IRQ_ENABLE_ADDR = 12'h020;
   localparam logic [11:0] IRQ_STATUS_ADDR = 12'h024;
+  localparam logic [11:0] ECC_CORR_LIMIT_ADDR = 12'h028;
   localparam logic [11:0] ECC_CORR_COUNT_ADDR = 12'h030;
   localparam logic [11:0] ECC_UNCORR_COUNT_ADDR = 12'h034;
   localparam logic [11:0] ECC_LAST_FAIL_ADDR = 12'h038;
@@ -32,6 +33,10 @@ package acct_tb_pkg;
   localparam int CMD_ERROR = 2;
   localparam int CMD_CORRECTED = 3;
   localparam int CMD_UNCORRECTABLE = 4;
+
+  // IRQ_ENABLE and IRQ_STATUS bits
+  localparam logic [31:0] IRQ_UNCORR = 32'h1;
+  localparam logic [31:0] IRQ_LIMIT = 32'h2;
 
   // STATUS bits
   localparam int STATUS_CORE_RESET = 0;
