@@ -1,7 +1,7 @@
 # acct_partition, functional timing with the scan controls free
 
 # core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 set_clock_uncertainty -setup 27 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
@@ -21,16 +21,17 @@ if {![info exists ::port_drivers] || $::port_drivers} {
 }
 
 # port budgets
-# Every port is a register on both sides, and the inside needs only a
-# clock-to-output or a setup time and a port buffer (about 150 ps at SS).
-# The top's wiring and relay stage get 545 ps (60% of the period) each way.
+# Every port is a register on both sides. The top's wiring and relay stage
+# get 500 ps (60% of the period) each way. The inside keeps 306 ps, against
+# the 284 ps that its worst input path (a lane valid into a queue entry's
+# clock-gate enable) took in release 1.2.
 # rst_n is the relay's registered copy of the core reset, so it is timed as data.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set inputs [get_ports -filter "direction == input" {rst_n lane_* cmd_* inj_* scan_in*}]
-set_input_delay {*}$outside -max 545 $inputs
+set_input_delay {*}$outside -max 500 $inputs
 set_input_delay {*}$outside -min 0 $inputs
-set_output_delay {*}$outside -max 545 [all_outputs]
+set_output_delay {*}$outside -max 500 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
 # scan enable

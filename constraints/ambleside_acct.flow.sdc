@@ -1,7 +1,7 @@
 # ambleside_acct, functional timing with the scan controls free
 
 # core clock
-create_clock -name clk -period 909 [get_ports clk]
+create_clock -name clk -period 833 [get_ports clk]
 
 # control clock
 # The chip's clock controller drives ctl_clk from the source of clk, rising on
@@ -57,7 +57,7 @@ set_output_delay {*}$outside_ctl -min 0 $axi_outputs
 # scan_en and scan_mode are static within a mode. They get 100 ps so that
 # their trees have the period, and scan_mode is timed on ctl_clk because the
 # reset bypass takes it to outputs of both domains, where a clk launch would
-# leave only 9 ps before the control port's 900 ps.
+# leave too little before the control port's 900 ps.
 set_input_delay {*}$outside -max 100 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside_ctl -max 100 [get_ports scan_mode]
@@ -77,6 +77,6 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # is left out because the synchronizer takes the reset at any phase.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ctl_clk 0 [get_ports ctl_rst_n]
-set_max_delay -ignore_clock_latency 909 -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency 1818 -from [get_ports ctl_rst_n]
+set_max_delay -ignore_clock_latency 833 -from [get_ports rst_n]
+set_max_delay -ignore_clock_latency 1666 -from [get_ports ctl_rst_n]
 set_false_path -hold -from [get_ports {rst_n ctl_rst_n}]

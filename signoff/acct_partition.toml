@@ -33,7 +33,7 @@ sdc = ["constraints/acct_partition.shift.sdc"]
 
 # Port budgets of the partition, derived in the specification (Margins and
 # budgets): every port is registered on both sides, and the top's wiring
-# gets 60% of the period. The scan enable's tree inside needs more of it.
+# gets 60% of the period (500 of 833 ps). The scan enable's tree inside needs more of it.
 [[timing.port]]
 name = "scan_en"
 modes = ["func"]
@@ -45,8 +45,8 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [0.0, 0.500]
+output_ns = [0.0, 0.500]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
