@@ -624,3 +624,23 @@ formal-command-error:
 	  echo "formal-command-error: FAIL, the check did not fail with the core reset left free"; exit 1; }
 	@grep "summary" $(FORMAL_PROOF).log
 	@echo "formal-command-error: PASS, and the check failed with the core reset left free, as expected"
+
+
+# ---------------------------------------------------------------- frozen interface
+
+# Release 2.0 keeps the ports, pins and outline of release 1.2. The extracts in
+# signoff/frozen/ hold only those, taken from release 1.2's final DEFs, and
+# anyone with a build of that release (make release at 659f90d) can rewrite
+# them: make frozen-extract RELEASE_BUILD=path/to/that/build
+FROZEN_RELEASE := 1.2
+FROZEN_COMMIT := 659f90d
+FROZEN_EXTRACT := $(PYTHON) scripts/frozen_extract.py --release $(FROZEN_RELEASE) --commit $(FROZEN_COMMIT)
+
+.PHONY: frozen-extract
+frozen-extract:
+	@[ -n "$(RELEASE_BUILD)" ] || { echo "frozen-extract: FAIL, set RELEASE_BUILD to a release $(FROZEN_RELEASE) build folder"; exit 1; }
+	@mkdir -p signoff/frozen
+	$(FROZEN_EXTRACT) --design acct_partition --out signoff/frozen/acct_partition.def \
+	  $(RELEASE_BUILD)/acct_partition/final.def
+	$(FROZEN_EXTRACT) --design ambleside_acct --out signoff/frozen/ambleside_acct.def \
+	  $(RELEASE_BUILD)/eco/corr_limit/layout/final.def

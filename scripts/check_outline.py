@@ -1,14 +1,16 @@
 #!/usr/bin/env python3
-"""Holds the final layouts to the outline targets: partition utilization, channels and the top's L-shaped core."""
+"""Holds the final layouts to the outline targets: partition utilization, channels, the top's L-shaped core and a frozen interface."""
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import planlib  # noqa: E402
+from frozen_extract import ExtractError, pin_statements  # noqa: E402
 
 # Targets of the specification
 PARTITION_UTILIZATION = 0.54
@@ -26,6 +28,22 @@ TOP_FREE_DENSITY_MAX = 0.60
 PARTITION_MASTER = "acct_partition"
 FILL_PREFIXES = ("FILLER", "DECAP")
 ROTATED = ("E", "W", "FE", "FW")
+
+# Supply pins are compared by name and use only. Their shapes are the power
+# grid's straps, which the sign-off's grid and IR checks judge.
+SUPPLY_USES = ("POWER", "GROUND")
+
+# A pin shape's offset from the pin's placement point, turned by its orientation
+ORIENTATIONS = {
+    "N": lambda x, y: (x, y),
+    "S": lambda x, y: (-x, -y),
+    "W": lambda x, y: (-y, x),
+    "E": lambda x, y: (y, -x),
+    "FN": lambda x, y: (-x, y),
+    "FS": lambda x, y: (x, -y),
+    "FW": lambda x, y: (y, x),
+    "FE": lambda x, y: (-y, -x),
+}
 
 
 class Layout:
@@ -59,6 +77,128 @@ class Layout:
         xs = [x for x, _ in self.die]
         ys = [y for _, y in self.die]
         return min(xs), min(ys), max(xs), max(ys)
+
+
+class Pin:
+    def __init__(self, tokens, unit):
+        self.name = tokens[1]
+        self.direction = None
+        self.use = "SIGNAL"
+        clauses = []
+        for token in tokens[2:]:
+            if token == "+":
+                clauses.append([])
+            elif clauses:
+                clauses[-1].append(token)
+            else:
+                raise ValueError(f"pin {self.name}: {token} outside a clause")
+
+        shapes = []
+        pending = []
+        for words in clauses:
+            if not words:
+                raise ValueError(f"pin {self.name}: empty clause")
+            clause = " ".join(words)
+            numbers = [int(value) for point in re.findall(r"\( (-?\d+) (-?\d+) \)", clause) for value in point]
+            if words[0] == "DIRECTION":
+                self.direction = words[1]
+            elif words[0] == "USE":
+                self.use = words[1]
+            elif words[0] == "LAYER" and len(numbers) == 4:
+                pending.append((words[1], numbers))
+            elif words[0] in ("PLACED", "FIXED", "COVER") and len(numbers) == 2 and words[-1] in ORIENTATIONS:
+                turn = ORIENTATIONS[words[-1]]
+                for layer, (x1, y1, x2, y2) in pending:
+                    (ax, ay), (bx, by) = turn(x1, y1), turn(x2, y2)
+                    box = (numbers[0] + min(ax, bx), numbers[1] + min(ay, by), numbers[0] + max(ax, bx), numbers[1] + max(ay, by))
+                    shapes.append((layer, *(round(value / unit, 4) for value in box)))
+                pending = []
+            elif words[0] == "PORT" and pending:
+                raise ValueError(f"pin {self.name}: a port with shapes but no placement")
+            elif words[0] not in ("PORT", "NET", "SPECIAL") and not words[0].startswith("ANTENNA"):
+                raise ValueError(f"pin {self.name}: clause not understood: {clause[:60]}")
+        if pending or not shapes:
+            raise ValueError(f"pin {self.name}: a shape without a placement, or no shape")
+        if self.direction is None:
+            raise ValueError(f"pin {self.name}: no DIRECTION")
+        self.shapes = sorted(shapes)
+        self.centre = ((min(s[1] for s in shapes) + max(s[3] for s in shapes)) / 2,
+                       (min(s[2] for s in shapes) + max(s[4] for s in shapes)) / 2)
+
+    def words(self):
+        return " and ".join(f"{layer} {x1:.3f} {y1:.3f} {x2:.3f} {y2:.3f}" for layer, x1, y1, x2, y2 in self.shapes)
+
+
+class Interface:
+    """Outline and pins of a DEF, whole or an extract of signoff/frozen/."""
+
+    def __init__(self, path):
+        with open(path) as handle:
+            text = handle.read()
+        units = re.search(r"^\s*UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+        points = re.search(r"^\s*DIEAREA ((?:\( -?\d+ -?\d+ \) ?)+);", text, re.M)
+        if not units or not points:
+            raise ValueError(f"{path}: no UNITS or DIEAREA")
+        unit = int(units.group(1))
+        self.die = [(int(x) / unit, int(y) / unit) for x, y in re.findall(r"\( (-?\d+) (-?\d+) \)", points.group(1))]
+        if len(self.die) == 2:
+            (x0, y0), (x1, y1) = self.die
+            self.die = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
+        try:
+            statements = pin_statements(text)
+        except ExtractError as error:
+            raise ValueError(f"{path}: {error}") from None
+        self.pins = {}
+        for tokens in statements:
+            pin = Pin(tokens, unit)
+            if pin.name in self.pins:
+                raise ValueError(f"{path}: pin {pin.name} declared twice")
+            self.pins[pin.name] = pin
+        self.signals = {name: pin for name, pin in self.pins.items() if pin.use not in SUPPLY_USES}
+        self.sides = outline_sides(self.die)
+
+    def ports(self):
+        return {name: f"{pin.direction} {pin.use}" for name, pin in self.pins.items()}
+
+    def shapes(self):
+        return {name: pin.words() for name, pin in self.signals.items()}
+
+    def side(self, x, y):
+        def distance(side):
+            _, vertical, at, low, high = side
+            across, along = (x, y) if vertical else (y, x)
+            return math.hypot(across - at, max(0.0, low - along, along - high))
+        return min(self.sides, key=distance)
+
+    def pin_order(self):
+        sides = {}
+        for name, pin in self.signals.items():
+            side = self.side(*pin.centre)
+            along = pin.centre[0] if not side[1] else pin.centre[1]
+            sides.setdefault(side[0], []).append((along, name))
+        order = {}
+        for side, pins in sides.items():
+            names = [name for _, name in sorted(pins)]
+            for previous, name in zip(["the corner"] + names, names):
+                order[name] = f"{side} after {previous}"
+        return order
+
+
+def outline_sides(die):
+    """Sides of a rectilinear outline as (name, vertical, coordinate, low, high), named by the way they face."""
+    area = sum(x0 * y1 - x1 * y0 for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]))
+    sides = []
+    for (x0, y0), (x1, y1) in zip(die, die[1:] + die[:1]):
+        if x0 != x1 and y0 != y1:
+            raise ValueError(f"DIEAREA side ({x0} {y0}) to ({x1} {y1}) is not rectilinear")
+        outward = (y1 - y0, x0 - x1) if area > 0 else (y0 - y1, x1 - x0)
+        if x0 == x1:
+            facing = "east" if outward[0] > 0 else "west"
+            sides.append((f"{facing} edge at x {x0:.3f}", True, x0, min(y0, y1), max(y0, y1)))
+        else:
+            facing = "north" if outward[1] > 0 else "south"
+            sides.append((f"{facing} edge at y {y0:.3f}", False, y0, min(x0, x1), max(x0, x1)))
+    return sides
 
 
 def polygon_area(points):
@@ -160,11 +300,43 @@ def check_top(report, layout, partition, lefs):
                 f"of the {free:.0f} um2 beside partitions and macros (now {100 * own / free:.1f} %)")
 
 
+def differences(was, now):
+    changes = []
+    for name in sorted(was.keys() | now.keys()):
+        if name not in was:
+            changes.append(f"{name} (added)")
+        elif name not in now:
+            changes.append(f"{name} (removed)")
+        elif was[name] != now[name]:
+            changes.append(f"{name} (was {was[name]}, is {now[name]})")
+    return changes
+
+
+def check_frozen(report, level, layout, frozen, frozen_path):
+    def judge(item, was, now, what):
+        changes = differences(was, now)
+        detail = f"{len(was)} {what} as in {frozen_path}"
+        if changes:
+            detail = f"{len(changes)} of {len(was.keys() | now.keys())} {what} differ: " + "; ".join(changes[:3])
+            detail += f"; and {len(changes) - 3} more" if len(changes) > 3 else ""
+        report.item(f"{level}:frozen {item}", not changes, detail)
+
+    corners = [" ".join(f"({x:.3f} {y:.3f})" for x, y in sorted(interface.die)) for interface in (frozen, layout)]
+    report.item(f"{level}:frozen outline", corners[0] == corners[1],
+                f"DIEAREA of {len(frozen.die)} corners as in {frozen_path}" if corners[0] == corners[1]
+                else f"DIEAREA was {corners[0]}, is {corners[1]}")
+    judge("ports", frozen.ports(), layout.ports(), "ports")
+    judge("pins", frozen.shapes(), layout.shapes(), "signal pins")
+    judge("pin order", frozen.pin_order(), layout.pin_order(), "signal pins")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--partition-def", required=True)
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--frozen-partition", metavar="DEF", help="outline and pins that the partition must keep")
+    parser.add_argument("--frozen-top", metavar="DEF", help="outline and pins that the top must keep")
     args = parser.parse_args()
 
     report = Report()
@@ -185,6 +357,17 @@ def main():
     print(f"partition layout {args.partition_def}, top layout {args.top_def}")
     check_partition(report, layouts["acct_partition"], lefs)
     check_top(report, layouts["ambleside_acct"], layouts["acct_partition"], lefs)
+
+    # frozen interface
+    for level, path, frozen_path in (("acct_partition", args.partition_def, args.frozen_partition),
+                                     ("ambleside_acct", args.top_def, args.frozen_top)):
+        if not frozen_path:
+            continue
+        try:
+            check_frozen(report, level, Interface(path), Interface(frozen_path), frozen_path)
+        except (OSError, ValueError) as error:
+            report.item(f"{level}:frozen", False, str(error))
+
     if report.failed:
         print(f"OUTLINE FAIL: {report.failed} of {report.passed + report.failed} items failed")
         return 1

@@ -12,6 +12,8 @@ PARTITION_LAYOUT ?= $(BUILD)/acct_partition/place
 TOP_LAYOUT ?= $(BUILD)/ambleside_acct/place
 PARTITION_CHAINS ?= $(BUILD)/acct_partition/reports/scan_chains.rpt
 TOP_CHAINS ?= $(BUILD)/ambleside_acct/reports/scan_chains.rpt
+FROZEN_PARTITION ?= signoff/frozen/acct_partition.def
+FROZEN_TOP ?= signoff/frozen/ambleside_acct.def
 
 checks: check-flat-timing check-scan-shift check-xcheck check-outline
 
@@ -113,10 +115,12 @@ check-xcheck: $(KIT_CLOCK_GATE_MODELS) $(CELL_MODEL_FILE)
 
 # ---------------------------------------------------------------- outline
 
-check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def
+# The ports, pins, pin order and outline of both levels are those of release
+# 1.2, held against the extracts in signoff/frozen/.
+check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def $(FROZEN_PARTITION) $(FROZEN_TOP)
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def --top-def $(TOP_LAYOUT).def \
-	  | tee $(CHECKS)/outline.txt
+	  --frozen-partition $(FROZEN_PARTITION) --frozen-top $(FROZEN_TOP) | tee $(CHECKS)/outline.txt
 
 
 # ---------------------------------------------------------------- self-test
@@ -158,4 +162,8 @@ checks-selftest: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PA
 # outline with a 20 um channel between u_part1 and u_part2
 	@$(call run_bad,$(SELFTEST)/outline.txt,$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def --top-def tests/cases/outline_wide_channel.def)
 	$(call expect_failure,outline,$(SELFTEST)/outline.txt,^FAIL outline ambleside_acct:channel u_part1-u_part2: 20.000 um)
+# outline against a partition extract with credit[1] moved 0.576 um east
+	@$(call run_bad,$(SELFTEST)/outline_frozen.txt,$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def \
+	  --top-def $(TOP_LAYOUT).def --frozen-partition tests/cases/frozen_partition_pin_moved.def)
+	$(call expect_failure,outline (frozen pins),$(SELFTEST)/outline_frozen.txt,^FAIL outline acct_partition:frozen pins: .*credit\[1\] .was M5 66\.912 183\.516 66\.936 183\.600$(comma))
 	@echo "checks-selftest: PASS, every check failed on its bad input for the expected reason"

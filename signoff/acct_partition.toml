@@ -6,6 +6,15 @@ synth = "build/acct_partition/synth/netlist.v"
 def = "build/acct_partition/final.def"
 gds = "build/acct_partition/final.gds"
 
+# Release 2.0 keeps the ports, pins, pin order and outline of release 1.2,
+# so that the top's placement and routing to it stay valid.
+# The start is their extract from release 1.2's final DEF. The frozen check
+# needs cells in its start and can't compare the extract, so
+# scripts/check_outline.py compares it too.
+[frozen]
+start = "signoff/frozen/acct_partition.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]

@@ -6,6 +6,15 @@ synth = "build/ambleside_acct/synth/netlist.v"
 def = "build/ambleside_acct/final.def"
 gds = "build/ambleside_acct/final.gds"
 
+# Release 2.0 keeps the ports, pins, pin order and outline of release 1.2,
+# so that the router ASIC around the block needs no change.
+# The start is their extract from release 1.2's final DEF. The frozen check
+# needs cells in its start and can't compare the extract, so
+# scripts/check_outline.py compares it too.
+[frozen]
+start = "signoff/frozen/ambleside_acct.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
