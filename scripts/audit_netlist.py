@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Hold a gate netlist to the approved cell list and report its SLVT share per level."""
+"""Hold a gate netlist to the approved cell list and report its LVT and SLVT shares per level."""
 
 import argparse
 import collections
@@ -179,10 +179,10 @@ def main():
 
     failed = False
     macros = set(args.macro)
-    print(f"{'level':20s} {'cells':>8s} {'SLVT':>8s} {'share':>7s} {'macros':>7s} {'exempt':>7s}")
+    print(f"{'level':20s} {'cells':>8s} {'LVT':>8s} {'share':>7s} {'SLVT':>8s} {'share':>7s} {'macros':>7s} {'exempt':>7s}")
     for level in levels:
         leaves = flatten(modules, level, set(levels) - {level})
-        cells = slvt = blocks = exempt = 0
+        cells = lvt = slvt = blocks = exempt = 0
         outside = collections.Counter()
         for cell, count in sorted(leaves.items()):
             if cell in physical:
@@ -193,10 +193,13 @@ def main():
                 cells += count
                 if cell.endswith("_SL"):
                     slvt += count
+                elif cell.endswith("_L"):
+                    lvt += count
             else:
                 outside[cell] += count
         share = 100.0 * slvt / cells if cells else 0.0
-        print(f"{level:20s} {cells:8d} {slvt:8d} {share:6.1f}% {blocks:7d} {exempt:7d}")
+        lvt_share = 100.0 * lvt / cells if cells else 0.0
+        print(f"{level:20s} {cells:8d} {lvt:8d} {lvt_share:6.1f}% {slvt:8d} {share:6.1f}% {blocks:7d} {exempt:7d}")
         for cell, count in outside.items():
             print(f"  not approved: {cell} ({count} instances)")
             failed = True
