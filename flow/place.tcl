@@ -1,7 +1,7 @@
 # Placement with design and setup repair
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage scan_stitch 1
+load_stage spares 1
 read_constraints
 set_wire_values
 set_routing_layers -signal [dict get $settings routing signal_layers] \

@@ -42,6 +42,11 @@ proc trace_chains {} {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
       continue
     }
+    # Spare flops stay off the chains, because their clocks stay tied until a
+    # metal change uses them.
+    if {[regexp -- [spare_pattern] [$inst getName]]} {
+      continue
+    }
     incr count
     lassign [scan_source [[$inst findITerm SI] getNet]] kind source
     if {$kind eq "port"} {

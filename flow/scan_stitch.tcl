@@ -69,6 +69,11 @@ foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
+  # Spare flops stay off the chains, because their clocks stay tied until a
+  # metal change uses them.
+  if {[regexp -- [spare_pattern] [$inst getName]]} {
+    continue
+  }
   set domain [clock_source [[$inst findITerm CLK] getNet]]
   if {$domain eq ""} {
     error "scan flop [$inst getName] has no clock port"

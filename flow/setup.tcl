@@ -199,11 +199,18 @@ proc check_unconstrained {stage} {
   set open {}
   foreach line [split $text "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match Warning:* $name]} {
+    # The timer's own warnings can land in the report too: the tied inputs
+    # of the spare XOR gates make it warn once about their arcs.
+    if {$name eq "" || [string match Warning:* $name] || [string match {\[WARNING *} $name]} {
       continue
     }
     set bterm [$::block findBTerm $name]
     if {$bterm ne "NULL" && [$bterm getIoType] eq "INPUT" && ([$bterm getNet] eq "NULL" || [llength [[$bterm getNet] getITerms]] == 0)} {
+      continue
+    }
+    # Spare flops are left out, because their clock and data stay tied until a
+    # metal change uses them.
+    if {[regexp -- [spare_pattern] $name]} {
       continue
     }
     lappend open $name
@@ -274,6 +281,64 @@ proc check_legal {stage} {
   check_placement -verbose -report_file_name $::report_dir/$stage.placement.rpt
   check_macros
   check_supplies
+  check_spares $stage
+}
+
+# Spare cells
+# The flow and the project's own checks know the spares by this prefix.
+proc spare_pattern {} {
+  return "(^|/)[dict get $::settings spares prefix]"
+}
+
+# Each spare's master, place and the nets on its pins, with their pin counts
+proc spare_state {} {
+  set state {}
+  foreach inst [find_instances [spare_pattern]] {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+        continue
+      }
+      lappend pins [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "open" : "[$net getName]/[llength [$net getITerms]]"}]
+    }
+    lappend state [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] \
+      [$inst getPlacementStatus] $pins]
+  }
+  return [lsort -index 0 $state]
+}
+
+proc record_spares {} {
+  odb::dbStringProperty_create $::block spare_state [spare_state]
+}
+
+# Repair, the tree and the router must leave every spare as the spares stage
+# placed it: not resized, moved or buffered, and its outputs open.
+proc check_spares {stage} {
+  set record [odb::dbStringProperty_find $::block spare_state]
+  if {$record eq "NULL"} {
+    error "$stage: the database holds no record of its spare cells"
+  }
+  set before [dict create]
+  foreach entry [$record getValue] {
+    dict set before [lindex $entry 0] $entry
+  }
+  set after [dict create]
+  foreach entry [spare_state] {
+    dict set after [lindex $entry 0] $entry
+  }
+  set changed {}
+  foreach name [lsort -unique [concat [dict keys $before] [dict keys $after]]] {
+    set old [expr {[dict exists $before $name] ? [dict get $before $name] : "none"}]
+    set new [expr {[dict exists $after $name] ? [dict get $after $name] : "none"}]
+    if {$old ne $new} {
+      lappend changed "$name: $old -> $new"
+    }
+  }
+  if {[llength $changed] > 0} {
+    error "$stage: [llength $changed] spare cells changed since the spares stage, first [lindex $changed 0]"
+  }
+  puts "$stage: [dict size $after] spare cells as placed"
 }
 
 # Slack at the slow corner, hold at the fast one and the worst paths. Later

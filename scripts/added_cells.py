@@ -471,10 +471,15 @@ CLOCK_NAME = re.compile(rf"(^|/)(clkbuf_\w+|{DELAY_NAMES})\d*$")
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 REPEATER_NAME = re.compile(r"(^|/)(load_slew|max_length|max_cap|wire|rebuffer|port_buffer|scan_en_root)\d*$")
 REBUILT_NAME = re.compile(r"(^|/)remap\d+$")
+# Spare cells and their ties are a kind of their own, so that size figures
+# can be given without them.
+SPARE_NAME = re.compile(r"(^|/)" + re.escape(settings["spares"]["prefix"]))
 
 
 def classify(name, inst):
     master = master_name(inst)
+    if SPARE_NAME.search(name):
+        return "spare cells", master, False
     if TIE.match(master):
         loads = endpoints(inst)
         tied = "FIFO macro pins" if any(item[0] == "pin" and master_name(item[1]) == macro_master for item in loads) \
@@ -571,6 +576,13 @@ unmarked = sorted(name for name, inst in added.items() if inst.getSourceType() !
 if unmarked:
     problems.append(f"{len(unmarked)} cells are neither in the synthesized netlist nor marked as made by the "
                     f"flow, so the two come from different runs: {', '.join(unmarked[:4])}")
+# The layout adds no registers but the spare flops, so a flop outside the
+# spare names is a spare that the rule misses or a register of another run.
+unnamed_flops = sorted(name for name, inst in added.items()
+                       if re.match(r"(SDF|DFF)", master_name(inst)) and not SPARE_NAME.search(name))
+if unnamed_flops:
+    problems.append(f"{len(unnamed_flops)} flops added by the layout outside the spare names: "
+                    f"{', '.join(unnamed_flops[:4])}")
 if macros != synthesized_macros:
     problems.append(f"macros differ: layout {dict(macros)}, synthesis {dict(synthesized_macros)}")
 
@@ -578,7 +590,7 @@ if macros != synthesized_macros:
 # Report
 
 kind_order = ["hold buffers", "repeaters", "logic rebuilt by setup repair", "clock tree",
-              "tie cells", "anything else"]
+              "tie cells", "spare cells", "anything else"]
 lines = [f"level {level}", f"layout {arguments.layout}", f"synthesized {arguments.netlist}", ""]
 lines.append(f"{'kind':30} {'cause':52} {'cells':>7} {'um2':>9}")
 kind_totals = collections.defaultdict(lambda: [0, 0.0])
@@ -594,12 +606,14 @@ for kind in kind_order:
         lines.append(f"{kind:30} {'all':52} {kind_totals[kind][0]:7d} {kind_totals[kind][1]:9.2f}")
 added_area = sum(cell_area for _, cell_area in rows.values())
 lines.append(f"{'added':30} {'':52} {added_count:7d} {added_area:9.2f}")
+lines.append(f"{'added without spare cells':30} {'':52} {added_count - kind_totals['spare cells'][0]:7d} "
+             f"{added_area - kind_totals['spare cells'][1]:9.2f}")
 lines.append(f"{'synthesized cells removed':30} {'':52} {-len(removed):7d} {-removed_area:9.2f}")
 lines.append(f"{'net change':30} {'':52} {added_count - len(removed):7d} {added_area - removed_area:9.2f}")
 lines.append("")
 lines.append(f"standard cells, synthesized {synthesis_cells} (report {synthesis_reported} with "
              f"{sum(synthesized_macros.values())} macros), routed {routed_cells} (final netlist {final_reported} "
-             f"with taps and macros)")
+             f"with taps and macros), routed without spare cells {routed_cells - kind_totals['spare cells'][0]}")
 lines.append(f"hold buffers that reach loads of more than one group: {mixed_hold}")
 steps = collections.Counter(re.sub(r"\d+$", "", name.split("/")[-1]) for name, inst in added.items()
                             if REPEATER_NAME.search(name) and is_buffer(inst))

@@ -275,24 +275,34 @@ def check_supplies(report, design, settings, limits):
     report.check("pdn:layers", not above, f"grid on {' '.join(sorted(design.supply_layers))}, at most {top}")
 
 
-def check_utilization(report, design, plan, lefs, level):
-    area = sum(lefs.area(c[0]) for c in design.components.values()
-               if not c[0].startswith(("FILLER", "DECAP")))
+def check_utilization(report, design, plan, lefs, level, spare):
+    # Spare cells serve no function until a metal change uses them, so the
+    # target holds the level without them.
+    areas = {name: lefs.area(c[0]) for name, c in design.components.items()
+             if not c[0].startswith(("FILLER", "DECAP"))}
+    spare_area = sum(area for name, area in areas.items() if spare.search(name))
+    area = sum(areas.values()) - spare_area
     core = plan["area"]["core_um2"]
     value = area / core
     if level == "acct_partition":
         report.check("utilization", value <= UTILIZATION + 0.005,
-                     f"{100 * value:.1f} % placed, {100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, target {100 * UTILIZATION:.0f} %")
+                     f"{100 * value:.1f} % placed without spares ({100 * (area + spare_area) / core:.1f} % with them), "
+                     f"{100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, target {100 * UTILIZATION:.0f} %")
     else:
         report.check("utilization", value < 1.0, f"{100 * value:.1f} % of the L-shaped core, partitions counted as macros")
 
 
-def check_chains(report, design, settings, lefs, package):
+def check_chains(report, design, settings, lefs, package, spare):
     scan = settings["scan"]
     exclude = scan["exclude_pattern"]
-    flops = {name for name, c in design.components.items() if c[0].startswith("SDFH")}
+    scan_flops = {name for name, c in design.components.items() if c[0].startswith("SDFH")}
     kept = {name for name, c in design.components.items() if re.search(exclude, name) and c[0].startswith(("DFF", "SDFH"))}
-    report.check("scan:synchronizers", not (kept & flops), f"{len(kept)} synchronizer flops, none swapped")
+    report.check("scan:synchronizers", not (kept & scan_flops), f"{len(kept)} synchronizer flops, none swapped")
+    # Every flop but the synchronizers must be on a chain. Spare flops are
+    # left out by name, because they stay off the chains with their clocks
+    # tied until a metal change uses them.
+    spares = {name for name, c in design.components.items() if spare.search(name) and c[0].startswith(("DFF", "SDFH"))}
+    flops = {name for name, c in design.components.items() if c[0].startswith(("DFF", "SDFH"))} - kept - spares
 
     driver = {}
     loads = {}
@@ -357,7 +367,9 @@ def check_chains(report, design, settings, lefs, package):
         if len(clocks) != 1:
             mixed.append(port)
     report.check("scan:length", worst <= min(CHAIN_MAX, scan["max_length"]), f"longest chain {worst} flops, at most {CHAIN_MAX}")
-    report.check("scan:coverage", seen == flops, f"{len(seen)} of {len(flops)} scan flops on a chain")
+    missing = sorted(flops - seen)
+    report.check("scan:coverage", not missing, f"{len(flops) - len(missing)} of {len(flops)} flops on a chain, "
+                 f"{len(spares)} spare flops left out" + (f", {missing[0]} on none" if missing else ""))
     report.check("scan:domains", not mixed, "each chain on one clock" + (f", {mixed[0]} mixes clocks" if mixed else ""))
     on_chain = {flop for flop in seen if re.search(exclude, flop)}
     report.check("scan:exclusions", not on_chain, f"{len(on_chain)} synchronizer flops on chains")
@@ -411,8 +423,9 @@ def main():
         check_top(report, design, plan, settings, lefs)
     check_pins(report, design, plan, settings, level)
     check_supplies(report, design, settings, limits)
-    check_utilization(report, design, plan, lefs, level)
-    check_chains(report, design, settings, lefs, paths["package"])
+    spare = re.compile(r"(^|/)" + re.escape(settings["spares"]["prefix"]))
+    check_utilization(report, design, plan, lefs, level, spare)
+    check_chains(report, design, settings, lefs, paths["package"], spare)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

@@ -1,6 +1,6 @@
 # Own sign-off checks: flat timing, scan shift, four-state reset and outline
 
-.PHONY: checks check-flat-timing check-scan-shift check-xcheck check-outline checks-selftest
+.PHONY: checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest
 
 CHECKS := $(BUILD)/checks
 comma := ,
@@ -15,7 +15,7 @@ TOP_CHAINS ?= $(BUILD)/ambleside_acct/reports/scan_chains.rpt
 FROZEN_PARTITION ?= signoff/frozen/acct_partition.def
 FROZEN_TOP ?= signoff/frozen/ambleside_acct.def
 
-checks: check-flat-timing check-scan-shift check-xcheck check-outline
+checks: check-flat-timing check-scan-shift check-xcheck check-outline check-spares
 
 
 # ---------------------------------------------------------------- netlists and parasitics
@@ -123,6 +123,18 @@ check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def $(FROZEN_PARTITION) $(F
 	  --frozen-partition $(FROZEN_PARTITION) --frozen-top $(FROZEN_TOP) | tee $(CHECKS)/outline.txt
 
 
+# ---------------------------------------------------------------- spare cells
+
+SPARE_INVENTORY := $(PYTHON) scripts/spare_inventory.py
+
+check-spares: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def
+	@mkdir -p $(CHECKS)/spares
+	$(SPARE_INVENTORY) acct_partition --build $(BUILD)/acct_partition --def $(PARTITION_LAYOUT).def \
+	  | tee $(CHECKS)/spares/acct_partition.txt
+	$(SPARE_INVENTORY) ambleside_acct --build $(BUILD)/ambleside_acct --def $(TOP_LAYOUT).def \
+	  --partition-lef $(BUILD)/acct_partition/acct_partition.lef | tee $(CHECKS)/spares/ambleside_acct.txt
+
+
 # ---------------------------------------------------------------- self-test
 
 # Each check must fail on its bad input, and for the expected reason.
@@ -167,3 +179,53 @@ checks-selftest: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PA
 	  --top-def $(TOP_LAYOUT).def --frozen-partition tests/cases/frozen_partition_pin_moved.def)
 	$(call expect_failure,outline (frozen pins),$(SELFTEST)/outline_frozen.txt,^FAIL outline acct_partition:frozen pins: .*credit\[1\] .was M5 66\.912 183\.516 66\.936 183\.600$(comma))
 	@echo "checks-selftest: PASS, every check failed on its bad input for the expected reason"
+
+
+# The spare inventory must fail where an island has moved away, and each
+# check that leaves the spares out by name must fail on a spare flop that the
+# name rule misses: the partition's spare_0_0 renamed extra_0_0, or a scan
+# flop of that name with its inputs tied.
+SPARES_SELFTEST := $(SELFTEST)/spares
+SPARES_PARTITION_ENV := LEVEL=acct_partition DONT_USE_FILE=$(CELLS)/dont_use.txt
+SPARES_TOP_ENV = LEVEL=ambleside_acct DONT_USE_FILE=$(CELLS)/dont_use.txt $(TOP_VIEW_ENV) CTS_ARGS="$(PNR_CTS_ARGS_ambleside_acct)"
+SPARES_PARTITION_DEF := $(BUILD)/acct_partition/final.def
+
+spares-selftest: $(LEVEL_VIEWS) $(BUILD)/acct_partition/global_place.odb $(BUILD)/acct_partition/spares.odb \
+  $(BUILD)/ambleside_acct/place.odb $(SPARES_PARTITION_DEF) $(BUILD)/acct_partition/final.v
+	@rm -rf $(SPARES_SELFTEST)
+	@mkdir -p $(SPARES_SELFTEST)/stitch $(SPARES_SELFTEST)/place $(SPARES_SELFTEST)/restitch $(SPARES_SELFTEST)/flat
+	@cp $(BUILD)/acct_partition/plan.tcl $(SPARES_SELFTEST)/stitch/
+	@cp $(BUILD)/acct_partition/plan.tcl $(SPARES_SELFTEST)/place/
+	@cp $(BUILD)/ambleside_acct/plan.tcl $(SPARES_SELFTEST)/restitch/
+	@DATABASE=$(BUILD)/acct_partition/global_place.odb OUT=$(SPARES_SELFTEST)/stitch/global_place.odb \
+	  $(PNR) tests/cases/spare_scan_flop.tcl > $(SPARES_SELFTEST)/stitch/edit.log 2>&1
+	@DATABASE=$(BUILD)/acct_partition/spares.odb OUT=$(SPARES_SELFTEST)/place/spares.odb \
+	  $(PNR) tests/cases/spare_flop_renamed.tcl > $(SPARES_SELFTEST)/place/edit.log 2>&1
+	@DATABASE=$(BUILD)/ambleside_acct/place.odb OUT=$(SPARES_SELFTEST)/restitch/place.odb \
+	  $(PNR) tests/cases/spare_scan_flop.tcl > $(SPARES_SELFTEST)/restitch/edit.log 2>&1
+	@awk -f tests/cases/spare_island_moved.awk $(SPARES_PARTITION_DEF) > $(SPARES_SELFTEST)/island_moved.def
+	@sed -f tests/cases/spare_flop_renamed.sed $(SPARES_PARTITION_DEF) > $(SPARES_SELFTEST)/renamed.def
+	@for file in netlist.v ss.spef; do \
+	  sed -f tests/cases/spare_flop_renamed.sed $(CHECKS)/acct_partition/$$file > $(SPARES_SELFTEST)/flat/$$file; done
+	@cp $(CHECKS)/acct_partition/state.txt $(SPARES_SELFTEST)/flat/
+# inventory with island 3 moved onto island 2
+	@$(call run_bad,$(SPARES_SELFTEST)/inventory.txt,$(SPARE_INVENTORY) acct_partition --build $(BUILD)/acct_partition --def $(SPARES_SELFTEST)/island_moved.def)
+	$(call expect_failure,spare inventory,$(SPARES_SELFTEST)/inventory.txt,^FAIL spares:reach: farthest cell [0-9.]+ um)
+# the flow's stop on unclocked registers, at placement
+	@$(call run_bad,$(SPARES_SELFTEST)/place.txt,$(SPARES_PARTITION_ENV) BUILD_DIR=$(SPARES_SELFTEST)/place $(PNR) flow/place.tcl)
+	$(call expect_failure,unclocked-register stop,$(SPARES_SELFTEST)/place.txt,unconstrained endpoints or unclocked registers .extra_0_0/CLK)
+# scan stitch, and the restitch after the top's tree
+	@$(call run_bad,$(SPARES_SELFTEST)/stitch.txt,$(SPARES_PARTITION_ENV) BUILD_DIR=$(SPARES_SELFTEST)/stitch $(PNR) flow/scan_stitch.tcl)
+	$(call expect_failure,scan stitch,$(SPARES_SELFTEST)/stitch.txt,scan flop extra_0_0 has no clock port)
+	@$(call run_bad,$(SPARES_SELFTEST)/restitch.txt,$(SPARES_TOP_ENV) BUILD_DIR=$(SPARES_SELFTEST)/restitch $(PNR) flow/cts.tcl)
+	$(call expect_failure,scan restitch,$(SPARES_SELFTEST)/restitch.txt,scan net [^ ]+ is driven from extra_0_0[^ ]* .TIELO)
+# the floorplan check's scan coverage
+	@$(call run_bad,$(SPARES_SELFTEST)/floorplan.txt,$(PYTHON) scripts/check_floorplan.py acct_partition --build $(BUILD)/acct_partition --def $(SPARES_SELFTEST)/renamed.def)
+	$(call expect_failure,floorplan check,$(SPARES_SELFTEST)/floorplan.txt,^FAIL scan:coverage: .* extra_0_0 on none)
+# the count of added cells
+	@$(call run_bad,$(SPARES_SELFTEST)/added_cells.txt,$(MAKE) --no-print-directory added-cells-acct_partition ADDED_CELLS=$(SPARES_SELFTEST)/added_cells ADDED_CELLS_DEF_acct_partition=$(SPARES_SELFTEST)/renamed.def)
+	$(call expect_failure,added cells,$(SPARES_SELFTEST)/added_cells.txt,^added_cells: FAIL 1 flops added by the layout outside the spare names: extra_0_0)
+# flat timing, func at ss
+	@$(call run_bad,$(SPARES_SELFTEST)/flat.txt,env MODE=func CORNER=ss SDC= TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(SPARES_SELFTEST)/flat REPORT=$(SPARES_SELFTEST)/flat/func.ss.rpt $(PNR) scripts/flat_timing.tcl)
+	$(call expect_failure,flat timing (spares),$(SPARES_SELFTEST)/flat.txt,^  no clock at u_part0/extra_0_0/CLK)
+	@echo "spares-selftest: PASS, every check failed on a spare outside the name rule, and the inventory on the moved island"

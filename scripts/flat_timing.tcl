@@ -95,9 +95,22 @@ foreach {side label} {max setup min hold} {
 # A register whose clock pin sees no clock has no setup or hold check at all,
 # which the worst slack alone would not show. In shift this also covers the
 # flops behind clock gates, whose test enable is held at one.
+# Spare flops are left out by name, because their clocks stay tied until a
+# metal change uses them. Both levels take the prefix from the top's settings.
+set handle [open [need flow/ambleside_acct.json]]
+set settings_text [read $handle]
+close $handle
+if {![regexp {"spares":\s*\{[^\}]*"prefix":\s*"([^"]+)"} $settings_text -> spare_prefix]} {
+  error "no spare prefix in flow/ambleside_acct.json"
+}
 set registers 0
+set spares 0
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
+  if {[regexp "(^|/)$spare_prefix" [get_full_name $pin]]} {
+    incr spares
+    continue
+  }
   incr registers
   if {[llength [get_property $pin clocks]] == 0} {
     lappend unclocked [get_full_name $pin]
@@ -113,8 +126,8 @@ set verdict [expr {$registers > 0 && [llength $unclocked] == 0 ? "PASS" : "FAIL"
 if {$verdict eq "FAIL"} {
   set failed 1
 }
-lappend lines [format "%s flat_timing %s %s clocks: %d of %d register clock pins clocked, %d of them behind clock gates" \
-  $verdict $mode $corner [expr {$registers - [llength $unclocked]}] $registers $gated]
+lappend lines [format "%s flat_timing %s %s clocks: %d of %d register clock pins clocked, %d of them behind clock gates, %d spare flops left out" \
+  $verdict $mode $corner [expr {$registers - [llength $unclocked]}] $registers $gated $spares]
 foreach pin [lrange $unclocked 0 9] {
   lappend lines "  no clock at $pin"
 }
