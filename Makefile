@@ -207,6 +207,10 @@ PARTITION_VIEWS := $(BUILD)/acct_partition/acct_partition.lef \
 TOP_VIEW_ENV := PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB_SS=$(word 2,$(PARTITION_VIEWS)) \
   PARTITION_LIB_FF=$(word 3,$(PARTITION_VIEWS))
 
+# Each stage finds its level's folder and the cell list by environment, so
+# that a build folder other than build/ stays apart.
+level_env = BUILD_DIR=$(BUILD)/$(1) DONT_USE_FILE=$(CELLS)/dont_use.txt
+
 # $(1) level, $(2) netlist, $(3) extra inputs, $(4) extra environment, $(5) extra plan arguments
 define layout_level
 $(BUILD)/$(1)/plan.stamp: FORCE $(2) $(3)
@@ -221,7 +225,7 @@ $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/plan.tcl
 	  constraints/$(1).flow.sdc $(3) --text "$$(PNR_VERSION)"
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
-	LEVEL=$(1) NETLIST=$(2) $(4) $$(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
+	LEVEL=$(1) $(call level_env,$(1)) NETLIST=$(2) $(4) $$(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
 
 .PHONY: place-$(1)
 place-$(1): $(BUILD)/$(1)/place.odb
@@ -235,14 +239,14 @@ $(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).odb
 	  constraints/$(1).flow.sdc $(4) --text "$$(PNR_VERSION) $(6)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
-	LEVEL=$(1) $(5) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
+	LEVEL=$(1) $(call level_env,$(1)) $(5) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
 endef
 
 $(eval $(call layout_level,acct_partition,$(PARTITION_SYNTH)/netlist.v,,,))
 # Stage and the stage before it. The grid goes ahead of the pins, which keep
 # clear of its straps.
 STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pdn:taps pins:pdn \
-  global_place:pins scan_stitch:global_place place:scan_stitch
+  global_place:pins scan_stitch:global_place spares:scan_stitch place:spares
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),,)))
 
 # Clock tree, routing, the last repairs, fill and GDS
@@ -257,7 +261,7 @@ $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb
 	  constraints/$(1).flow.sdc $(2) --text "$$(PNR_VERSION)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/finish.stamp
-	LEVEL=$(1) $(3) $$(PNR) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
+	LEVEL=$(1) $(call level_env,$(1)) $(3) $$(PNR) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
 
 $(BUILD)/$(1)/gds.stamp: FORCE $(BUILD)/$(1)/final.def
 	@$$(PYTHON) scripts/stamp.py $$@ flow/gds.py $(BUILD)/$(1)/final.def $(GDS_KIT) $(filter-out --%,$(4))
@@ -301,7 +305,7 @@ $(BUILD)/acct_partition/views.stamp: FORCE $(BUILD)/acct_partition/final.odb
 
 $(PARTITION_VIEWS) &: $(BUILD)/acct_partition/views.stamp
 	for corner in ss tt ff; do \
-	  LEVEL=acct_partition CORNER=$$corner $(PNR) flow/abstract.tcl > $(BUILD)/acct_partition/abstract_$$corner.log 2>&1 \
+	  LEVEL=acct_partition $(call level_env,acct_partition) CORNER=$$corner $(PNR) flow/abstract.tcl > $(BUILD)/acct_partition/abstract_$$corner.log 2>&1 \
 	    || { tail -30 $(BUILD)/acct_partition/abstract_$$corner.log; exit 1; }; \
 	done
 
@@ -340,10 +344,10 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 # ---------------------------------------------------------------- continuous integration
 
 # The sign-off command's checks that need only the sources (coverage since the
-# RTL freeze), the model's own tests, the partition's flow through global
-# placement and scan stitching with its equivalence proof, the early sign-off
-# of both levels, and the floorplan check. Each own check is also shown to
-# fail on a bad input.
+# RTL freeze), the model's own tests, the partition's flow through placement
+# with the equivalence proof of its stitched netlist, the early sign-off of
+# both levels, and the floorplan check on the legalized placement. Each own
+# check is also shown to fail on a bad input.
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
@@ -360,15 +364,15 @@ ci-signoff:
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
 
-ci-flow: $(BUILD)/acct_partition/scan_stitch.odb
+ci-flow: $(BUILD)/acct_partition/place.odb
 
-ci-early: $(BUILD)/acct_partition/scan_stitch.odb $(TOP_SYNTH)/netlist.v
-	signoff run signoff/acct_partition.toml --early $(BUILD)/acct_partition/scan_stitch.def --out $(CI)/acct_partition.early
+ci-early: $(BUILD)/acct_partition/place.odb $(TOP_SYNTH)/netlist.v
+	signoff run signoff/acct_partition.toml --early $(BUILD)/acct_partition/place.def --out $(CI)/acct_partition.early
 	signoff run signoff/ambleside_acct.toml --early $(TOP_SYNTH)/netlist.v --out $(CI)/ambleside_acct.early
 
-ci-floorplan: $(BUILD)/acct_partition/scan_stitch.odb
-	$(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/scan_stitch.def
-	@if $(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/scan_stitch.def \
+ci-floorplan: $(BUILD)/acct_partition/place.odb
+	$(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/place.def
+	@if $(PYTHON) scripts/check_floorplan.py acct_partition --def $(BUILD)/acct_partition/place.def \
 	  --settings tests/cases/floorplan_bad_orientation.json > $(CI)/floorplan_selftest.txt 2>&1; then \
 	  echo "ci-floorplan: FAIL, the check passed a west column drawn R0"; exit 1; fi
 	@grep -q "FAIL settings:west_orientation" $(CI)/floorplan_selftest.txt || { \
@@ -385,8 +389,8 @@ include scripts/checks.mk
 
 # Both levels to GDS, the sign-off command on each (partition first, since the
 # top reads its verdict), the equivalence proofs of both synthesized netlists,
-# the audit of the final netlists and the project's own checks on the routed
-# layouts. Every step runs; the target fails at the end if any of them failed.
+# the audit of the final netlists, the project's own checks on the routed
+# layouts and the self-test of the checks that leave the spare cells out. Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
@@ -402,6 +406,8 @@ signoff: layout
 	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
 	  TOP_LAYOUT=$(SIGNED_TOP) || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory spares-selftest PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
+	  TOP_LAYOUT=$(SIGNED_TOP) || echo "spares-selftest FAIL" >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
 	@echo "signoff: every level and check passed"
 
@@ -482,7 +488,7 @@ $(TOP_LAYOUT_DIR)/handoff.stamp: FORCE $(TOP_LAYOUT_DIR)/final.odb
 
 $(TOP_HANDOFF_VIEWS) &: $(TOP_LAYOUT_DIR)/handoff.stamp
 	for corner in ss tt ff; do \
-	  LEVEL=ambleside_acct $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(TOP_LAYOUT_DIR) \
+	  LEVEL=ambleside_acct $(call level_env,ambleside_acct) $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(TOP_LAYOUT_DIR) \
 	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(TOP_LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
 	    || { tail -30 $(TOP_LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
