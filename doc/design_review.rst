@@ -7,7 +7,9 @@ cases through it and reported only faults that they could show. The plan
 was then fixed. A second review of the fixed plan followed, and the architecture changes
 made during the work (the forwarding loop over two cycles, the south pins in
 the channels, the partition reset registered in the relay stage) were
-reviewed the same way. The table keeps the findings, their
+reviewed the same way, and so was each later change of the product (the
+corrected-error limit of release 1.2 and the 1.2 GHz speed grade of release
+2.0). The table keeps the findings, their
 severity, the fix, and the test or run that covers each. Runs are named by
 their bench plusargs (for example ``test=ecc``).
 
@@ -141,7 +143,7 @@ Second review
      - severity
      - fix
      - covered by
-   * - S1
+   * - R1
      - A bad counter updated every 2 cycles is read-and-cleared; the update
        behind the clear inherits the clear's uncorrectable flag, writes the
        old bad word back over the zero, and every later update is lost.
@@ -151,7 +153,7 @@ Second review
        goes only to its own response.
      - ``test=ecc`` (clear of a bad counter followed 2 cycles later by an
        update)
-   * - S2
+   * - R2
      - The clocks enter on separate ports with no synchronizer, and 200 ps
        of unshared branch at 5% OCV can skew them by 20 ps, so a crossing
        path repaired to zero hold slack fails.
@@ -162,7 +164,7 @@ Second review
      - sign-off slack between the two clocks in every corner (run
        ``signoff-top-2``);
        early sign-off of the constraints in CI
-   * - S3
+   * - R3
      - In the top's IR run each partition is one hardened block, and a
        timing view carries no power, so the mesh is judged on the FIFO and
        the top's own cells alone.
@@ -174,7 +176,7 @@ Second review
        ``signoff-top-2``: each partition counts with the 16.8 mW of its own
        run, and ``levels`` fails while a partition's run is missing or
        stale)
-   * - S4
+   * - R4
      - During a core-only reset a write to ``SET_ENABLE`` is accepted and
        lost, or never answered.
      - serious
@@ -231,9 +233,13 @@ Architecture change
 Review of the corrected-error limit
 -----------------------------------
 
-Release 1.2 adds the corrected-error limit interrupt as a functional ECO on
+Release 1.2 added the corrected-error limit interrupt as a functional ECO on
 the routed top of release 1.1 (Specification, section Corrected-error limit).
 The plan of that change was reviewed in the same way before any work.
+Release 2.0 has the function in its RTL, testbench and model, and lays the top
+out from them. C3, C4 and C6 concern the ECO's layout on the routed top of
+release 1.1. Release 2.0 has no ECO and a new base, so they are moot there,
+and their rows keep only what release 1.2 did.
 
 .. list-table::
    :header-rows: 1
@@ -253,7 +259,7 @@ The plan of that change was reviewed in the same way before any work.
        both decoders, the unread-input entry for ``s_axi_wdata`` removed.
      - ``test=axi +then=corr_limit`` (write and read back ``0x0``, ``0x1``,
        ``0x8000_0000``, ``0xFFFF_FFFF`` with OKAY); sign-off ``structure``,
-       ``slack`` and ``clocks`` on the ECO'd top
+       ``slack`` and ``clocks`` on the top
    * - C2
      - With a limit of 1 and the status set, a count clear with one
        corrected word in its own core cycle leaves the count at 1, so
@@ -270,8 +276,10 @@ The plan of that change was reviewed in the same way before any work.
      - Only the nets of new and rewired cells are routed anew; the count of
        nets whose wiring changed is measured and held by a goal; hold is
        checked over the whole top at FF in both modes.
-     - sign-off ``frozen`` and ``goals``, ``slack`` at FF in ``func`` and
-       ``shift``, flat timing (run record ECO: corrected-error limit)
+     - release 1.2 only, where routing still moved 28 clock nets: the ECO's
+       sign-off (``frozen``, ``goals``, ``slack`` at FF in both modes) and
+       flat timing (run record ECO: corrected-error limit); moot in release
+       2.0
    * - C4
      - About 51 new flops on the nearest ``ctl_clk`` leaves would slow the
        port registers' clock against the port-skew bound and the crossing.
@@ -279,7 +287,8 @@ The plan of that change was reviewed in the same way before any work.
      - New leaf buffers fed from the branch above, four in the end because
        two broke the clock slew limit, and ``at_limit`` on a delay buffer
        below one of them; released leaves keep their loads.
-     - sign-off ``clocks`` and ``slack``; the record's leaf arrivals
+     - release 1.2 only: sign-off ``clocks`` and ``slack``, the record's leaf
+       arrivals; moot in release 2.0, whose tree is built with these flops
    * - C5
      - No top cell can stand over a hardened partition; the free rows near
        ``u_ctl_port`` are channel rows, the most crowded at global route.
@@ -295,17 +304,91 @@ The plan of that change was reviewed in the same way before any work.
      - minor
      - No released gate is removed: the changed registers keep their cones
        and take the new case at their D pins.
-     - sign-off ``frozen`` (no released cell moved or removed)
+     - release 1.2 only: the ECO's sign-off ``frozen`` (no released cell
+       moved or removed); moot in release 2.0
    * - C7
      - The released bench expects SLVERR at ``0x028`` and ``IRQ_ENABLE`` to
        read ``0x1`` after an all-ones write; the model lists ``0x028`` as
        unmapped.
      - minor
-     - The ECO's bench and model patches change those checks.
-     - ``test=axi`` on the patched copy, the patched model's tests
+     - The bench and model change those checks, as patches in release 1.2
+       and in the sources from release 2.0 on.
+     - ``test=axi +then=corr_limit``, the model's own tests
    * - C8
      - Lowering the limit below the present count sets the bit before
        software clears the count.
      - minor
      - The Interface document tells software to clear the count first.
      - ``test=axi +then=corr_limit`` (a limit written at or below the count)
+
+Review of the 1.2 GHz speed grade
+---------------------------------
+
+Release 2.0 closes the function of release 1.2 at 833 ps, with a new
+implementation of both levels, the corrected-error limit in the RTL and
+islands of spare cells (Specification, sections Corrected-error limit,
+Threshold voltage and Spare cells). The plan of that change and its limits
+were reviewed in the same way before any work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A spare flop's clock pin is tied and off the tree, so the timer's
+       unclocked-register check, on which the placement and tree stages
+       stop, lists it, and so does the flat timing check's walk of register
+       clock pins. A spare scan flop off the chains would fail the scan
+       stitch and the floorplan check's scan coverage.
+     - serious
+     - Spare flops are non-scan flops, placed after stitching. Our own checks
+       leave the spares out by instance name (``spare_``), with the reason
+       beside the rule; the sign-off command needs no entry.
+     - the flow's unclocked-register stop and the flat timing check, each
+       seen to fail on a spare flop outside the name rule (``make
+       spares-selftest``); ``make check-scan-shift`` through every chain
+   * - S2
+     - About 1% of each level's cells have tied inputs and open outputs,
+       against the rule that every cell serves the function.
+     - serious
+     - Kept, because the product's later changes are planned as metal-only,
+       which needs spares in the base layers. They are counted apart, every
+       size figure is given without them, and they never count toward a size
+       target.
+     - the size rows of the README, with and without spares; the spare
+       inventory (``scripts/spare_inventory.py``, Integration notes, section
+       Spare cells and metal-only changes)
+   * - S3
+     - The slack needs were taken from release 1.1, not from the function
+       that release 2.0 carries. Release 1.2's path from the count to
+       ``at_limit`` took 777 ps of data with a clock 28 ps late from the ECO.
+       At 833 ps it has about 685 ps, so rebuilt as it stands it misses by
+       about 90 ps.
+     - serious
+     - Needs restated from release 1.2; a budget of about 685 ps for that
+       path, with the compare placed beside the count or moved into the core
+       domain; the path read first at every placement.
+     - the path-group report at each placement (``scripts/path_groups.tcl``,
+       run record 1.2 GHz speed grade); sign-off slack at SS in ``func``
+   * - S4
+     - At 1.2 GHz the 256x128's Liberty draws 2 x 1.345 pJ x 1.2 GHz +
+       0.13 mW = 3.36 mW, more than the specification's 3 mW, and the
+       partition's ``VDD`` drop rises from 0.38% to about 0.41% from the
+       frequency alone, against its 0.5%.
+     - minor
+     - Stated in the specification; the partition's grid strengthened where
+       the IR map needs it; LVT and SLVT swaps by slack only.
+     - sign-off ``power`` and ``ir`` of the partition; the IR map in the run
+       record 1.2 GHz speed grade
+   * - S5
+     - The plan named configurations with a ``_1200`` suffix, while the
+       locked limits kept the level names.
+     - minor
+     - The level and configuration names stay; the locked limits and design
+       files of both levels give the new periods.
+     - sign-off ``lock`` check

@@ -48,8 +48,8 @@ Top ports
 =================== ===== ======= ========= =============================================
 port                dir   width   clock     function
 =================== ===== ======= ========= =============================================
-``clk``             in    1                 core clock, 909 ps
-``ctl_clk``         in    1                 control clock, ``clk`` divided by 2
+``clk``             in    1                 core clock, 833 ps
+``ctl_clk``         in    1                 control clock, 1,666 ps, ``clk`` divided by 2
 ``rst_n``           in    1       async     core reset, active low
 ``ctl_rst_n``       in    1       async     control reset, active low
 ``desc_valid``      in    1       clk       descriptor valid
@@ -162,7 +162,8 @@ means that writing a one clears that bit.
 Release 1.2 added ``ECC_CORR_LIMIT`` and bit 1 of ``IRQ_ENABLE`` and
 ``IRQ_STATUS``. In release 1.1 and before, ``0x028`` is answered SLVERR, bit 1
 of both registers reads zero, and write data bits 31 to 17 are ignored. From
-release 1.2 all 32 write data bits are captured.
+release 1.2 all 32 write data bits are captured. Release 2.0 keeps the map of
+release 1.2.
 
 Counter commands
 ~~~~~~~~~~~~~~~~

@@ -10,10 +10,12 @@ single-port 256x128 SRAMs, four in each of four identical hardened partitions
 (``ambleside_acct``) holds the descriptor FIFO, the set-bit compactor, the
 distributor and the AXI4-Lite control port.
 
-The block is built on ASAP7 with the approved cell list and runs at 1.1 GHz
-(909 ps) at the SS corner. It has about 120,000 placed instances and 21 SRAM
-macros. What software and the neighboring logic see at the ports and in the
-registers is fixed in the Interface document. The counter word, its ECC code
+The block is built on ASAP7 with the approved cell list and runs at 1.2 GHz
+(833 ps) at the SS corner. This is release 2.0. Release 1.2 is the same
+function at 1.1 GHz (909 ps), built at its own commit. The block has about
+120,000 placed instances and 21 SRAM macros. What software and the
+neighboring logic see at the ports and in the registers is fixed in the
+Interface document. The counter word, its ECC code
 and the mapping of a bit to its partition, bank and address are given there,
 in the sections Counter word and Counter index and BFR-id. Note that any 16
 consecutive bit positions land in 16 different banks, which the throughput
@@ -75,7 +77,7 @@ for the descriptors that the input pipeline may still hold behind it.
 Compactor
 ~~~~~~~~~
 
-A chain of ``W`` find-first-set units over 256 bits does not fit 909 ps
+A chain of ``W`` find-first-set units over 256 bits does not fit 833 ps
 without fractional drives and complex gates. The compactor is a feed-forward
 rank pipeline instead. In one or two stages it computes, for each set bit, its
 rank among the set bits of the packet (segment popcounts, then a prefix sum).
@@ -125,28 +127,27 @@ takes it whichever phase it starts in.
 Corrected-error limit
 ~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 adds an interrupt for corrected errors (``ECC_CORR_LIMIT`` and
-bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS``, Interface document, section
-Interrupt). The control port compares ``ECC_CORR_COUNT``, which it already
-reads straight from the core's flops, with the limit, and registers the
-result as ``at_limit``. That compare is a ``clk`` to ``ctl_clk`` path of one
-core cycle with the 47 ps crossing uncertainty, and nothing else is compared
-in that cycle. The ``armed`` flag, the status and enable bits and ``irq``
-follow one ``ctl_clk`` cycle each. To take the 32-bit limit, the write data is
-captured at all 32 bits, 15 more port registers than before.
+The control port raises an interrupt when corrected errors pile up
+(``ECC_CORR_LIMIT`` and bit 1 of ``IRQ_ENABLE`` and ``IRQ_STATUS``, Interface
+document, section Interrupt). It compares ``ECC_CORR_COUNT``, which it reads
+straight from the core's flops, with the limit, and registers the result as
+``at_limit``. That compare is a ``clk`` to ``ctl_clk`` path of one core cycle
+with the 47 ps crossing uncertainty, and nothing else is compared in that
+cycle. The ``armed`` flag, the status and enable bits and ``irq`` follow one
+``ctl_clk`` cycle each. To take the 32-bit limit, the write data is captured
+at all 32 bits.
 
-The change was made as a functional ECO on the routed top of release 1.1.
-The partition is untouched. The RTL change is a patch that the build applies
-to a copy of the sources, and the run record ECO: corrected-error limit
-gives its steps. In the layout the compare from the count to ``at_limit`` is
-a prefix tree rather than the ripple that synthesis gives, because the
-ripple missed the one core cycle by 300 ps once placed. The compare stands in
-the top of the channel between P1 and P2, beside the count's registers, and
-``at_limit`` is clocked through one delay buffer below its leaf, about 28 ps
-after the other control registers, which the compare needs; the paths that
-``at_limit`` starts have a whole ``ctl_clk`` cycle. The other 50 new flops hang
-on four new leaves of their own, and the control chain takes all 51 (306
-flops).
+Release 1.2 added this function as an ECO on the routed top of release 1.1.
+Release 2.0 has it in the RTL of the control port, so the top is synthesized
+and laid out with it like any other logic. At 833 ps the compare's path has
+about 685 ps for the count's clock-to-output, the compare and the wire, with
+no late clock. In release 1.2 the ECO's compare was spread along the channel
+between P1 and P2 and took 777 ps of data, with ``at_limit`` clocked about
+28 ps late, so the same layout would miss by about 90 ps. The compare must
+therefore stand beside the count's registers, and this path is the first one
+read at every placement of the top (group ``corr_count_to_at_limit`` of
+``scripts/path_groups.tcl``). An RTL change for this path must keep the
+arming rules of the Interface document and pass the locked testbench.
 
 Bank queues and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -296,7 +297,7 @@ Minimum lengths
 ~~~~~~~~~~~~~~~
 
 ``rst_n`` must be held low for at least 16 ``clk`` cycles, and ``ctl_rst_n``
-for at least 8 ``ctl_clk`` cycles. Both are 16 ``clk`` cycles (about 14.5 ns),
+for at least 8 ``ctl_clk`` cycles. Both are 16 ``clk`` cycles (about 13.3 ns),
 so one pulse of that length on both pins meets both.
 
 Each copy of the reset is asserted for the pin's low time, give or take one
@@ -365,12 +366,13 @@ enable mask is kept, so a control reset does not change what is counted.
 Clocks
 ------
 
-``clk`` has a period of 909 ps. Setup is signed off at SS (0.63 V, 100 C), and
-hold at SS and at FF (0.77 V, 0 C). ``ctl_clk`` has a separate port. It is
-``clk`` divided by 2 from the same source, rising on every other rising edge
-of ``clk``, and it is declared as a generated clock of ``clk``. The two are
-timed as a synchronous 2:1 pair with no synchronizer between them. In scan
-shift both clock ports carry the 10 ns (100 MHz) tester clock.
+``clk`` has a period of 833 ps. Setup is signed off at SS (0.63 V, 100 C), and
+hold at SS and at FF (0.77 V, 0 C). ``ctl_clk`` has a separate port and a
+period of 1,666 ps. It is ``clk`` divided by 2 from the same source, rising on
+every other rising edge of ``clk``, and it is declared as a generated clock of
+``clk``. The two are timed as a synchronous 2:1 pair with no synchronizer
+between them. In scan shift both clock ports carry the 10 ns (100 MHz) tester
+clock.
 
 Because the two clocks enter on separate ports, the skew between the pins is
 not seen by our timing, and nothing between them can absorb it. Chip
@@ -412,29 +414,46 @@ the chip's share. The minimum external delay is zero at all ports.
 ============================== ========= ============ ================ =====================
 ports                          mode      clock        external delay   left inside
 ============================== ========= ============ ================ =====================
-``desc_*`` inputs              func      ``clk``      360 ps input     522 ps to the input
+``desc_*`` inputs              func      ``clk``      360 ps input     446 ps to the input
                                                                        registers
-``desc_ready``                 func      ``clk``      410 ps output    472 ps from its
+``desc_ready``                 func      ``clk``      410 ps output    396 ps from its
                                                                        register
-``s_axi_*`` inputs             func      ``ctl_clk``  900 ps input     891 ps
-``s_axi_*`` outputs, ``irq``   func      ``ctl_clk``  900 ps output    891 ps
+``s_axi_*`` inputs             func      ``ctl_clk``  900 ps input     739 ps
+``s_axi_*`` outputs, ``irq``   func      ``ctl_clk``  900 ps output    739 ps
 all ports                      shift     tester       4.0 ns in and    about 6 ns
                                                       out
 ============================== ========= ============ ================ =====================
 
 The inside figures take the 27 ps setup uncertainty off the rest of the
-period. The AXI pins are on the south edge at the foot of the channel between
-P0 and P1, about 200 um of wire from the control port (estimate), which fits
-891 ps with room to spare.
+period, for example 833 - 360 - 27 = 446 ps for the descriptor inputs and
+1,666 - 900 - 27 = 739 ps for the AXI inputs. The budgets in ns are those of
+release 1.2, so the inside of the block gives up the whole 76 ps of the
+shorter period. The AXI pins are on the south edge at the foot of the channel
+between P0 and P1, about 200 um of wire from the control port (estimate),
+which fits 739 ps with room to spare.
 
 Partition budgets
 ~~~~~~~~~~~~~~~~~
 
 All the partition's ports are registered on both sides. Its constraints give
-each input and output an external delay of 60% of the period, 545 ps, which
-is the top's share for its wiring through the channel. Inside the partition
-that leaves 909 - 545 - 27 = 337 ps between a pin and its register, enough for
-a register placed at the pin.
+each input and output an external delay of 500 ps, 60% of the period, which
+is the top's share for its wiring and relay stage in the channel. Inside the
+partition that leaves 833 - 500 - 27 = 306 ps between a pin and its register.
+In release 1.2 the partition's worst input path (a lane valid into a queue
+entry's clock-gate enable) took 284 ps, so 22 ps are left over. The flat
+timing check holds the sum of both sides.
+
+Threshold voltage
+-----------------
+
+The 76 ps that the shorter period takes must come from placement and sizing
+driven by the paths at 833 ps, and from threshold voltage. LVT cells have no
+limit. SLVT logic cells may make up at most 35% of each level's instances
+(release 1.2 had 1.8% in the partition and 7.0% at the top), and the audit of
+each final netlist reports the share. SLVT flops and clock gates stay off the
+cell list. Repair swaps a cell to a lower threshold only where a path needs
+the slack, after placement and again after the clock tree, and never as a
+blanket, because every swap adds leakage and IR drop.
 
 Sizes
 -----
@@ -657,14 +676,45 @@ sign-off and of the flat check still pass the clock through the kit's gate,
 so every flop behind a gate is timed in ``shift`` too (run record Shift
 timing behind the clock gates).
 
+Spare cells
+-----------
+
+Later changes of the product are planned as metal-only changes, which need
+unused cells in the base layers. Each level therefore holds islands of spare
+cells of one fixed mix from the approved list, all at x1 drive or more:
+non-scan flops, two-input NAND and NOR, AOI21 and OAI21, XOR2, inverters and
+buffers. The islands are spread so that no standard cell of the level stands
+more than 50 um from one, and together they hold about 1% of the level's
+placed cells. A partition's spares take about 35 um2, about 0.2% of its
+utilization (estimate).
+
+The islands are placed after global placement and scan stitching. The inputs
+and flop clocks of every spare are tied through tie cells, and its outputs are
+left open. Spares are fixed where they are placed, and repair and the clock
+tree leave them alone. The flow stops if one has moved, changed or gained a
+connection since. Every spare's instance name starts with ``spare_``, and the
+checks of our own that walk register clock pins or scan flops leave the spares
+out by that prefix, because a tied flop has no clock and belongs to no chain.
+The spare flops are not scan flops, so the chains are the same with or
+without them.
+
+A spare serves no function until a change uses it. Spares are therefore
+counted apart, every size figure is given without them, and they never count
+toward a size target. The partition's utilization is given both with and
+without them. The Integration notes (section Spare cells and metal-only
+changes) list the islands and say how a change uses them.
+
 Power and IR drop
 -----------------
 
-Each 256x128 SRAM is taken at 3 mW, active every cycle. Its Liberty already
-charges 2.96 mW of clock power at 1.1 GHz (1.345 pJ on each clock edge) plus
-0.13 mW of leakage, so nothing is added, and its clock is not gated. Each
-64x64 FIFO macro is charged 1 mW on top of its Liberty, because its gated and
-bypassed ports draw little in the workload.
+Each 256x128 SRAM is taken at 3 mW, active every cycle. Its Liberty charges
+1.345 pJ on each clock edge plus 0.13 mW of leakage, which at 1.2 GHz is
+2 x 1.345 pJ x 1.2 GHz + 0.13 mW = 3.36 mW. That is already more than the
+3 mW we assume, so nothing is added, and its clock is not gated. Against
+release 1.2 the higher frequency alone raises the partition's drop on ``VDD``
+from 0.38% to about 0.41% (estimate), inside its 0.5%. Each 64x64 FIFO macro
+is charged 1 mW on top of its Liberty, because its gated and bypassed ports
+draw little in the workload.
 
 The static IR limit is 3% on VDD and on VSS, shared between the levels
 because their drops add. The top gets 2.5% (from the bump sources to the

@@ -86,7 +86,7 @@ The review findings are numbered as in the Design review document.
        two cycles and cleared among the updates. The ``IRQ_STATUS`` clear is
        swept across an error cycle by cycle (the error wins in its own
        cycle), and the count clear is swept the same way.
-     - 2, S1
+     - 2, R1
    * - ``+test=ecc_sweep``
      - One single flip at each of the 128 bit positions in each of the 16
        banks. Every flip must be corrected once, and the final counts and
@@ -127,7 +127,7 @@ The review findings are numbered as in the Design review document.
        which ``CMD_STATUS`` and ``RESULT`` must read zero. Every one of these
        commands follows a read that leaves a count in ``RESULT``. Last come
        both resets with ``scan_mode`` high, with accesses while it stays high.
-     - 3, 13, S4
+     - 3, 13, R4
    * - ``+test=reset_ctl``
      - ``ctl_rst_n`` alone at its minimum length in mid-traffic, with a read
        and a write held through it and taken right after. The control
@@ -194,18 +194,17 @@ the word is in flight and no write-back can land over the load. Before the
 first load it checks that exactly one model serves each bank, and after each
 batch that every load was taken.
 
-The corrected-error limit (release 1.2)
----------------------------------------
+The corrected-error limit
+-------------------------
 
-The ECO's bench is a patch (``eco/corr_limit/bench.patch``) that the build
-applies to a copy of the released bench, together with the model's patch,
-and it was written from the Interface document by someone other than the
-author of the RTL patch. It changes the released checks that the new map
-breaks (``0x028`` no longer answers SLVERR, ``IRQ_ENABLE`` reads ``0x3``
-after an all-ones write) and adds two tests. The design file holds twelve
-runs at most, and the release already uses twelve, so each new test follows
-a released one in the same simulation (``+then=NAME``), after both resets
-are pulsed.
+The tests of the corrected-error limit are part of
+``tb/ambleside_acct_tb.sv``. They were written for release 1.2 from the
+Interface document by someone other than the author of the control port's
+change, and release 2.0 runs them unchanged. ``+test=axi`` expects the map of
+release 1.2 (``0x028`` answers OKAY, and ``IRQ_ENABLE`` reads ``0x3`` after an
+all-ones write). The design file holds twelve runs at most, and all twelve
+are taken, so each of the two tests follows another one in the same
+simulation (``+then=NAME``), after both resets are pulsed.
 
 ======================================================= ===========================================
 run                                                     what it adds
@@ -258,9 +257,14 @@ simulation.
 Mutants that survive
 --------------------
 
-The sign-off command's mutant draws of releases 1.0 and 1.1 leave these
-survivors, one in each draw but the partition's main one (30 of 30 caught). Each stays listed
-until a better test catches it.
+The sign-off command draws mutants from the RTL of each level and runs them
+on this testbench. In the draws of release 2.0 with the default seed, on the
+folded bench, the top catches every mutant but three (29 of 30 in the main
+draw, with one more proved equivalent, and 18 of 20 in the control draw), and
+the partition every mutant but one (30 of 30 and 19 of 20). Each survivor
+stays listed until a better test catches it. The bench is locked for release
+2.0, so a survivor that a new test could catch stays listed as a miss, with
+its reason.
 
 .. list-table::
    :header-rows: 1
@@ -268,8 +272,8 @@ until a better test catches it.
 
    * - mutant
      - why no run catches it
-   * - ``acct_bank_sched.sv``: the load condition of a bank's command
-       address register inverted (partition draw)
+   * - ``acct_bank_sched.sv:75``: the load condition of a bank's command
+       address register inverted (partition, control draw, number 100)
      - The register then follows the partition's ``cmd_addr`` input in every
        cycle but the load. Between commands the top holds that input at the
        ``CMD`` register's value. A control reset does clear it while a sent
@@ -278,45 +282,36 @@ until a better test catches it.
        the input changes one cycle after the register has taken the address,
        so the issued address is the same. A copy of the RTL with the mutant
        applied by hand passes the extended sweep, and the draws of runs
-       ``signoff-part-3``, ``release-1.0`` and ``release-1.1`` keep it.
-   * - ``acct_core_ctl.sv``: the core's own error answer to a command stuck
-       at 0 (top draw)
-     - The answer is unreachable. A proof from reset with every port free and
-       both resets held for their minimum lengths shows that the core never
-       starts a command while it is not ready (run record Proof of the core's
-       command-error answer, ``make formal-command-error``). The answer stays
-       in the RTL as a guard, and its mutant cannot be caught.
-   * - ``acct_clock_gate.sv``: the clock of one queue entry's gate inverted
-       (top draw)
+       ``signoff-part-3``, ``release-1.0`` and ``release-1.1`` kept it too.
+   * - ``acct_clock_gate.sv:8``: the clock of one queue entry's gate inverted
+       (top, main draw, number 15)
      - The entry then loads on the falling edge, half a cycle early, with
        the same data. Without delays no run can see the difference.
-
-The ECO's configuration draws its own mutants from the patched copy. The
-draw with the default seed leaves the two top-draw survivors above (the
-clock gate and the core's error answer) and one in the patched control port;
-a second draw (``--seed 2``, run outside the sign-off) leaves another.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - mutant
-     - why no run catches it
-   * - ``acct_ctl_port.sv``: the control reset of ``corr_count_clear`` lost
-       (default draw)
+   * - ``acct_ctl_port.sv:261``: the control reset of ``corr_count_clear``
+       lost (top, control draw, number 90)
      - The flag is a one-cycle request that falls by itself one cycle after
        the write that raised it, and in the control port it only re-arms the
        crossing, which a control reset re-arms anyway (the limit reads zero
        until written). The Interface document leaves a count clear that a
        control reset cuts free to take effect or not. The sweep of a control
        reset across a count clear at every ``clk`` cycle of its write was
-       added for this mutant and does not catch it.
-   * - ``acct_ctl_port.sv``: ``read_address`` loaded without a read taken
-       (``--seed 2``)
-     - The read data and response are taken from the address once, the edge
-       after the handshake, so a later load of an unused address changes
-       nothing at the ports. Reads whose address moves right after the
-       handshake were added for it and do not catch it.
+       added for this mutant in release 1.2 and does not catch it. A better
+       test would need a change to the locked bench.
+   * - ``acct_core_ctl.sv:312``: the core's own error answer to a command
+       (``command_error``) stuck at 0 (top, control draw, number 108)
+     - The answer is unreachable. A proof from reset with every port free and
+       both resets held for their minimum lengths shows that the core never
+       starts a command while it is not ready (run record Proof of the core's
+       command-error answer, ``make formal-command-error``). The answer stays
+       in the RTL as a guard, and its mutant cannot be caught.
+
+A draw of release 1.2's control port with ``--seed 2``, run outside the
+sign-off, left one more, ``read_address`` loaded without a read taken in
+``acct_ctl_port.sv``. The RTL is unchanged, so it still stands. The read data
+and response are taken from the address once, the edge after the handshake,
+so a later load of an unused address changes nothing at the ports. Reads
+whose address moves right after the handshake were added for it and do not
+catch it.
 
 The two survivors of the partition's earlier draw that needed high byte
 count bits (a forwarding select of byte bit 46 in ``acct_bank_rmw.sv``,
