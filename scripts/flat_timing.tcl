@@ -139,5 +139,20 @@ report_checks -path_delay max -group_path_count 5 -format end >> $report
 report_checks -path_delay min -group_path_count 5 -format end >> $report
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -fields {slew capacitance fanout} -digits 1 >> $report
+
+# paths across the partitions' pins, from which their port budgets are derived
+set boundary {}
+foreach {label direction} {into input out_of output} {
+  set pins [get_pins -of_objects [get_cells $partitions] -filter "direction == $direction"]
+  foreach {side count} {max 3 min 1} {
+    foreach path [find_timing_paths -path_delay $side -group_path_count $count -sort_by_slack -through $pins] {
+      lappend boundary [format "boundary %s partitions %s: %.1f ps, %s -> %s" $label $side [get_property $path slack] \
+        [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+  }
+}
+set handle [open $report a]
+puts $handle [join $boundary "\n"]
+close $handle
 puts [join $lines "\n"]
 exit $failed
