@@ -1,6 +1,6 @@
 # Own sign-off checks: flat timing, scan shift, four-state reset and outline
 
-.PHONY: checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest
+.PHONY: report-leakage checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest
 
 CHECKS := $(BUILD)/checks
 comma := ,
@@ -15,7 +15,7 @@ TOP_CHAINS ?= $(BUILD)/ambleside_acct/reports/scan_chains.rpt
 FROZEN_PARTITION ?= signoff/frozen/acct_partition.def
 FROZEN_TOP ?= signoff/frozen/ambleside_acct.def
 
-checks: check-flat-timing check-scan-shift check-xcheck check-outline check-spares
+checks: check-flat-timing check-scan-shift check-xcheck check-outline check-spares report-leakage
 
 
 # ---------------------------------------------------------------- netlists and parasitics
@@ -121,6 +121,21 @@ check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def $(FROZEN_PARTITION) $(F
 	@mkdir -p $(CHECKS)
 	$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def --top-def $(TOP_LAYOUT).def \
 	  --frozen-partition $(FROZEN_PARTITION) --frozen-top $(FROZEN_TOP) | tee $(CHECKS)/outline.txt
+
+
+# ---------------------------------------------------------------- leakage
+
+# The sign-off's power is at TT, so leakage at SS and TT is reported apart,
+# the partition alone and the whole block.
+report-leakage: $(LEVEL_VIEWS)
+	@rm -f $(CHECKS)/leakage.txt
+	for corner in ss tt; do for level in acct_partition ambleside_acct; do \
+	  CORNER=$$corner LEVEL=$$level TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(CHECKS)/acct_partition \
+	    sta -no_init -no_splash -exit scripts/leakage.tcl > $(CHECKS)/leakage_$$level.$$corner.log 2>&1 \
+	    || { tail -5 $(CHECKS)/leakage_$$level.$$corner.log; exit 1; }; \
+	  grep "^leakage " $(CHECKS)/leakage_$$level.$$corner.log >> $(CHECKS)/leakage.txt; \
+	done; done
+	@cat $(CHECKS)/leakage.txt
 
 
 # ---------------------------------------------------------------- spare cells
