@@ -354,7 +354,9 @@ foreach centre [lsort -integer -index 1 [lsort -integer -index 0 $centres]] {
     $inst setPlacementStatus FIRM
     $inst setSourceType TIMING
     if {$master eq $tie} {
-      set net [odb::dbNet_create $block $name]
+      # The net takes a name of its own, since a netlist can't give a cell
+      # and a wire one name.
+      set net [odb::dbNet_create $block ${name}_low]
       [$inst findITerm $tie_pin] connect $net
       lappend tie_cells $inst
       lappend nets $net

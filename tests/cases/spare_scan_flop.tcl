@@ -11,7 +11,7 @@ foreach inst [$block getInsts] {
 }
 set flop [odb::dbInst_create $block [$neighbour getMaster] extra_0_0]
 set tie [odb::dbInst_create $block [$db findMaster TIELOx1_ASAP7_75t_R] extra_0_0_tie]
-set net [odb::dbNet_create $block extra_0_0_tie]
+set net [odb::dbNet_create $block extra_0_0_tie_low]
 [$tie findITerm L] connect $net
 foreach pin {CLK D SI SE} {
   [$flop findITerm $pin] connect $net
