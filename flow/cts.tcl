@@ -48,6 +48,60 @@ foreach iterm $macro_clocks {
   puts "$name on a leaf of its own below [$branch getName]"
 }
 
+# Clock buffers over the supply rails
+# The tree builder puts the leaf buffers of one region in one row, and in the
+# partition ten of them on 6 um of one VDD rail drew its deepest IR drop
+# (0.63% against the 0.5% share). Each stretch of VDD rail between two
+# vertical straps keeps one clock buffer, and the others move two rows at a
+# time, up or down, to the nearest stretch without one. The SRAMs' own
+# buffers stay on their straps.
+proc vdd_rail {row} {
+  set box [$row getBBox]
+  return [expr {[$row getOrient] eq "R0" ? [$box yMax] : [$box yMin]}]
+}
+
+proc spread_clock_buffers {} {
+  set strap [dict get $::settings pdn straps [dict get $::settings cts macro_buffer_strap]]
+  set pitch [dbu [dict get $strap pitch]]
+  set offset [dbu [dict get $strap offset]]
+  set rows [lsort -integer -index 0 [lmap row [$::block getRows] {list [[$row getBBox] yMin] $row}]]
+  set row_height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
+  set taken [dict create]
+  set moved 0
+  set buffers {}
+  foreach inst [$::block getInsts] {
+    if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
+      lappend buffers [list [$inst getName] $inst]
+    }
+  }
+  foreach entry [lsort -index 0 $buffers] {
+    set inst [lindex $entry 1]
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set stretch [expr {($x + $width / 2 - $offset) / $pitch}]
+    set index [expr {($y - [lindex $rows 0 0]) / $row_height}]
+    foreach step {0 2 -2 4 -4 6 -6 8 -8} {
+      set row [lindex $rows [expr {$index + $step}] 1]
+      if {$row eq "" || $index + $step < 0} {
+        continue
+      }
+      set key [list [vdd_rail $row] $stretch]
+      if {![dict exists $taken $key]} {
+        break
+      }
+    }
+    dict set taken $key 1
+    if {$step != 0} {
+      $inst setLocation $x [[$row getBBox] yMin]
+      $inst setOrient [$row getOrient]
+      incr moved
+    }
+  }
+  puts "clock buffers moved to a rail stretch of their own: $moved"
+}
+
+spread_clock_buffers
+
 # Clock pins fed from the branch of a reference pin, or a number of buffers
 # above it, to clock a macro port ahead of the registers that drive it, or to
 # balance two gated branches. The reference is one pin for all, or one for
