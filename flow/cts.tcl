@@ -64,40 +64,56 @@ proc spread_clock_buffers {} {
   set strap [dict get $::settings pdn straps [dict get $::settings cts macro_buffer_strap]]
   set pitch [dbu [dict get $strap pitch]]
   set offset [dbu [dict get $strap offset]]
-  set rows [lsort -integer -index 0 [lmap row [$::block getRows] {list [[$row getBBox] yMin] $row}]]
-  set row_height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
-  set taken [dict create]
-  set moved 0
+  # row pieces by their lower edge; an L or a partition cuts a row in pieces
+  set rows_at [dict create]
+  foreach row [$::block getRows] {
+    dict lappend rows_at [[$row getBBox] yMin] $row
+    set row_height [[$row getSite] getHeight]
+  }
   set buffers {}
   foreach inst [$::block getInsts] {
     if {[string match clkbuf_* [$inst getName]] && ![$inst isDoNotTouch]} {
       lappend buffers [list [$inst getName] $inst]
     }
   }
+  set taken [dict create]
+  set moved 0
   foreach entry [lsort -index 0 $buffers] {
     set inst [lindex $entry 1]
     lassign [$inst getLocation] x y
     set width [[$inst getMaster] getWidth]
     set stretch [expr {($x + $width / 2 - $offset) / $pitch}]
-    set index [expr {($y - [lindex $rows 0 0]) / $row_height}]
+    set found ""
     foreach step {0 2 -2 4 -4 6 -6 8 -8} {
-      set row [lindex $rows [expr {$index + $step}] 1]
-      if {$row eq "" || $index + $step < 0} {
+      set row_y [expr {$y + $step * $row_height}]
+      if {![dict exists $rows_at $row_y]} {
         continue
       }
-      set key [list [vdd_rail $row] $stretch]
-      if {![dict exists $taken $key]} {
+      foreach row [dict get $rows_at $row_y] {
+        set box [$row getBBox]
+        if {$x >= [$box xMin] && $x + $width <= [$box xMax]} {
+          set key [list [vdd_rail $row] $stretch]
+          if {![dict exists $taken $key]} {
+            set found $row
+          }
+          break
+        }
+      }
+      if {$found ne ""} {
         break
       }
     }
+    if {$found eq ""} {
+      continue
+    }
     dict set taken $key 1
     if {$step != 0} {
-      $inst setLocation $x [[$row getBBox] yMin]
-      $inst setOrient [$row getOrient]
+      $inst setLocation $x [[$found getBBox] yMin]
+      $inst setOrient [$found getOrient]
       incr moved
     }
   }
-  puts "clock buffers moved to a rail stretch of their own: $moved"
+  puts "clock buffers moved to a rail stretch of their own: $moved of [llength $buffers]"
 }
 
 spread_clock_buffers
