@@ -418,11 +418,19 @@ signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # A release applies the sign-off command's release bars to both levels, then
-# collects the hand-off from the same build.
+# collects the hand-off from the same build. The hand-off is collected
+# whatever the verdict, because a fault of the sign-off command itself
+# (a 'tool:' row in signoff/pending, which the release bars don't accept)
+# must not stop a release, and the target still fails when the sign-off did.
+RELEASE_STATUS := $(BUILD)/release.status
+
 .PHONY: release
 release:
-	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release
+	@rm -f $(RELEASE_STATUS)
+	$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release || echo "sign-off failed" > $(RELEASE_STATUS)
 	$(MAKE) --no-print-directory handoff
+	@if [ -s $(RELEASE_STATUS) ]; then cat $(SIGNOFF_LOG); \
+	  echo "release: hand-off collected, but the sign-off with the release bars did not pass"; exit 1; fi
 	@echo "release: both levels signed off with the release bars, hand-off collected"
 
 # The committed bump sources must match the top's final mesh.
