@@ -199,7 +199,8 @@ equiv-selftest-run:
 # Each stage reads the database of the one before it and writes its own. A
 # stage is redone when its script, the shared set-up, the plan, the
 # constraints or the database before it change in content.
-FLOW_SHARED := flow/setup.tcl flow/scan_restitch.tcl constraints/checks.tcl rtl/acct_pkg.sv $(CELLS)/dont_use.txt
+FLOW_SHARED := flow/setup.tcl flow/scan_restitch.tcl constraints/checks.tcl rtl/acct_pkg.sv $(CELLS)/dont_use.txt \
+  $(wildcard signoff/frozen/*.def)
 PLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/planlib.py
 PARTITION_VIEWS := $(BUILD)/acct_partition/acct_partition.lef \
   $(BUILD)/acct_partition/acct_partition_ss.lib $(BUILD)/acct_partition/acct_partition_ff.lib \

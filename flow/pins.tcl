@@ -82,55 +82,114 @@ proc place_in_order {region names} {
   puts "bottom [dict get $region begin]-[dict get $region end]: [llength $order] pins on [llength $slots] free tracks"
 }
 
-# Each region takes the ports that its patterns find; no port may stay outside one.
-set placed {}
-set excludes {}
-foreach region [dict get $pin_plan regions] {
-  set names {}
-  foreach bterm [$block getBTerms] {
-    set port [regsub {\[\d+\]$} [$bterm getName] ""]
-    if {$port in [dict get $region ports]} {
-      lappend names [$bterm getName]
+# Pins of a frozen interface
+# Each signal pin takes the layer, shape and place that the extract of the
+# frozen layout gives it, and every port must have exactly one.
+proc place_frozen_pins {path} {
+  set handle [open [need_file $path "frozen pin extract"]]
+  set text [read $handle]
+  close $handle
+  if {![regexp {UNITS DISTANCE MICRONS (\d+) ;} $text -> units]} {
+    error "no units in $path"
+  }
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  # shapes in the layout's own units, absolute
+  set scale [expr {double([$::block getDbUnitsPerMicron]) / $units}]
+  set pins [dict create]
+  foreach {match name layer x0 y0 x1 y1 x y} [regexp -all -inline -- $pattern $text] {
+    dict set pins [string map {\\ ""} $name] [list $layer \
+      [expr {round(($x + $x0) * $scale)}] [expr {round(($y + $y0) * $scale)}] \
+      [expr {round(($x + $x1) * $scale)}] [expr {round(($y + $y1) * $scale)}]]
+  }
+  set ports {}
+  foreach bterm [$::block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {
+      lappend ports [$bterm getName]
     }
   }
-  lappend placed {*}$names
-  set edge [dict get $region edge]
-  if {[dict exists $region order]} {
-    if {$edge ne "bottom"} {
-      error "pins in a fixed order are placed on the bottom edge only, not $edge"
+  set missing {}
+  foreach name $ports {
+    if {![dict exists $pins $name]} {
+      lappend missing $name
     }
-    place_in_order $region $names
-    continue
   }
-  set_io_pin_constraint -pin_names $names \
-    -region $edge:[dict get $region begin]-[dict get $region end]
-  puts "$edge [dict get $region begin]-[dict get $region end]: [llength $names] pins"
+  set extra {}
+  foreach name [dict keys $pins] {
+    if {$name ni $ports} {
+      lappend extra $name
+    }
+  }
+  if {[llength $missing] > 0 || [llength $extra] > 0} {
+    error "frozen pins: ports without a pin [lrange $missing 0 4], pins without a port [lrange $extra 0 4]"
+  }
+  # The shapes are drawn as given, since the placer's pin command centres a
+  # pin on the grid and would move an odd-sized shape by a nanometre.
+  foreach name $ports {
+    lassign [dict get $pins $name] layer x0 y0 x1 y1
+    set bterm [$::block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$::tech findLayer $layer] $x0 $y0 $x1 $y1
+    $bpin setPlacementStatus PLACED
+  }
+  puts "[llength $ports] pins placed as in $path"
+}
 
-  # The placer's exclusions close the stretch on every layer of the edge.
-  set begin [dbu [dict get $region begin]]
-  set end [dbu [dict get $region end]]
-  foreach layer [edge_layers $edge] {
-    if {![dict exists $keepouts $layer]} {
+if {[dict exists $settings pins frozen]} {
+  place_frozen_pins [dict get $settings pins frozen]
+} else {
+  # Each region takes the ports that its patterns find; no port may stay outside one.
+  set placed {}
+  set excludes {}
+  foreach region [dict get $pin_plan regions] {
+    set names {}
+    foreach bterm [$block getBTerms] {
+      set port [regsub {\[\d+\]$} [$bterm getName] ""]
+      if {$port in [dict get $region ports]} {
+        lappend names [$bterm getName]
+      }
+    }
+    lappend placed {*}$names
+    set edge [dict get $region edge]
+    if {[dict exists $region order]} {
+      if {$edge ne "bottom"} {
+        error "pins in a fixed order are placed on the bottom edge only, not $edge"
+      }
+      place_in_order $region $names
       continue
     }
-    foreach interval [dict get $keepouts $layer] {
-      lassign $interval low high
-      if {$high > $begin && $low < $end} {
-        lappend excludes -exclude $edge:[microns $low]-[microns $high]
+    set_io_pin_constraint -pin_names $names \
+      -region $edge:[dict get $region begin]-[dict get $region end]
+    puts "$edge [dict get $region begin]-[dict get $region end]: [llength $names] pins"
+
+    # The placer's exclusions close the stretch on every layer of the edge.
+    set begin [dbu [dict get $region begin]]
+    set end [dbu [dict get $region end]]
+    foreach layer [edge_layers $edge] {
+      if {![dict exists $keepouts $layer]} {
+        continue
+      }
+      foreach interval [dict get $keepouts $layer] {
+        lassign $interval low high
+        if {$high > $begin && $low < $end} {
+          lappend excludes -exclude $edge:[microns $low]-[microns $high]
+        }
       }
     }
   }
-}
-foreach bterm [$block getBTerms] {
-  if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
-    error "port [$bterm getName] has no pin region"
+  foreach bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] ni {POWER GROUND} && [$bterm getName] ni $placed} {
+      error "port [$bterm getName] has no pin region"
+    }
   }
-}
 
-place_pins -hor_layers [dict get $pin_plan horizontal_layers] \
-  -ver_layers [dict get $pin_plan vertical_layers] \
-  -min_distance [dict get $pin_plan pitch_tracks] -min_distance_in_tracks \
-  -corner_avoidance 2 {*}$excludes
+  place_pins -hor_layers [dict get $pin_plan horizontal_layers] \
+    -ver_layers [dict get $pin_plan vertical_layers] \
+    -min_distance [dict get $pin_plan pitch_tracks] -min_distance_in_tracks \
+    -corner_avoidance 2 {*}$excludes
+}
 
 # No pin track within the keep-out of a strap on its layer
 set crossed {}
