@@ -4,6 +4,7 @@ import argparse
 import csv
 import subprocess
 import sys
+import tempfile
 
 import numpy
 
@@ -47,11 +48,11 @@ def main():
     blue = numpy.clip(1.0 - 2.0 * scale, 0.0, 1.0) * present
     picture = (numpy.stack([red, green, blue], axis=2)[::-1] * 255).astype(numpy.uint8)
 
-    ppm = args.out + ".ppm"
-    with open(ppm, "wb") as handle:
+    with tempfile.NamedTemporaryFile(suffix=".ppm") as handle:
         handle.write(f"P6 {columns} {rows} 255\n".encode())
         handle.write(picture.tobytes())
-    subprocess.run(["convert", ppm, "-scale", "400%", args.out], check=True)
+        handle.flush()
+        subprocess.run(["convert", handle.name, "-scale", "400%", args.out], check=True)
     print(f"ir_map: {args.out}, {rows} x {columns} bins of {args.bin} um, worst drop {worst:.2f} mV")
 
 
