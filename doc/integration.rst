@@ -8,31 +8,35 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-1.2`` of the run table, the release
+Figures here come from run ``release-2.0`` of the run table, the release
 build of both levels, unless a figure names another run.
 
-Changes in release 1.2
+Changes in release 2.0
 ----------------------
 
-Release 1.2 adds the corrected-error limit interrupt as a functional ECO on
-the top of release 1.1. For chip integration:
+Release 2.0 is the function of release 1.2 closed at 1.2 GHz, with both
+levels implemented anew from the RTL. Release 1.2 stays the 1.1 GHz product.
+For chip integration:
 
-- The register map has ``ECC_CORR_LIMIT`` at ``0x028``, and bit 1 of
-  ``IRQ_ENABLE`` and ``IRQ_STATUS`` (Interface document, sections Registers
-  and Interrupt). ``0x028`` is answered OKAY, where release 1.1 answered
-  SLVERR. ``irq`` now also rises for the limit when its enable is set.
-- All 32 bits of ``s_axi_wdata`` are captured, so bits 31 to 17 now have
-  port registers, with the 900 ps input budget of the other AXI inputs. In
-  release 1.1 they were read by nothing.
-- Ports, pins, pin order, the outline, the supply pins and the partition's
-  views are those of release 1.1. The partition's GDS and sign-off are the
-  same; the top's views (GDS, LEF, netlist, SPEF, Liberty and SDC) are new.
-- The top's clock latency at SS rose by about 14 ps on both clocks, and
-  ``ctl_clk`` stays matched to ``clk``. The insertion delays in the new
-  Liberty views give the figures.
-- The ``ctl_clk`` scan chain (``scan_in[28]``) takes the 51 new flops and
-  is now 306 long, so its data comes out as shifted in, where release 1.1's
-  255 flops inverted it. The other chains are unchanged.
+- ``clk`` runs at 833 ps and ``ctl_clk`` at 1,666 ps, still ``clk`` divided
+  by 2. The chip's clock controller must deliver both within the same 20 ps
+  of skew between our two clock pins (section Clocks). The port budgets in ns
+  are those of release 1.2.
+- Ports, pins, pin order, the outline and the supply pins are those of
+  release 1.2, and so is the register map, the corrected-error limit
+  included (Interface document, sections Registers and Interrupt).
+- Every view of both levels is new (GDS, LEF, netlist, SPEF, Liberty and
+  SDC). The timing views are at 833 ps, and each corner's Liberty view is
+  written in a session of its own. The insertion delays in them give the
+  top's clock latency at SS, 444.1 ps
+  (466.4 ps in release 1.2).
+- The block draws 86.39 mW in the sign-off
+  workload (79.65 mW at 1.1 GHz in release 1.2). Each SRAM alone draws
+  3.36 mW from its Liberty at 1.2 GHz.
+- Each level holds islands of spare cells for later metal-only changes
+  (section Spare cells and metal-only changes). They take no part in the
+  function and add no port, pin or scan flop, so the scan chains keep their
+  lengths.
 
 Outline and keep-outs
 ---------------------
@@ -103,11 +107,11 @@ straps of the mesh.
 Clocks
 ------
 
-``clk`` is the 1.1 GHz core clock (909 ps). ``ctl_clk`` must come from the
-same source, divided by 2, with its rising edges on every other rising edge of
-``clk``. Either parity of ``clk`` edge may be chosen. The block times every
-path between the two as a synchronous 2:1 pair and has no synchronizer
-between them.
+``clk`` is the 1.2 GHz core clock (833 ps). ``ctl_clk`` (1,666 ps) must come
+from the same source, divided by 2, with its rising edges on every other
+rising edge of ``clk``. Either parity of ``clk`` edge may be chosen. The block
+times every path between the two as a synchronous 2:1 pair and has no
+synchronizer between them.
 
 The skew between the ``clk`` and ``ctl_clk`` pins must stay within 20 ps at
 every corner and in both modes. The two clocks enter on separate ports, so our
@@ -137,12 +141,12 @@ alone or together.
 reset            minimum low time      what it clears
 ================ ===================== ===================================================
 ``rst_n``        16 ``clk`` cycles     the FIFO, compactor, distributor, all four
-                 (about 14.5 ns)       partitions, ``SET_ENABLE``, the ECC counts and log
+                 (about 13.3 ns)       partitions, ``SET_ENABLE``, the ECC counts and log
                                        and an armed injection. After release every
                                        counter is zeroed in 256 cycles, with
                                        ``desc_ready`` low until then.
 ``ctl_rst_n``    8 ``ctl_clk`` cycles  the AXI port and the control-domain registers,
-                 (about 14.5 ns)       and ``irq`` falls. Counting goes on.
+                 (about 13.3 ns)       and ``irq`` falls. Counting goes on.
 ================ ===================== ===================================================
 
 The Interface document (section Resets) gives the outcome of a transfer or a
@@ -198,14 +202,17 @@ left to the chip's package and bumps.
 ========= ========== ============== =========== ===================
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
-``VDD``   1.56%      0.38%          1.94%       1.06%
-``VSS``   0.88%      0.30%          1.18%       1.82%
+``VDD``   1.60%      0.35%          1.94%       1.06%
+``VSS``   1.18%      0.32%          1.50%       1.50%
 ========= ========== ============== =========== ===================
 
-The SRAMs are taken at 3 mW each and the FIFO macros
-at 1 mW each, active every cycle, and the block draws 79.65 mW in the
-sign-off's workload. Power and drop rest on the typical-only views of the
-SRAMs and register files and are estimates.
+Each SRAM draws what its Liberty gives, 3.36 mW at 1.2 GHz, which is more
+than the specification's 3 mW, so nothing is added to it. Each FIFO macro is
+charged 1 mW on top of its Liberty, and all macros are taken as active every
+cycle. The block draws 86.39 mW in the sign-off workload, each partition
+18.36 mW of it.
+Power and drop rest on the typical-only views of the SRAMs and register files
+and are estimates.
 
 Test mode
 ---------
@@ -247,12 +254,83 @@ clock and at-speed capture is not covered. In ``shift`` every flop behind a
 clock gate is timed (run record Shift timing behind the clock gates), which
 needs the clock gate's view described under Hand-off views.
 
+Spare cells and metal-only changes
+----------------------------------
+
+Each level holds islands of spare cells for later metal-only changes
+(Specification, section Spare cells). An island holds non-scan flops,
+two-input NAND and NOR, AOI21, OAI21, XOR2, inverters and buffers, all with
+their inputs and flop clocks tied through tie cells and their outputs open.
+No standard cell stands more than 50 um from an island. The spares are fixed,
+and their instance names start with ``spare_``. The partition's islands stand
+in each of its four instances, and a change to the partition reaches all
+four. ``scripts/spare_inventory.py`` lists the islands from a level's final
+DEF and checks these rules.
+
+Each island of the partition holds 6 ``DFFHQNx1``, 8 ``NAND2x1``, 8
+``NOR2x1``, 5 ``AOI21x1``, 5 ``OAI21x1``, 3 ``XOR2x1``, 6 ``INVx2`` and 4
+``BUFx2`` (the partition mix), and each island of the top 3, 3, 3, 2, 2, 1, 2
+and 1 of the same cells (the top mix), all RVT, with their tie cells
+(``TIELOx1``). The partition's 294 spares are 1.09% of its 26,901 placed
+cells without them, and the top's 266 are 1.15% of its 23,125. The farthest
+standard cell stands 41.3 um from an island in the partition and 48.1 um at
+the top. The top's islands stand in the channels between the partitions, in
+the channel above them and in the upper arm. The table gives each island's
+centre in the level's own coordinates, and its cells with their ties
+(``make check-spares``, run ``release-2.0``).
+
+============= ================ ================== ======== =============
+island        level            centre (um)        cells    mix
+============= ================ ================== ======== =============
+``spare_0``   acct_partition   38.77, 32.67       45 + 4   partition mix
+``spare_1``   acct_partition   59.29, 32.67       45 + 4   partition mix
+``spare_2``   acct_partition   27.76, 90.18       45 + 4   partition mix
+``spare_3``   acct_partition   77.65, 92.61       45 + 4   partition mix
+``spare_4``   acct_partition   38.77, 143.37      45 + 4   partition mix
+``spare_5``   acct_partition   59.29, 149.31      45 + 4   partition mix
+``spare_0``   ambleside_acct   219.46, 29.97      17 + 2   top mix
+``spare_1``   ambleside_acct   332.21, 35.10      17 + 2   top mix
+``spare_2``   ambleside_acct   106.70, 42.39      17 + 2   top mix
+``spare_3``   ambleside_acct   219.46, 92.61      17 + 2   top mix
+``spare_4``   ambleside_acct   332.21, 102.60     17 + 2   top mix
+``spare_5``   ambleside_acct   106.70, 128.52     17 + 2   top mix
+``spare_6``   ambleside_acct   217.73, 160.11     17 + 2   top mix
+``spare_7``   ambleside_acct   334.15, 164.97     17 + 2   top mix
+``spare_8``   ambleside_acct   137.16, 184.95     17 + 2   top mix
+``spare_9``   ambleside_acct   277.13, 190.35     17 + 2   top mix
+``spare_10``  ambleside_acct   401.98, 189.81     17 + 2   top mix
+``spare_11``  ambleside_acct   37.37, 207.36      17 + 2   top mix
+``spare_12``  ambleside_acct   90.72, 228.42      17 + 2   top mix
+``spare_13``  ambleside_acct   29.16, 246.51      17 + 2   top mix
+============= ================ ================== ======== =============
+
+A metal-only change keeps the base layers (cells and fill) as they are, and
+rewires only the nets it must change. Incremental routing on the database
+cannot promise that. In release 1.2 its incremental passes rerouted the
+neighbours of the changed nets, and the ECO moved 28 clock nets, trunks
+included, although only two of them gained loads (run record ECO:
+corrected-error limit). A change on release 2.0 therefore holds every wire
+that it does not touch:
+
+1. A scratch session reads the level's final DEF, not its database.
+2. Every net that must stay is made a special net, with its shapes as special
+   wires, which the router leaves alone.
+3. The spares that the change needs are connected, and only the changed nets
+   are routed.
+4. The wiring of the changed nets is spliced into the patched DEF, and every
+   other wire is taken from the base.
+
+The sign-off's ``frozen`` check then holds the base layers, with
+``keep = ["base_layers"]``, and a comparison of each untouched net's wiring
+against the base shows that no other wire has moved.
+
 Hand-off views
 --------------
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
-``make signoff`` has passed, and ``make release`` runs both from one clean
-build. Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+``make signoff``, and ``make release`` runs both from one clean build. The
+manifest gives each level's sign-off verdict, which for release 2.0 is open
+on the frozen check alone (README, What is closed and what is open). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================
@@ -266,8 +344,9 @@ netlist      the routed Verilog netlist, the top with the partitions as instance
 SPEF         parasitics at SS, TT and FF, as the sign-off timed them. The kit
              has one set of extraction rules, which serves all three corners.
 Liberty      timing models at SS (0.63 V, 100 C), TT and FF (0.77 V, 0 C), with the
-             insertion delay at each clock pin. They are estimates where paths
-             touch the SRAMs or register files, whose views are typical only.
+             insertion delay at each clock pin, each corner written in a
+             session of its own. They are estimates where paths touch the
+             SRAMs or register files, whose views are typical only.
 SDC          one file for each mode and corner, written by the timer from a
              session set up as the sign-off's, so that port delays are resolved
              against the clock tree and nothing outside the file is read. The
@@ -284,5 +363,5 @@ session that writes the SDC and the one that reads it back take the kit's
 sequential Liberty as the sign-off does, with the clock gates' falling
 ``CLK`` to ``GCLK`` arc unconditioned. With the kit's files as they are,
 OpenSTA turns that arc off while ``scan_en`` is held at one, and in ``shift``
-the partition then has 681 timed endpoints instead of 11,543. The chip's own
-shift timing must account for this.
+the partition of release 1.2 then had 681 timed endpoints instead of 11,543.
+The chip's own shift timing must account for this.
