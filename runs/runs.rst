@@ -41,6 +41,18 @@ eco-2b                 \-         ambleside_acct ECO route      -236.2    -236.2
 eco-3                  6052825    ambleside_acct sign-off PASS  +11.6     0        +11.7  19       0     78,766     `ECO corrected-error limit`_
 eco-4                  \-         ambleside_acct ECO route      0         0        +12.0  19       0     78,766     `ECO corrected-error limit`_
 release-1.2            659f90d    both levels    release PASS   +11.6     0        +5.5   0        0     \-         `Release 1.2`_
+speed-trial            dfae50f    acct_partition placement      +41.7     0        \-     \-       \-    9,447      `Speed grade`_
+speed-trial            dfae50f    ambleside_acct placement      +8.7      0        \-     \-       \-    78,093     `Speed grade`_
+speed-1                c72c7e8    acct_partition sign-off FAIL  +65.6     0        +3.5   0        0     9,821      `Speed grade`_
+speed-1                c72c7e8    ambleside_acct sign-off FAIL  +41.2     0        +11.6  0        0     78,541     `Speed grade`_
+spares-1               1a040c7    both levels    sign-off ERROR \-        \-       \-     0        \-    \-         `Speed grade`_
+speed-2                2f851e8    acct_partition sign-off FAIL  +37.5     0        +8.6   0        0     9,847      `Speed grade`_
+speed-2b               8f99c2e    acct_partition power and IR   \-        \-       \-     0        \-    \-         `Speed grade`_
+speed-3                67786b7    acct_partition sign-off OPEN  +40.1     0        +8.0   0        0     9,844      `Speed grade`_
+speed-3                67786b7    ambleside_acct sign-off OPEN  +25.1     0        +12.4  0        0     78,523     `Speed grade`_
+speed-4                fc12424    acct_partition sign-off OPEN  +70.7     0        +7.4   0        0     9,856      `Speed grade`_
+speed-4                fc12424    ambleside_acct sign-off OPEN  +26.5     0        +12.1  0        0     78,535     `Speed grade`_
+release-2.0            12ba630    both levels    release FAIL   +70.7     0        +7.4   0        0     \-         `Release 2.0`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -55,3 +67,5 @@ release-1.2            659f90d    both levels    release PASS   +11.6     0     
 .. _Release 1.1: release_1_1.rst
 .. _ECO corrected-error limit: eco_corr_limit.rst
 .. _Release 1.2: release_1_2.rst
+.. _Speed grade: speed_1200.rst
+.. _Release 2.0: release_2_0.rst
