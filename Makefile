@@ -253,9 +253,9 @@ $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1
 # Clock tree, routing, the last repairs, fill and GDS
 # $(1) level, $(2) extra inputs, $(3) extra environment, $(4) extra LEF and GDS arguments of the stream
 define layout_back
-$(call layout_stage,$(1),cts,place,$(2),$(3) CTS_ARGS="$$(PNR_CTS_ARGS_$(1))",$$(PNR_CTS_ARGS_$(1)))
-$(call layout_stage,$(1),route,cts,$(2),$(3))
-$(call layout_stage,$(1),eco,route,$(2),$(3))
+$(call layout_stage,$(1),cts,place,$(2),$(3) CTS_ARGS="$$(PNR_CTS_ARGS_$(1))" HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_CTS_ARGS_$(1)) $$(PNR_HOLD_ARGS_$(1)))
+$(call layout_stage,$(1),route,cts,$(2),$(3) HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_HOLD_ARGS_$(1)))
+$(call layout_stage,$(1),eco,route,$(2),$(3) HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_HOLD_ARGS_$(1)))
 
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb
 	@$$(PYTHON) scripts/stamp.py $$@ flow/finish.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/eco.odb \

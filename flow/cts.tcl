@@ -230,7 +230,7 @@ report_clock_tree cts
 report_stage cts_before_repair
 
 repair_timing -setup -setup_margin [dict get $settings repair setup_margin_ps]
-repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps]
+repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps] {*}[env_or HOLD_ARGS ""]
 detailed_placement
 estimate_parasitics -placement
 

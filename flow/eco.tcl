@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
 # Hold and slew first, then what setup still misses
 global_route -start_incremental
 repair_design
-repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps]
+repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps] {*}[env_or HOLD_ARGS ""]
 repair_timing -setup -setup_margin 0
 
 set locked {}

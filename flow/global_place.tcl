@@ -9,7 +9,9 @@ set_routing_layers -signal [dict get $settings routing signal_layers] \
 check_unconstrained global_place
 check_supplies
 
+set strip [cap_strip_density]
 global_placement -timing_driven -density [dict get $settings place density]
+release_strip $strip
 
 estimate_parasitics -placement
 report_stage global_place

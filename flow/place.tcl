@@ -13,7 +13,9 @@ set scan_port [$block findBTerm scan_en]
 insert_buffer -net [[$scan_port getNet] getName] -buffer_cell [dict get $settings scan enable_buffer] \
   -buffer_name scan_en_root -net_name scan_en_tree -location [port_buffer_place $scan_port]
 
+set strip [cap_strip_density]
 global_placement -timing_driven -incremental -density [dict get $settings place density]
+release_strip $strip
 estimate_parasitics -placement
 repair_design
 detailed_placement

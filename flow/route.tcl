@@ -31,7 +31,7 @@ if {$overflow > 0} {
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin [dict get $settings repair setup_margin_ps]
-repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps]
+repair_timing -hold -hold_margin [dict get $settings repair hold_margin_ps] {*}[env_or HOLD_ARGS ""]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing

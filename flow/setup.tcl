@@ -277,6 +277,27 @@ proc check_supplies {} {
   }
 }
 
+# The strip above the partition row east of the arm carries the lane bus and
+# the result buses of P1 to P3 and their north pins. Filled to 44% over P1 by
+# the control logic, its own short wires overflowed the global routes there,
+# while the strip over P2 and P3 stayed nearly empty. A density cap during
+# global placement moves part of that logic east. The detailed placer flags
+# the rows under such a blockage, so it is taken away before legalization.
+proc cap_strip_density {} {
+  if {![dict exists $::settings place strip_max_density]} {
+    return ""
+  }
+  lassign [dict get $::plan notch] x0 y1 x1
+  set y0 [lindex [dict get $::plan partition_size] 1]
+  return [create_blockage -region [list $x0 $y0 $x1 $y1] -max_density [dict get $::settings place strip_max_density]]
+}
+
+proc release_strip {blockage} {
+  if {$blockage ne ""} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
 proc check_legal {stage} {
   check_placement -verbose -report_file_name $::report_dir/$stage.placement.rpt
   check_macros
