@@ -54,6 +54,13 @@ PNR := laypnr -exit -threads $(PNR_THREADS)
 PNR_CTS_ARGS_acct_partition := -max_skew 30
 PNR_CTS_ARGS_ambleside_acct := -max_skew 45
 
+# Unless told otherwise, hold repair also pads ends that already meet the hold
+# margin: at the route stage it added 667 hold buffers to the partition and 969
+# to the top for 16 and 24 ends under the margin. With this option it repairs
+# only the ends under the margin, which each level's settings give.
+PNR_HOLD_ARGS_acct_partition := -hold_missed_only
+PNR_HOLD_ARGS_ambleside_acct := -hold_missed_only
+
 
 # ---------------------------------------------------------------- own sign-off checks
 
