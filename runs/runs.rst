@@ -53,6 +53,19 @@ speed-3                67786b7    ambleside_acct sign-off OPEN  +25.1     0     
 speed-4                fc12424    acct_partition sign-off OPEN  +70.7     0        +7.4   0        0     9,856      `Speed grade`_
 speed-4                fc12424    ambleside_acct sign-off OPEN  +26.5     0        +12.1  0        0     78,535     `Speed grade`_
 release-2.0            12ba630    both levels    release FAIL   +70.7     0        +7.4   0        0     \-         `Release 2.0`_
+hold-1                 \-         acct_partition sign-off slack +45.6     0        +4.4   0        0     \-         `Hold repair`_
+hold-1                 \-         ambleside_acct global route   -45.4     -85.9    -22.4  3        \-    \-         `Hold repair`_
+hold-2                 \-         ambleside_acct global route   -27.8     -54.9    -13.6  3        \-    \-         `Hold repair`_
+hold-3                 \-         ambleside_acct global route   -76.4     -78.6    -16.0  7        \-    \-         `Hold repair`_
+hold-4                 \-         ambleside_acct global route   -34.6     -74.6    -28.6  4        \-    \-         `Hold repair`_
+hold-5                 \-         ambleside_acct sign-off slack +42.8     0        +4.0   0        0     \-         `Hold repair`_
+hold-6                 \-         ambleside_acct placement      \-        \-       \-     \-       \-    \-         `Hold repair`_
+hold-7                 \-         ambleside_acct finish         -5.9      -5.9     +5.3   0        0     \-         `Hold repair`_
+hold-8                 \-         acct_partition sign-off slack +96.4     0        +9.2   0        0     \-         `Hold repair`_
+hold-8                 \-         ambleside_acct finish         +6.2      0        +5.2   0        0     \-         `Hold repair`_
+hold-9                 \-         ambleside_acct sign-off slack +49.2     0        +7.8   0        0     \-         `Hold repair`_
+hold-final             e12fca6    acct_partition sign-off OPEN  +96.4     0        +9.2   0        0     9,821      `Hold repair`_
+hold-final             e12fca6    ambleside_acct sign-off OPEN  +49.2     0        +7.8   0        0     78,406     `Hold repair`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -69,3 +82,4 @@ release-2.0            12ba630    both levels    release FAIL   +70.7     0     
 .. _Release 1.2: release_1_2.rst
 .. _Speed grade: speed_1200.rst
 .. _Release 2.0: release_2_0.rst
+.. _Hold repair: hold_repair.rst
