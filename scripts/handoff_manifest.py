@@ -174,7 +174,20 @@ def first_line(command):
 
 def listed_tools(readme):
     """The rows of the version table in the tools README: name and version."""
-    rows = re.findall(r"^(\w+)\s+``([^`]+)``", readme.read_text(), re.MULTILINE)
+    # Only the table under the Versions heading counts, since a line of prose
+    # can also start with a word and a literal.
+    lines = readme.read_text().splitlines()
+    if "Versions" not in lines:
+        raise HandoffError(f"{readme} has no Versions section")
+    start = lines.index("Versions")
+    borders = [index for index in range(start, len(lines)) if lines[index].startswith("====")]
+    if len(borders) < 3:
+        raise HandoffError(f"{readme} has no version table")
+    rows = []
+    for line in lines[borders[1] + 1:borders[2]]:
+        match = re.match(r"^(\w+)\s+``([^`]+)``", line)
+        if match:
+            rows.append(match.groups())
     if not rows:
         raise HandoffError(f"{readme} has no version table")
     return rows
