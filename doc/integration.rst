@@ -8,7 +8,7 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-2.0`` of the run table, the release
+Figures here come from run ``release-2.0b`` of the run table, the release
 build of both levels, unless a figure names another run.
 
 Changes in release 2.0
@@ -28,9 +28,9 @@ For chip integration:
 - Every view of both levels is new (GDS, LEF, netlist, SPEF, Liberty and
   SDC). The timing views are at 833 ps, and each corner's Liberty view is
   written in a session of its own. The insertion delays in them give the
-  top's clock latency at SS, 444.1 ps
+  top's clock latency at SS, 441.2 ps
   (466.4 ps in release 1.2).
-- The block draws 86.39 mW in the sign-off
+- The block draws 86.34 mW in the sign-off
   workload (79.65 mW at 1.1 GHz in release 1.2). Each SRAM alone draws
   3.36 mW from its Liberty at 1.2 GHz.
 - Each level holds islands of spare cells for later metal-only changes
@@ -202,15 +202,15 @@ left to the chip's package and bumps.
 ========= ========== ============== =========== ===================
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
-``VDD``   1.60%      0.35%          1.94%       1.06%
-``VSS``   1.18%      0.32%          1.50%       1.50%
+``VDD``   1.63%      0.35%          1.97%       1.03%
+``VSS``   1.21%      0.33%          1.54%       1.46%
 ========= ========== ============== =========== ===================
 
 Each SRAM draws what its Liberty gives, 3.36 mW at 1.2 GHz, which is more
 than the specification's 3 mW, so nothing is added to it. Each FIFO macro is
 charged 1 mW on top of its Liberty, and all macros are taken as active every
-cycle. The block draws 86.39 mW in the sign-off workload, each partition
-18.36 mW of it.
+cycle. The block draws 86.34 mW in the sign-off workload, each partition
+18.37 mW of it.
 Power and drop rest on the typical-only views of the SRAMs and register files
 and are estimates.
 
@@ -271,37 +271,37 @@ Each island of the partition holds 6 ``DFFHQNx1``, 8 ``NAND2x1``, 8
 ``NOR2x1``, 5 ``AOI21x1``, 5 ``OAI21x1``, 3 ``XOR2x1``, 6 ``INVx2`` and 4
 ``BUFx2`` (the partition mix), and each island of the top 3, 3, 3, 2, 2, 1, 2
 and 1 of the same cells (the top mix), all RVT, with their tie cells
-(``TIELOx1``). The partition's 294 spares are 1.09% of its 26,901 placed
-cells without them, and the top's 266 are 1.15% of its 23,125. The farthest
-standard cell stands 41.3 um from an island in the partition and 48.1 um at
+(``TIELOx1``). The partition's 294 spares are 1.10% of its 26,828 placed
+cells without them, and the top's 266 are 1.21% of its 21,923. The farthest
+standard cell stands 40.1 um from an island in the partition and 45.9 um at
 the top. The top's islands stand in the channels between the partitions, in
 the channel above them and in the upper arm. The table gives each island's
 centre in the level's own coordinates, and its cells with their ties
-(``make check-spares``, run ``release-2.0``).
+(``make check-spares``, run ``release-2.0b``).
 
 ============= ================ ================== ======== =============
 island        level            centre (um)        cells    mix
 ============= ================ ================== ======== =============
-``spare_0``   acct_partition   38.77, 32.67       45 + 4   partition mix
-``spare_1``   acct_partition   59.29, 32.67       45 + 4   partition mix
+``spare_0``   acct_partition   38.77, 29.43       45 + 4   partition mix
+``spare_1``   acct_partition   59.29, 31.32       45 + 4   partition mix
 ``spare_2``   acct_partition   27.76, 90.18       45 + 4   partition mix
 ``spare_3``   acct_partition   77.65, 92.61       45 + 4   partition mix
 ``spare_4``   acct_partition   38.77, 143.37      45 + 4   partition mix
 ``spare_5``   acct_partition   59.29, 149.31      45 + 4   partition mix
 ``spare_0``   ambleside_acct   219.46, 29.97      17 + 2   top mix
-``spare_1``   ambleside_acct   332.21, 35.10      17 + 2   top mix
-``spare_2``   ambleside_acct   106.70, 42.39      17 + 2   top mix
+``spare_1``   ambleside_acct   332.64, 35.10      17 + 2   top mix
+``spare_2``   ambleside_acct   106.70, 41.58      17 + 2   top mix
 ``spare_3``   ambleside_acct   219.46, 92.61      17 + 2   top mix
 ``spare_4``   ambleside_acct   332.21, 102.60     17 + 2   top mix
-``spare_5``   ambleside_acct   106.70, 128.52     17 + 2   top mix
+``spare_5``   ambleside_acct   108.65, 127.44     17 + 2   top mix
 ``spare_6``   ambleside_acct   217.73, 160.11     17 + 2   top mix
 ``spare_7``   ambleside_acct   334.15, 164.97     17 + 2   top mix
-``spare_8``   ambleside_acct   137.16, 184.95     17 + 2   top mix
-``spare_9``   ambleside_acct   277.13, 190.35     17 + 2   top mix
+``spare_8``   ambleside_acct   142.34, 184.95     17 + 2   top mix
+``spare_9``   ambleside_acct   277.13, 194.40     17 + 2   top mix
 ``spare_10``  ambleside_acct   401.98, 189.81     17 + 2   top mix
-``spare_11``  ambleside_acct   37.37, 207.36      17 + 2   top mix
-``spare_12``  ambleside_acct   90.72, 228.42      17 + 2   top mix
-``spare_13``  ambleside_acct   29.16, 246.51      17 + 2   top mix
+``spare_11``  ambleside_acct   31.10, 203.58      17 + 2   top mix
+``spare_12``  ambleside_acct   83.81, 225.99      17 + 2   top mix
+``spare_13``  ambleside_acct   22.03, 243.54      17 + 2   top mix
 ============= ================ ================== ======== =============
 
 A metal-only change keeps the base layers (cells and fill) as they are, and

@@ -38,8 +38,8 @@ corner alone gave the same slack on every path group.
 Trials
 ------
 
-Every trial below started from the layouts of run ``speed-4`` and changed
-only what its row says. Hold buffers are the flow's count in the final
+Every trial below started from the build of run ``speed-4``, redid the
+stages that its change touched, and changed only what its row says. Hold buffers are the flow's count in the final
 database, and sign-off figures come from ``signoff run --only
 slack,clocks,electrical``.
 
@@ -59,8 +59,10 @@ hold-5    padding off at the top alone, on release       1,318      routed clean
                                                                     131,057 cells, still over
 hold-6    as hold-1, with a 30% density cap kept on      \-         detailed placement stopped on
           the strip above P1 to P3                                  the rows under the cap
-hold-7    as hold-6, the cap held only during global     1,336      overflow 0, routed clean
-          placement                                      (top)
+hold-7    as hold-6, the cap held only during global     1,336      overflow 0, routed clean; the
+          placement                                      (top)      flow's -5.9 ps on ``scan_mode``
+                                                                    to ``desc_ready``, a path that
+                                                                    no sign-off mode has
 hold-8    partition margins 55 ps setup and 10 ps hold   3,476,     partition +96.4 ps, +9.2 ps;
           with hold-7's top                              1,196      flat hold at FF +4.2 ps
 hold-9    as hold-8, top hold margin 10 ps               3,476,     top +49.2 ps, +7.8 ps
@@ -73,10 +75,11 @@ layout had two of the loop's NAND gates in SLVT, hold-1's in LVT. Setup repair
 stops at its margin, which was 10 ps, so the release's +70.7 ps had never been
 asked for. Release 1.2 kept +53.1 ps there, so hold-8 asks setup repair for
 55 ps in the partition.
-Hold at +4.4 ps and a flat reading of +4.2 ps left too little for the
-difference between the flow's extraction and the sign-off's (up to 1.4 ps
-in these trials) and the few ps that flat timing loses inside a block, so
-both levels now repair hold to 10 ps. Padding is off, so only the endpoints
+Hold at sign-off of +4.4 ps in the partition (hold-1) and +4.0 ps at the
+top (hold-5), and a flat reading of +4.2 ps with the top at a 5 ps margin
+(hold-8), left too little for the difference between the flow's extraction
+and the sign-off's (up to 1.4 ps in these trials) and the few ps that flat
+timing loses inside a block, so both levels now repair hold to 10 ps. Padding is off, so only the endpoints
 under that margin get buffers.
 
 The top's routing over P1
@@ -98,10 +101,10 @@ over P1 holds 10% and the arm's lower strip 31%, and the global route ends
 with no overflow. Lowering the whole top's density (hold-3) and
 routability-driven placement (hold-4) did not reach the strip.
 
-The congestion maps at global route of hold-2 (first) and hold-9 (second),
-routed again by OpenROAD (``flow/picture.tcl``) from each run's DEF before
-detailed routing with the route stage's layers and adjustments, show the strip over P1 in red before the cap and in green and
-yellow after it.
+The congestion maps of hold-2 (first) and hold-9 (second) were routed again
+by OpenROAD (``flow/picture.tcl``) from each run's DEF before detailed
+routing, with the route stage's layers and adjustments. The strip over P1 is
+red before the cap and green and yellow after it.
 
 .. image:: images/ambleside_acct_congestion_hold2.png
    :width: 480

@@ -66,6 +66,7 @@ hold-8                 \-         ambleside_acct finish         +6.2      0     
 hold-9                 \-         ambleside_acct sign-off slack +49.2     0        +7.8   0        0     \-         `Hold repair`_
 hold-final             e12fca6    acct_partition sign-off OPEN  +96.4     0        +9.2   0        0     9,821      `Hold repair`_
 hold-final             e12fca6    ambleside_acct sign-off OPEN  +49.2     0        +7.8   0        0     78,406     `Hold repair`_
+release-2.0b           8f650c0    both levels    release FAIL   +96.4     0        +9.2   0        0     \-         `Release 2.0`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst

@@ -211,7 +211,11 @@ release 1.2's pins (17 items), the spare inventory of both levels, the
 leakage report and the self-test of the checks that leave the spares out.
 The table above gives its figures in the last column. The release run at
 the commit that records them (run ``release-2.0``) rebuilt the same layouts
-(Release 2.0 record).
+(Release 2.0 record). A later pass, ``hold-final``, replaced them with
+layouts that carry 523 fewer hold buffers in each partition and 1,138 fewer
+at the top, with more setup and hold margin at sign-off (run record Hold
+repair without padding), and the release was built again from it (run
+``release-2.0b``).
 
 .. image:: images/acct_partition_ir_speed4.png
    :width: 102
@@ -266,7 +270,15 @@ level                  placement    clock tree   route        final SLVT   final
 ====================== ============ ============ ============ ============ ============
 partition              2.7%         2.7%         2.6%         2.6%         5.1%
 top                    4.6%         4.0%         8.3%         8.3%         13.7%
+partition, hold-final  2.7%         3.9%         5.1%         5.1%         7.0%
+top, hold-final        3.9%         4.2%         7.4%         7.4%         12.3%
 ====================== ============ ============ ============ ============ ============
+
+The last two rows are run ``hold-final`` (run record Hold repair without
+padding), which turned off the hold repair's padding, asked the partition
+for 55 ps of setup margin and capped the density of the top's strip above
+the partitions. The partition's 55 ps margin is paid for in SLVT at the clock
+tree and route stages.
 
 What was not run
 ~~~~~~~~~~~~~~~~
