@@ -246,6 +246,6 @@ the same build.
 Each ``MANIFEST.txt`` of this release lists a tool named ``so`` as not run.
 The manifest script took a line of prose in ``tools/README.rst`` that starts
 with "so" and a literal for a row of its version table. It now reads only
-the table under the Versions heading (commit after ``8f650c0``). The
+the table under the Versions heading (commit ``a188891``). The
 hand-off files and their checksums are not affected, and the first build of
 release 2.0 had the same line.
