@@ -643,10 +643,11 @@ formal-command-error:
 
 # ---------------------------------------------------------------- frozen interface
 
-# Release 2.0 keeps the ports, pins and outline of release 1.2. The extracts in
-# signoff/frozen/ hold only those, taken from release 1.2's final DEFs, and
-# anyone with a build of that release (make release at 659f90d) can rewrite
-# them: make frozen-extract RELEASE_BUILD=path/to/that/build
+# Release 2.0 keeps the ports, pins, outline and macro places of release 1.2.
+# The extracts in signoff/frozen/ are release 1.2's floorplan view, taken from
+# its final DEFs: outline, pins and the macros as fixed components. Anyone with
+# a build of that release (make release at 659f90d) can rewrite them:
+# make frozen-extract RELEASE_BUILD=path/to/that/build
 FROZEN_RELEASE := 1.2
 FROZEN_COMMIT := 659f90d
 FROZEN_EXTRACT := $(PYTHON) scripts/frozen_extract.py --release $(FROZEN_RELEASE) --commit $(FROZEN_COMMIT)
@@ -656,6 +657,7 @@ frozen-extract:
 	@[ -n "$(RELEASE_BUILD)" ] || { echo "frozen-extract: FAIL, set RELEASE_BUILD to a release $(FROZEN_RELEASE) build folder"; exit 1; }
 	@mkdir -p signoff/frozen
 	$(FROZEN_EXTRACT) --design acct_partition --out signoff/frozen/acct_partition.def \
-	  $(RELEASE_BUILD)/acct_partition/final.def
+	  --macro fakeram_256x128 $(RELEASE_BUILD)/acct_partition/final.def
 	$(FROZEN_EXTRACT) --design ambleside_acct --out signoff/frozen/ambleside_acct.def \
+	  --macro fakeregfile_64x64 --macro acct_partition \
 	  $(RELEASE_BUILD)/eco/corr_limit/layout/final.def

@@ -130,7 +130,7 @@ class Pin:
 
 
 class Interface:
-    """Outline and pins of a DEF, whole or an extract of signoff/frozen/."""
+    """Outline, pins and fixed macros of a DEF, whole or an extract of signoff/frozen/."""
 
     def __init__(self, path):
         with open(path) as handle:
@@ -157,6 +157,19 @@ class Interface:
         self.signals = {name: pin for name, pin in self.pins.items() if pin.use not in SUPPLY_USES}
         self.sides = outline_sides(self.die)
 
+        # master, place and orientation of every component, in microns
+        body = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
+        self.components = {}
+        for statement in body.group(1).split(";") if body else []:
+            if not statement.strip():
+                continue
+            match = re.match(r"\s*- (\S+) (\S+)", statement)
+            place = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            if not match or not place:
+                raise ValueError(f"{path}: component not understood: {statement.strip()[:80]}")
+            self.components[match.group(1).replace("\\", "")] = (
+                match.group(2), f"{match.group(2)} at {int(place.group(1)) / unit:.3f} {int(place.group(2)) / unit:.3f} {place.group(3)}")
+
     def ports(self):
         return {name: f"{pin.direction} {pin.use}" for name, pin in self.pins.items()}
 
@@ -169,6 +182,9 @@ class Interface:
             across, along = (x, y) if vertical else (y, x)
             return math.hypot(across - at, max(0.0, low - along, along - high))
         return min(self.sides, key=distance)
+
+    def macros(self, masters):
+        return {name: words for name, (master, words) in self.components.items() if master in masters}
 
     def pin_order(self):
         sides = {}
@@ -328,6 +344,13 @@ def check_frozen(report, level, layout, frozen, frozen_path):
     judge("ports", frozen.ports(), layout.ports(), "ports")
     judge("pins", frozen.shapes(), layout.shapes(), "signal pins")
     judge("pin order", frozen.pin_order(), layout.pin_order(), "signal pins")
+
+    # the extract's components are the macros that the floorplan fixed
+    masters = {master for master, _ in frozen.components.values()}
+    if not masters:
+        report.item(f"{level}:frozen macros", False, f"{frozen_path} holds no macro")
+        return
+    judge("macros", frozen.macros(masters), layout.macros(masters), "macros")
 
 
 def main():

@@ -193,6 +193,11 @@ checks-selftest: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PA
 	@$(call run_bad,$(SELFTEST)/outline_frozen.txt,$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def \
 	  --top-def $(TOP_LAYOUT).def --frozen-partition tests/cases/frozen_partition_pin_moved.def)
 	$(call expect_failure,outline (frozen pins),$(SELFTEST)/outline_frozen.txt,^FAIL outline acct_partition:frozen pins: .*credit\[1\] .was M5 66\.912 183\.516 66\.936 183\.600$(comma))
+# outline against a top extract with u_part1 moved 1 um east
+	@sed 's/^\(    - u_part1 acct_partition + FIXED ( \)112752 /\1113752 /' $(FROZEN_TOP) > $(SELFTEST)/frozen_top_macro_moved.def
+	@$(call run_bad,$(SELFTEST)/outline_macro.txt,$(PYTHON) scripts/check_outline.py --partition-def $(PARTITION_LAYOUT).def \
+	  --top-def $(TOP_LAYOUT).def --frozen-top $(SELFTEST)/frozen_top_macro_moved.def)
+	$(call expect_failure,outline (frozen macros),$(SELFTEST)/outline_macro.txt,^FAIL outline ambleside_acct:frozen macros: 1 of 9 macros differ: u_part1 .was acct_partition at 113\.752 0\.000 N$(comma) is acct_partition at 112\.752 0\.000 N)
 	@echo "checks-selftest: PASS, every check failed on its bad input for the expected reason"
 
 

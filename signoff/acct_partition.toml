@@ -8,9 +8,8 @@ gds = "build/acct_partition/final.gds"
 
 # Release 2.0 keeps the ports, pins, pin order and outline of release 1.2,
 # so that the top's placement and routing to it stay valid.
-# The start is their extract from release 1.2's final DEF. The frozen check
-# needs cells in its start and can't compare the extract, so
-# scripts/check_outline.py compares it too.
+# The start is release 1.2's floorplan view (outline, pins and the macros as
+# fixed components), extracted from its final DEF by scripts/frozen_extract.py.
 [frozen]
 start = "signoff/frozen/acct_partition.def"
 keep = ["ports", "pins", "pin_order", "outline"]

@@ -8,9 +8,8 @@ gds = "build/ambleside_acct/final.gds"
 
 # Release 2.0 keeps the ports, pins, pin order and outline of release 1.2,
 # so that the router ASIC around the block needs no change.
-# The start is their extract from release 1.2's final DEF. The frozen check
-# needs cells in its start and can't compare the extract, so
-# scripts/check_outline.py compares it too.
+# The start is release 1.2's floorplan view (outline, pins and the macros as
+# fixed components), extracted from its final DEF by scripts/frozen_extract.py.
 [frozen]
 start = "signoff/frozen/ambleside_acct.def"
 keep = ["ports", "pins", "pin_order", "outline"]
