@@ -129,7 +129,8 @@ reset clears the register and where it lives.
 =========== ====================== ====== ======== ==========================================
 address     name                   access domain   reset value and function
 =========== ====================== ====== ======== ==========================================
-``0x000``   ``ID``                 R      ctl      ``0x4143_0100``, unit identifier and version
+``0x000``   ``ID``                 R      ctl      ``0x4143_0101``, unit identifier and version,
+                                                   ``[7:0]`` metal revision
 ``0x004``   ``CONFIG``             R      ctl      ``[3:0]`` compactor width ``W``
 ``0x008``   ``STATUS``             R      ctl      ``[0]`` core in reset, ``[1]`` init sweep done,
                                                    ``[2]`` injection armed
@@ -141,7 +142,8 @@ address     name                   access domain   reset value and function
 ``0x028``   ``ECC_CORR_LIMIT``     RW     ctl      ``0``, corrected-error limit, ``0`` disables it
 ``0x030``   ``ECC_CORR_COUNT``     R, WC  core     ``0``, corrected words, saturates at ``0xFFFF_FFFF``
 ``0x034``   ``ECC_UNCORR_COUNT``   R, WC  core     ``0``, uncorrectable detections, saturates
-``0x038``   ``ECC_LAST_FAIL``      R      core     ``0``, ``[12:0]`` last failing BFR-id, ``[31]`` valid
+``0x038``   ``ECC_LAST_FAIL``      R      core     ``0``, ``[12:0]`` BFR-id of the first failure
+                                                   since the last count clear, ``[31]`` valid
 ``0x040``   ``INJ_TARGET``         RW     ctl      ``0``, ``[11:0]`` counter index to inject into
 ``0x044``   ``INJ_BITS``           RW     ctl      ``0``, ``[6:0]`` first bit, ``[14:8]`` second bit,
                                                    ``[16]`` flip both bits
@@ -164,6 +166,13 @@ Release 1.2 added ``ECC_CORR_LIMIT`` and bit 1 of ``IRQ_ENABLE`` and
 of both registers reads zero, and write data bits 31 to 17 are ignored. From
 release 1.2 all 32 write data bits are captured. Release 2.0 keeps the map of
 release 1.2.
+
+Release 2.1 changes two registers in metal only. ``ID[7:0]`` is the metal
+revision: ``0x4143_0100`` up to release 2.0.1 and ``0x4143_0101`` from release
+2.1. ``ECC_LAST_FAIL`` holds the first uncorrectable detection since
+``ECC_UNCORR_COUNT`` was last cleared, where release 2.0.1 and earlier hold
+the last one (section First failure). Software tells the two apart by
+``ID[7:0]``.
 
 Counter commands
 ~~~~~~~~~~~~~~~~
@@ -201,7 +210,8 @@ Every counter word carries a (128,120) Hsiao SEC-DED code. A single-bit error is
 corrected on the next read from the SRAM and written back clean, and
 ``ECC_CORR_COUNT`` counts it once. A word with an uncorrectable error is not
 updated: it is written back as read, ``ECC_UNCORR_COUNT`` counts it,
-``ECC_LAST_FAIL`` takes its BFR-id, and ``IRQ_STATUS[0]`` is set. Every
+``ECC_LAST_FAIL`` may take its BFR-id (section First failure), and
+``IRQ_STATUS[0]`` is set. Every
 operation that reads a bad word from the SRAM counts one detection, so a bad
 counter that keeps being updated is counted again at each such read until it
 is cleared. A detection during a control reset is counted, but cannot set
@@ -211,9 +221,39 @@ in-flight state instead of the SRAM word, ignore their own syndrome, and are
 neither counted nor logged again. An update that follows a read-and-clear of a
 bad word takes the clean zero, so the counter works again from that clear on.
 
-When several banks detect uncorrectable words in the same cycle,
-``ECC_LAST_FAIL`` takes the lowest BFR-id among them and the count grows by
-their number.
+When several banks detect uncorrectable words in the same cycle, the count
+grows by their number, and where ``ECC_LAST_FAIL`` takes a detection of that
+cycle it takes the lowest BFR-id among them.
+
+First failure
+~~~~~~~~~~~~~
+
+From release 2.1, ``ECC_LAST_FAIL`` names the first uncorrectable detection
+since the count was last cleared. The count and the register take a
+detection in the same core cycle. The register takes it only while
+``[31]`` is clear, or in the core cycle of a clear, and then sets ``[31]``.
+Later detections are counted but leave the register as it is.
+
+A write that clears ``ECC_UNCORR_COUNT`` clears ``[31]`` in the core cycle in
+which it clears the count. The count restarts from the detections of that
+same cycle, so those are the ones that the register takes: if that cycle has
+detections, ``[31]`` stays set and ``[12:0]`` names the lowest of them, even
+when the register was valid before. A detection one core cycle earlier was
+counted before the clear and is dropped with the old count. So after a clear,
+``[31]`` is set exactly when the count is nonzero, and ``[12:0]`` names the
+first detection that the count holds. While ``[31]`` is clear, ``[12:0]``
+keeps the BFR-id that it last held. A core reset clears the whole register,
+and a control reset leaves it as it is. When the count saturates at
+``0xFFFF_FFFF`` the register still holds the first failure.
+
+For example, words with BFR-ids 40 and 7 fail in that order after a clear.
+The register reads ``0x8000_0028`` and the count 2. Software then clears the
+count. If BFR-id 9 fails in the core cycle of the clear, the count reads 1
+and the register ``0x8000_0009``. If it fails one core cycle earlier, the
+count reads 0 and the register ``0x0000_0028``, and the next failure is taken.
+
+Release 2.0.1 and earlier take every detection, so ``ECC_LAST_FAIL`` names
+the last one, and a clear of the count leaves the register as it is.
 
 A write to ``INJ_CTRL`` with ``[0]`` set arms one injection for the counter in
 ``INJ_TARGET``. The next word written to that counter has bit ``INJ_BITS[6:0]``
@@ -302,6 +342,12 @@ its core cycle                                   crossing is re-armed one ``ctl_
                                                  at or below the count sets the bit
 ``ECC_*_COUNT`` clear against new events         events of that cycle are counted after the
                                                  clear
+``ECC_UNCORR_COUNT`` clear against a detection   from release 2.1, a detection of the clear's
+                                                 core cycle is counted and taken by
+                                                 ``ECC_LAST_FAIL``; one of the cycle before
+                                                 is dropped with the old count
+two detections in one core cycle                 the count takes both, ``ECC_LAST_FAIL``
+                                                 the lower BFR-id
 ``INJ_CTRL`` arm against a write to the target   the injection takes the next write after
                                                  the arm reaches the bank
 ================================================ ===========================================

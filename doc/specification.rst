@@ -149,6 +149,35 @@ read at every placement of the top (group ``corr_count_to_at_limit`` of
 ``scripts/path_groups.tcl``). An RTL change for this path must keep the
 arming rules of the Interface document and pass the locked testbench.
 
+First-failure capture
+~~~~~~~~~~~~~~~~~~~~~
+
+From release 2.1, ``ECC_LAST_FAIL`` keeps the first uncorrectable detection
+since the count was last cleared, and ``ID[7:0]`` reads 1 (Interface
+document, sections Registers and First failure). In ``u_core_ctl`` the count
+(through ``uncorr_sum``) and the failure's index (through ``low_valid``,
+``high_valid`` and their keys) take a detection at the same edge, and at the
+clear's edge the count keeps the detection in flight. The register must take
+that detection too, even when it was valid, so with ``uncorr_clear`` the
+clear's core cycle:
+
+- the valid bit's next state is "detection, or valid and no clear";
+- the index loads on "detection, and not valid or clear".
+
+A detection one edge earlier was taken before the clear and is dropped with
+the old count. The change is combinational, adds no flop and keeps every
+latency.
+
+Release 2.1 makes this change in metal only, on the base layers of release
+2.0.1 (section Spare cells). The RTL of the release stays as it is, and the
+change is a patch in ``eco/first_fail`` that make applies to a copy of the
+sources, as for the corrected-error limit of release 1.2. The clear reaches
+the new gates from ``u_ctl_port``'s ``uncorr_count_clear`` on ``ctl_clk``
+through ``request_edge[3]``, so it is a ``ctl_clk`` to ``clk`` path of one
+core cycle less the 47 ps crossing uncertainty, and it is read first. The
+identifier is a constant of the read multiplexer in ``u_ctl_port``, and only
+bit 0 of the ``ID`` read changes.
+
 Bank queues and scheduler
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -245,6 +245,38 @@ not say how the banks' words fall into core cycles. The saturated count of
 reached at saturation. The chained test after ``reset_ctl`` inherits its
 random start state through that run and has no random start of its own.
 
+First-failure capture
+---------------------
+
+Release 2.1 is a metal-only change on release 2.0.1, so the released bench
+stays as it is and the cases below come with the change, as patches in
+``eco/first_fail`` to a copy of the bench, the model and the design file. They
+were written from the Interface document (sections Registers and First
+failure) by someone other than the author of the RTL patch. The bench
+decides each case at its ports: after a clear, ``ECC_LAST_FAIL[31]`` must be
+set exactly when ``ECC_UNCORR_COUNT`` is nonzero, and ``[12:0]`` must name the
+first detection that the count holds.
+
+==================================================== ===============================================
+case                                                 expected
+==================================================== ===============================================
+``ID`` read                                          ``0x4143_0101``
+two failures in sequence after a clear               the first is kept, the count reads 2
+a clear, then a failure                              the failure is taken
+a failure in the clear's core cycle, register valid  the count reads 1, the register names that
+before                                               failure (finding M1)
+the same, register not valid before                  the same
+a failure one core cycle before the clear, valid     the count reads 0, ``[31]`` clear, ``[12:0]``
+and not valid before                                 unchanged, and the next failure is taken
+several banks in one cycle                           the lowest BFR-id
+core reset around a clear                            the register reads zero after the reset, and
+                                                     the next failure is taken
+control reset around a clear                         the register and the count agree as above,
+                                                     whether or not the clear took effect
+saturated count                                      the register keeps the first failure (model
+                                                     only, since 2^32 detections are out of reach)
+==================================================== ===============================================
+
 What is not covered
 -------------------
 
