@@ -386,6 +386,11 @@ ci-floorplan: $(BUILD)/acct_partition/place.odb
 include scripts/checks.mk
 
 
+# ---------------------------------------------------------------- metal-only ECO
+
+include eco/eco.mk
+
+
 # ---------------------------------------------------------------- sign-off
 
 # Both levels to GDS, the sign-off command on each (partition first, since the
