@@ -78,3 +78,70 @@ eco-equiv-selftest-run:
 
 # The logic of the new registers comes from the resynthesized netlist; the
 # stage adds it to the top's final database of the release, with the changed
+
+
+# ---------------------------------------------------------------- the change in metal
+
+# The stage maps the change onto spare cells of the top's final database of
+# release 2.0.1, which make rebuilds from the unchanged scripts, and routes the
+# changed nets alone with every other net held as fixed metal. The splice
+# puts their wiring into the patched DEF, and the finish session checks,
+# extracts and times the result.
+ECO_LAYOUT := $(ECO)/layout
+ECO_RELEASED := $(BUILD)/ambleside_acct
+ECO_ENV := LEVEL=ambleside_acct BUILD_DIR=$(ECO_RELEASED) DONT_USE_FILE=$(CELLS)/dont_use.txt $(TOP_VIEW_ENV) ECO_DIR=$(ECO_LAYOUT)
+
+.PHONY: eco-layout eco-gds eco-paths
+eco-layout: $(ECO_LAYOUT)/final.odb
+eco-gds: $(ECO_LAYOUT)/final.gds
+
+$(ECO_LAYOUT)/route.stamp: FORCE $(ECO_RELEASED)/final.odb $(PARTITION_VIEWS)
+	@$(PYTHON) scripts/stamp.py $@ flow/eco_first_fail.tcl $(FLOW_SHARED) $(ECO_RELEASED)/plan.tcl \
+	  $(ECO_RELEASED)/final.odb constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
+
+$(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed_changed.def $(ECO_LAYOUT)/changed_nets.txt $(ECO_LAYOUT)/final.v &: $(ECO_LAYOUT)/route.stamp
+	$(ECO_ENV) $(PNR) flow/eco_first_fail.tcl > $(ECO_LAYOUT)/eco.log 2>&1 || { tail -30 $(ECO_LAYOUT)/eco.log; exit 1; }
+	@grep "^eco:" $(ECO_LAYOUT)/eco.log | tail -3
+
+$(ECO_LAYOUT)/final.def: $(ECO_LAYOUT)/patched.def $(ECO_LAYOUT)/routed_changed.def $(ECO_LAYOUT)/changed_nets.txt \
+  scripts/eco_splice.py $(ECO_RELEASED)/final.def
+	$(PYTHON) scripts/eco_splice.py --released $(ECO_RELEASED)/final.def --patched $(ECO_LAYOUT)/patched.def \
+	  --routed $(ECO_LAYOUT)/routed_changed.def --changed $(ECO_LAYOUT)/changed_nets.txt --out $@
+
+$(ECO_LAYOUT)/finish.stamp: FORCE $(ECO_LAYOUT)/final.def
+	@$(PYTHON) scripts/stamp.py $@ flow/eco_first_fail_finish.tcl $(FLOW_SHARED) $(ECO_LAYOUT)/final.def \
+	  constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
+
+$(ECO_LAYOUT)/final.odb $(ECO_LAYOUT)/final.spef &: $(ECO_LAYOUT)/finish.stamp
+	$(ECO_ENV) $(PNR) flow/eco_first_fail_finish.tcl > $(ECO_LAYOUT)/finish.log 2>&1 || { tail -30 $(ECO_LAYOUT)/finish.log; exit 1; }
+	@grep "^stage eco_final" $(ECO_LAYOUT)/finish.log | head -4
+
+$(ECO_LAYOUT)/gds.stamp: FORCE $(ECO_LAYOUT)/final.def
+	@$(PYTHON) scripts/stamp.py $@ flow/gds.py $(ECO_LAYOUT)/final.def $(GDS_KIT) $(BUILD)/acct_partition/final.gds \
+	  $(word 1,$(PARTITION_VIEWS))
+
+$(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.stamp
+	$(PYTHON) flow/gds.py --def $(ECO_LAYOUT)/final.def --tech $(KIT)/KLayout/asap7.lyt \
+	  $(addprefix --lef ,$(GDS_LEFS)) $(addprefix --cells ,$(GDS_CELLS)) --lef $(word 1,$(PARTITION_VIEWS)) \
+	  --cells $(BUILD)/acct_partition/final.gds --allow-empty "$(GDS_EMPTY)" --out $@ > $(ECO_LAYOUT)/gds.log 2>&1 \
+	  || { cat $(ECO_LAYOUT)/gds.log; exit 1; }
+	@tail -1 $(ECO_LAYOUT)/gds.log
+
+# Slack through every changed net at SS (setup) and FF (hold), in both modes,
+# on the release's layout and on the ECO's.
+ECO_PATHS := $(ECO_LAYOUT)/paths
+
+# $(1) release or eco, $(2) its folder, $(3) mode, $(4) the mode's constraints
+define eco_paths_run
+$(ECO_ENV) FLOW_SDC=$(4) ECO_MODE=$(3) ECO_DEF=$(2)/final.def ECO_SPEF=$(2)/final.spef \
+  ECO_NETS=$(ECO_LAYOUT)/changed_nets.txt ECO_REPORT=$(ECO_PATHS)/$(1).$(3).rpt \
+  $(PNR) flow/eco_paths.tcl > $(ECO_PATHS)/$(1).$(3).log 2>&1 || { tail -20 $(ECO_PATHS)/$(1).$(3).log; exit 1; }
+endef
+
+eco-paths: $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/changed_nets.txt
+	@mkdir -p $(ECO_PATHS)
+	$(call eco_paths_run,release,$(ECO_RELEASED),func,constraints/ambleside_acct.flow.sdc)
+	$(call eco_paths_run,eco,$(ECO_LAYOUT),func,constraints/ambleside_acct.flow.sdc)
+	$(call eco_paths_run,release,$(ECO_RELEASED),shift,constraints/ambleside_acct.shift.sdc)
+	$(call eco_paths_run,eco,$(ECO_LAYOUT),shift,constraints/ambleside_acct.shift.sdc)
+	@cat $(ECO_PATHS)/release.func.rpt $(ECO_PATHS)/eco.func.rpt
