@@ -730,7 +730,13 @@ without them.
 A spare serves no function until a change uses it. Spares are therefore
 counted apart, every size figure is given without them, and they never count
 toward a size target. The partition's utilization is given both with and
-without them. The Integration notes (section Spare cells and metal-only
+without them. A used spare keeps its name, so the spare inventory, the
+floorplan check and the count of added cells tell used spares from unused
+ones by their connections: a spare is in use when an output reaches a load
+or an input is off its island's tie net. A used spare counts as logic, must
+have no input left on a tie net and must drive a load. The checks that walk
+register clock pins or scan flops still leave spares out by name, which
+holds while a change uses no spare flop. The Integration notes (section Spare cells and metal-only
 changes) list the islands and say how a change uses them.
 
 Power and IR drop

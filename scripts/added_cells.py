@@ -10,6 +10,8 @@ from pathlib import Path
 import odb
 from openroad import Design, Tech
 
+from check_floorplan import spare_use
+
 
 class InputError(Exception):
     pass
@@ -414,6 +416,8 @@ def net_group(inst):
         return "command and result buses, other partition ports"
     if at_top and any(name.startswith("desc_") for name in ports):
         return "other: descriptor pins (west)"
+    if source_name in spare_state.used:
+        return "other: nets from spare cells in use"
     unit = source_name.split("/")[0] if "/" in source_name else "level's own logic"
     return f"other: nets from {unit}"
 
@@ -471,13 +475,46 @@ CLOCK_NAME = re.compile(rf"(^|/)(clkbuf_\w+|{DELAY_NAMES})\d*$")
 HOLD_NAME = re.compile(r"(^|/)hold\d+$")
 REPEATER_NAME = re.compile(r"(^|/)(load_slew|max_length|max_cap|wire|rebuffer|port_buffer|scan_en_root)\d*$")
 REBUILT_NAME = re.compile(r"(^|/)remap\d+$")
-# Spare cells and their ties are a kind of their own, so that size figures
-# can be given without them.
+# Unused spare cells and their ties are a kind of their own, so that size
+# figures can be given without them. A spare keeps its name when a metal
+# change wires it in, so only its connections tell that it has become logic.
 SPARE_NAME = re.compile(r"(^|/)" + re.escape(settings["spares"]["prefix"]))
+ISLAND_NAME = re.compile(re.escape(settings["spares"]["prefix"]) + r"(\d+)_(tie_)?\d+$")
+SUPPLY = ("POWER", "GROUND")
+
+
+def pin_role(iterm):
+    if iterm.isOutputSignal():
+        return "output"
+    return "input" if iterm.isInputSignal() else "other"
+
+
+def spare_entry(name, inst):
+    match = ISLAND_NAME.search(name)
+    directions = {mterm.getName(): mterm.getIoType() for mterm in inst.getMaster().getMTerms()
+                  if mterm.getSigType() not in SUPPLY}
+    return (int(match.group(1)) if match else None, master_name(inst), directions)
+
+
+# Spares by connection
+spares = {name: spare_entry(name, inst) for name, inst in cells.items() if SPARE_NAME.search(name)}
+spare_nets = {}
+for name in spares:
+    for iterm in cells[name].getITerms():
+        net = iterm.getNet()
+        if net is None or net.getSigType() in SUPPLY or plain(net.getName()) in spare_nets:
+            continue
+        members = [(plain(member.getInst().getName()), member.getMTerm().getName(), pin_role(member))
+                   for member in net.getITerms()]
+        members += [("PIN", bterm.getName(), "port") for bterm in net.getBTerms()]
+        spare_nets[plain(net.getName())] = members
+spare_state = spare_use(spares, spare_nets)
 
 
 def classify(name, inst):
     master = master_name(inst)
+    if name in spare_state.used:
+        return "spare cells used as logic", master, False
     if SPARE_NAME.search(name):
         return "spare cells", master, False
     if TIE.match(master):
@@ -583,6 +620,9 @@ unnamed_flops = sorted(name for name, inst in added.items()
 if unnamed_flops:
     problems.append(f"{len(unnamed_flops)} flops added by the layout outside the spare names: "
                     f"{', '.join(unnamed_flops[:4])}")
+spare_faults = spare_state.faults["used"] + spare_state.faults["unused"] + spare_state.faults["ties"]
+if spare_faults:
+    problems.append(f"spares neither unused nor fully in use, so counted as neither: {'; '.join(spare_faults[:4])}")
 if macros != synthesized_macros:
     problems.append(f"macros differ: layout {dict(macros)}, synthesis {dict(synthesized_macros)}")
 
@@ -590,7 +630,7 @@ if macros != synthesized_macros:
 # Report
 
 kind_order = ["hold buffers", "repeaters", "logic rebuilt by setup repair", "clock tree",
-              "tie cells", "spare cells", "anything else"]
+              "tie cells", "spare cells used as logic", "spare cells", "anything else"]
 lines = [f"level {level}", f"layout {arguments.layout}", f"synthesized {arguments.netlist}", ""]
 lines.append(f"{'kind':30} {'cause':52} {'cells':>7} {'um2':>9}")
 kind_totals = collections.defaultdict(lambda: [0, 0.0])
@@ -606,14 +646,16 @@ for kind in kind_order:
         lines.append(f"{kind:30} {'all':52} {kind_totals[kind][0]:7d} {kind_totals[kind][1]:9.2f}")
 added_area = sum(cell_area for _, cell_area in rows.values())
 lines.append(f"{'added':30} {'':52} {added_count:7d} {added_area:9.2f}")
-lines.append(f"{'added without spare cells':30} {'':52} {added_count - kind_totals['spare cells'][0]:7d} "
+lines.append(f"{'added without unused spares':30} {'':52} {added_count - kind_totals['spare cells'][0]:7d} "
              f"{added_area - kind_totals['spare cells'][1]:9.2f}")
 lines.append(f"{'synthesized cells removed':30} {'':52} {-len(removed):7d} {-removed_area:9.2f}")
 lines.append(f"{'net change':30} {'':52} {added_count - len(removed):7d} {added_area - removed_area:9.2f}")
 lines.append("")
 lines.append(f"standard cells, synthesized {synthesis_cells} (report {synthesis_reported} with "
              f"{sum(synthesized_macros.values())} macros), routed {routed_cells} (final netlist {final_reported} "
-             f"with taps and macros), routed without spare cells {routed_cells - kind_totals['spare cells'][0]}")
+             f"with taps and macros), routed without unused spares {routed_cells - kind_totals['spare cells'][0]}")
+in_use = sorted(spare_state.used, key=lambda name: [int(number) for number in re.findall(r"\d+", name)])
+lines.append(f"spare cells in use, counted as logic: {len(in_use)}" + (f" ({', '.join(in_use)})" if in_use else ""))
 lines.append(f"hold buffers that reach loads of more than one group: {mixed_hold}")
 steps = collections.Counter(re.sub(r"\d+$", "", name.split("/")[-1]) for name, inst in added.items()
                             if REPEATER_NAME.search(name) and is_buffer(inst))

@@ -2,6 +2,7 @@
 """Holds a placed level and its flow settings to the floorplan and scan targets."""
 
 import argparse
+import collections
 import fnmatch
 import glob
 import json
@@ -84,6 +85,106 @@ class Report:
             self.passed += 1
         else:
             self.failed += 1
+
+
+# Spare cells, told apart by their connections
+
+TIE_MASTER = re.compile(r"^TIE(HI|LO)")
+
+
+class SpareUse:
+    def __init__(self):
+        self.used = {}
+        self.unused = set()
+        self.faults = {"unused": [], "used": [], "ties": []}
+
+
+def spare_use(spares, nets):
+    """Unused and used spares, judged by connection alone.
+
+    spares maps each cell under the spare prefix to (island, master, pin
+    directions), and nets maps each net on one of them to its (instance, pin,
+    role) members, with the role "input", "output" or "port".
+    """
+    use = SpareUse()
+    net_of = collections.defaultdict(dict)
+    for net, members in nets.items():
+        for inst, pin, _ in members:
+            if inst in spares:
+                net_of[inst][pin] = net
+
+    tie_island = {}
+    for net, members in nets.items():
+        for inst, _, role in members:
+            if role == "output" and inst in spares and TIE_MASTER.match(spares[inst][1]):
+                tie_island.setdefault(net, spares[inst][0])
+
+    def loads(name, net):
+        if net is None:
+            return 0
+        return sum(1 for inst, _, role in nets[net] if inst != name and role in ("input", "port"))
+
+    for name, (island, master, directions) in sorted(spares.items()):
+        if TIE_MASTER.match(master):
+            use.unused.add(name)
+            continue
+        pins = [(pin, net_of[name].get(pin), direction) for pin, direction in sorted(directions.items())
+                if direction in ("INPUT", "OUTPUT")]
+        inputs = [(pin, net) for pin, net, direction in pins if direction == "INPUT"]
+        outputs = [(pin, net) for pin, net, direction in pins if direction == "OUTPUT"]
+        driving = [pin for pin, net in outputs if loads(name, net)]
+        on_signal = [pin for pin, net in inputs if net is not None and net not in tie_island]
+        if driving or on_signal:
+            use.used[name] = [(pin, net, loads(name, net) if direction == "OUTPUT" else None)
+                              for pin, net, direction in pins]
+            # A pin left on a tie net would short the new signal to the tie.
+            for pin, net in inputs:
+                if net is None:
+                    use.faults["used"].append(f"{name} is in use with {pin} open")
+                elif net in tie_island:
+                    use.faults["used"].append(f"{name} is in use with {pin} still on the tie net {net}")
+            if not driving:
+                use.faults["used"].append(f"{name} is in use but drives no load")
+            continue
+        use.unused.add(name)
+        for pin, net in inputs:
+            if net is None or tie_island[net] != island:
+                where = "open" if net is None else f"on {net}"
+                use.faults["unused"].append(f"{name} has {pin} {where}, not on its island's tie net")
+        for pin, net in outputs:
+            if net is not None and len(nets[net]) > 1:
+                use.faults["unused"].append(f"{name} has {pin} on {net}, not open")
+
+    for net, island in sorted(tie_island.items()):
+        stray = [f"{inst}/{pin}" for inst, pin, role in nets[net]
+                 if not (role == "output" and inst in spares and TIE_MASTER.match(spares[inst][1]))
+                 and not (role == "input" and inst in use.unused and spares[inst][0] == island)]
+        if stray:
+            use.faults["ties"].append(f"{net} reaches {', '.join(stray[:3])}"
+                                      + (f" and {len(stray) - 3} more" if len(stray) > 3 else ""))
+    return use
+
+
+def spare_cells(design, lefs, prefix):
+    """The level's spare cells by island, with their use."""
+    under_prefix = re.compile(r"(^|/)" + re.escape(prefix))
+    island_name = re.compile(re.escape(prefix) + r"(\d+)_(tie_)?\d+$")
+    spares = {}
+    for name, component in design.components.items():
+        if under_prefix.search(name):
+            match = island_name.search(name)
+            spares[name] = (int(match.group(1)) if match else None, component[0],
+                            lefs.directions.get(component[0], {}))
+
+    def role(inst, pin):
+        if inst == "PIN":
+            return "port"
+        master = design.components.get(inst, ("unknown",))[0]
+        return {"INPUT": "input", "OUTPUT": "output"}.get(lefs.directions.get(master, {}).get(pin), "other")
+
+    nets = {net: [(inst, pin, role(inst, pin)) for inst, pin in pairs]
+            for net, pairs in design.nets.items() if any(inst in spares for inst, _ in pairs)}
+    return spares, spare_use(spares, nets)
 
 
 def polygon_area(points):
@@ -275,34 +376,38 @@ def check_supplies(report, design, settings, limits):
     report.check("pdn:layers", not above, f"grid on {' '.join(sorted(design.supply_layers))}, at most {top}")
 
 
-def check_utilization(report, design, plan, lefs, level, spare):
-    # Spare cells serve no function until a metal change uses them, so the
-    # target holds the level without them.
+def check_utilization(report, design, plan, lefs, level, spares):
+    # Unused spares serve no function, so the target holds the level without
+    # them. A spare that a metal change has wired in is logic like any other.
     areas = {name: lefs.area(c[0]) for name, c in design.components.items()
              if not c[0].startswith(("FILLER", "DECAP"))}
-    spare_area = sum(area for name, area in areas.items() if spare.search(name))
+    spare_area = sum(area for name, area in areas.items() if name in spares.unused)
+    used_area = sum(area for name, area in areas.items() if name in spares.used)
     area = sum(areas.values()) - spare_area
     core = plan["area"]["core_um2"]
     value = area / core
+    used = f"{len(spares.used)} used spares ({used_area:.2f} um2) counted as logic"
     if level == "acct_partition":
         report.check("utilization", value <= UTILIZATION + 0.005,
-                     f"{100 * value:.1f} % placed without spares ({100 * (area + spare_area) / core:.1f} % with them), "
-                     f"{100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, target {100 * UTILIZATION:.0f} %")
+                     f"{100 * value:.1f} % placed without unused spares ({100 * (area + spare_area) / core:.1f} % with them), "
+                     f"{used}, {100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, "
+                     f"target {100 * UTILIZATION:.0f} %")
     else:
-        report.check("utilization", value < 1.0, f"{100 * value:.1f} % of the L-shaped core, partitions counted as macros")
+        report.check("utilization", value < 1.0,
+                     f"{100 * value:.1f} % of the L-shaped core without unused spares, partitions counted as macros, {used}")
 
 
-def check_chains(report, design, settings, lefs, package, spare):
+def check_chains(report, design, settings, lefs, package, spares):
     scan = settings["scan"]
     exclude = scan["exclude_pattern"]
     scan_flops = {name for name, c in design.components.items() if c[0].startswith("SDFH")}
     kept = {name for name, c in design.components.items() if re.search(exclude, name) and c[0].startswith(("DFF", "SDFH"))}
     report.check("scan:synchronizers", not (kept & scan_flops), f"{len(kept)} synchronizer flops, none swapped")
-    # Every flop but the synchronizers must be on a chain. Spare flops are
-    # left out by name, because they stay off the chains with their clocks
-    # tied until a metal change uses them.
-    spares = {name for name, c in design.components.items() if spare.search(name) and c[0].startswith(("DFF", "SDFH"))}
-    flops = {name for name, c in design.components.items() if c[0].startswith(("DFF", "SDFH"))} - kept - spares
+    # Every flop but the synchronizers must be on a chain. Unused spare flops
+    # are left out, because their clocks stay tied. A spare flop that a metal
+    # change has wired in is a register off the chains, so it must fail here.
+    idle = {name for name, c in design.components.items() if name in spares.unused and c[0].startswith(("DFF", "SDFH"))}
+    flops = {name for name, c in design.components.items() if c[0].startswith(("DFF", "SDFH"))} - kept - idle
 
     driver = {}
     loads = {}
@@ -369,7 +474,7 @@ def check_chains(report, design, settings, lefs, package, spare):
     report.check("scan:length", worst <= min(CHAIN_MAX, scan["max_length"]), f"longest chain {worst} flops, at most {CHAIN_MAX}")
     missing = sorted(flops - seen)
     report.check("scan:coverage", not missing, f"{len(flops) - len(missing)} of {len(flops)} flops on a chain, "
-                 f"{len(spares)} spare flops left out" + (f", {missing[0]} on none" if missing else ""))
+                 f"{len(idle)} unused spare flops left out" + (f", {missing[0]} on none" if missing else ""))
     report.check("scan:domains", not mixed, "each chain on one clock" + (f", {mixed[0]} mixes clocks" if mixed else ""))
     on_chain = {flop for flop in seen if re.search(exclude, flop)}
     report.check("scan:exclusions", not on_chain, f"{len(on_chain)} synchronizer flops on chains")
@@ -423,9 +528,9 @@ def main():
         check_top(report, design, plan, settings, lefs)
     check_pins(report, design, plan, settings, level)
     check_supplies(report, design, settings, limits)
-    spare = re.compile(r"(^|/)" + re.escape(settings["spares"]["prefix"]))
-    check_utilization(report, design, plan, lefs, level, spare)
-    check_chains(report, design, settings, lefs, paths["package"], spare)
+    _, spares = spare_cells(design, lefs, settings["spares"]["prefix"])
+    check_utilization(report, design, plan, lefs, level, spares)
+    check_chains(report, design, settings, lefs, paths["package"], spares)
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 

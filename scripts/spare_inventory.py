@@ -12,7 +12,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import planlib  # noqa: E402
-from check_floorplan import Def, Report, box_of  # noqa: E402
+from check_floorplan import Def, Report, box_of, spare_cells  # noqa: E402
 
 PHYSICAL = ("FILLER", "DECAP", "TAPCELL")
 # The share is about 1% of the level's cells. It may run a quarter either way,
@@ -103,20 +103,32 @@ def main():
     loose = sorted(name for island in islands.values() for name, component in island if component[1] != "FIXED")
     report.check("spares:fixed", not loose, f"{count - len(loose)} of {count} fixed" + (f", {loose[0]} is not" if loose else ""))
 
-    # Inputs on ties and outputs open
+    # Used and unused by connection
     spare_names = {name for island in islands.values() for name, _ in island}
-    bad_nets = []
-    for net, pairs in design.nets.items():
-        insts = [inst for inst, _ in pairs]
-        if not spare_names.intersection(insts):
-            continue
-        masters = {inst: design.components.get(inst, ("unknown",))[0] for inst in insts}
-        drivers = [inst for inst, pin in pairs if lefs.directions.get(masters[inst], {}).get(pin) == "OUTPUT"]
-        tied = len(drivers) == 1 and masters[drivers[0]] == spares["tie"]
-        if not tied or not spare_names.issuperset(insts):
-            bad_nets.append(net)
-    report.check("spares:ties", not bad_nets, "every spare net runs from a tie cell to spare inputs only"
-                 + (f", {bad_nets[0]} does not" if bad_nets else ""))
+    _, use = spare_cells(design, lefs, prefix)
+    unused = use.unused & spare_names
+    tie_cells = sum(1 for name in unused if design.components[name][0] == spares["tie"])
+    report.check("spares:unused", not use.faults["unused"],
+                 f"{len(unused) - tie_cells} unused spares besides {tie_cells} ties, each with every input on its "
+                 f"island's tie net and its outputs open"
+                 + (f", {use.faults['unused'][0]}" if use.faults["unused"] else ""))
+    in_use = f"{len(use.used)} spares in use, none with an input on a tie net, each driving a load" if use.used \
+        else "no spare in use"
+    report.check("spares:used", not use.faults["used"], in_use
+                 + (f", {use.faults['used'][0]}" if use.faults["used"] else ""))
+    report.check("spares:ties", not use.faults["ties"], "every tie net reaches only unused spare inputs of its own island"
+                 + (f", {use.faults['ties'][0]}" if use.faults["ties"] else ""))
+    for fault in use.faults["unused"][1:] + use.faults["used"][1:] + use.faults["ties"][1:]:
+        print(f"  also {fault}")
+
+    if use.used:
+        print(f"used spares: {len(use.used)}")
+        print(f"{'island':>6} {'spare':14} {'master':10} pins")
+        island_of = {name: island for island, members in islands.items() for name, _ in members}
+        for name in sorted(use.used, key=lambda name: (island_of.get(name, -1), [int(x) for x in re.findall(r"\d+", name)])):
+            pins = ", ".join(f"{pin} {net or 'open'}" + ("" if loads is None else f" ({loads} load{'s' * (loads != 1)})")
+                             for pin, net, loads in use.used[name])
+            print(f"{island_of.get(name, -1):6d} {name:14} {design.components[name][0].split('_')[0]:10} {pins}")
 
     # Share of the level's placed cells
     placed = [name for name, component in design.components.items()
@@ -124,8 +136,8 @@ def main():
     share = count / len(placed)
     low, high = (spares["share"] * limit for limit in SHARE_BAND)
     report.check("spares:share", low <= share <= high,
-                 f"{count} spares against {len(placed)} placed cells without them, {100 * share:.2f} %, "
-                 f"{100 * low:.2f} to {100 * high:.2f} % allowed")
+                 f"{count} spares ({len(use.used)} in use) against {len(placed)} placed cells without them, "
+                 f"{100 * share:.2f} %, {100 * low:.2f} to {100 * high:.2f} % allowed")
 
     # Reach from every other standard cell to its nearest island
     worst = 0.0
@@ -142,9 +154,11 @@ def main():
     # Utilization as the flow counts it, macros and taps in, fill out
     area = sum(lefs.area(component[0]) for component in design.components.values()
                if not component[0].startswith(("FILLER", "DECAP")))
-    spare_area = sum(lefs.area(design.components[name][0]) for name in spare_names)
-    print(f"utilization {100 * area / core:.2f} % with spares, {100 * (area - spare_area) / core:.2f} % without "
-          f"({spare_area:.2f} um2 of spares in a core of {core:.1f} um2)")
+    spare_area = sum(lefs.area(design.components[name][0]) for name in unused)
+    used_area = sum(lefs.area(design.components[name][0]) for name in use.used)
+    print(f"utilization {100 * area / core:.2f} % with spares, {100 * (area - spare_area) / core:.2f} % without the "
+          f"unused ones ({spare_area:.2f} um2 of unused spares in a core of {core:.1f} um2, "
+          f"{used_area:.2f} um2 of used spares counted as logic)")
     print(f"{report.passed} passed, {report.failed} failed")
     return 1 if report.failed else 0
 
