@@ -392,3 +392,77 @@ were reviewed in the same way before any work.
      - The level and configuration names stay; the locked limits and design
        files of both levels give the new periods.
      - sign-off ``lock`` check
+
+Review of first-failure capture and of the frozen extract
+---------------------------------------------------------
+
+Release 2.1 makes ``ECC_LAST_FAIL`` hold the first uncorrectable detection
+since the count was last cleared, as a metal-only change on the spare cells
+of release 2.0.1 (Specification, section First-failure capture). Release
+2.0.1 is release 2.0's layout, held against an extract of release 1.2's
+floorplan. Both plans were reviewed in the same way before any work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - M1
+     - The count (through ``uncorr_sum``) and the index (through
+       ``low_valid`` and its key) take a detection at the same edge. With a
+       rule that looks at the old valid bit, word X arriving at the clear's
+       edge is kept by the count, which reads 1, but not by the register,
+       which reads invalid, and the next failure is reported as the first.
+       A word W one edge earlier would be kept by the register and dropped
+       by the count.
+     - serious
+     - The valid bit's next state is "detection, or valid and no clear", and
+       the index loads on "detection, and not valid or clear".
+     - the patched bench's clear sweep across a detection, with the
+       register valid and not valid before; the model's rule and its tests
+   * - M2
+     - The clear's own path, from ``u_ctl_port``'s ``uncorr_count_clear``
+       on ``ctl_clk`` through ``request_edge[3]`` to the valid bit and the
+       index on ``clk``, is a changed crossing path of one core cycle less
+       47 ps. x1 spares about 50 um away could miss it.
+     - serious
+     - The clear's path read first; the island nearest the clear's driver
+       and the register; the long nets driven from the island's INVx2 and
+       BUFx2.
+     - ``make eco-paths`` (slack through every changed net at SS and FF in
+       both modes, on the release and on the ECO); the ECO's sign-off
+       timing and the flat timing check
+   * - M3
+     - Every gate input of an island is tied to one ``TIELOx1`` net. If its
+       wiring is held, its stubs stay on the freed pins and short the new
+       signals to the tie.
+     - serious
+     - The island's tie net is a changed net: its wiring is removed and it
+       is routed again with the freed pins gone.
+     - sign-off ``routing`` and ``lvs``; the ECO's list of rerouted nets;
+       the spare inventory's tie rule
+   * - M4
+     - Letting M5 change while ``frozen.layers`` holds it fails under
+       ``--release``, and a ``tool:`` row for the extract would block the
+       partition's release in 2.0.1 and every later release.
+     - minor
+     - The held layers are decided before the run that is signed off, and
+       never include a layer that the ECO changes. The extract became
+       release 1.2's floorplan view, tried with ``--only frozen`` before any
+       release was built.
+     - the frozen check of both levels in release 2.0.1; the ECO's frozen
+       items
+   * - M5
+     - Our own checks that skip spares by name fail or mislead once a spare
+       is used: the spare inventory's tie rule fails any spare net that
+       reaches a non-spare cell, and the floorplan check's utilization and
+       the added-cell classes drop every ``spare_`` cell.
+     - minor
+     - Used and unused spares are told apart by their connections in every
+       own check, and used spares count as logic.
+     - the spare inventory, floorplan check and added-cell report on the
+       ECO'd top, each seen to fail once on a bad input

@@ -145,3 +145,23 @@ eco-paths: $(ECO_LAYOUT)/final.spef $(ECO_LAYOUT)/changed_nets.txt
 	$(call eco_paths_run,release,$(ECO_RELEASED),shift,constraints/ambleside_acct.shift.sdc)
 	$(call eco_paths_run,eco,$(ECO_LAYOUT),shift,constraints/ambleside_acct.shift.sdc)
 	@cat $(ECO_PATHS)/release.func.rpt $(ECO_PATHS)/eco.func.rpt
+
+# Pictures of the ECO'd top: the whole die, and the region between island
+# spare_12 and the logic that it joins, with the used spares and the changed
+# nets highlighted.
+ECO_PICTURE_AREA := 74 180 116 232
+ECO_PICTURE_CELLS := spare_12_3 spare_12_4 spare_12_5 spare_12_6 spare_12_7 spare_12_8 spare_12_14 spare_12_15 spare_12_16
+
+.PHONY: eco-pictures
+eco-pictures: doc/images/ambleside_acct_first_fail_routed.png doc/images/ambleside_acct_first_fail_region.png
+
+doc/images/ambleside_acct_first_fail_routed.png: $(ECO_LAYOUT)/final.def flow/picture.tcl
+	LEVEL=ambleside_acct $(TOP_VIEW_ENV) DEF=$< IMAGE=$(ECO_LAYOUT)/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_routed.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture_routed.log; exit 1; }
+	convert $(ECO_LAYOUT)/routed.png -resize $(PICTURE_WIDTH)x $@
+
+doc/images/ambleside_acct_first_fail_region.png: $(ECO_LAYOUT)/final.def $(ECO_LAYOUT)/changed_nets.txt flow/picture.tcl
+	LEVEL=ambleside_acct $(TOP_VIEW_ENV) DEF=$< IMAGE=$(ECO_LAYOUT)/region.png AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.03 \
+	  HIGHLIGHT="$(ECO_PICTURE_CELLS)" HIGHLIGHT_NETS="$$(cat $(ECO_LAYOUT)/changed_nets.txt)" QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_region.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture_region.log; exit 1; }
+	convert $(ECO_LAYOUT)/region.png -resize 720x $@

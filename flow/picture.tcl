@@ -52,5 +52,12 @@ if {[info exists ::env(HIGHLIGHT)]} {
   }
 }
 
+# nets drawn in the second highlight colour, even where the wires are left out
+if {[info exists ::env(HIGHLIGHT_NETS)]} {
+  foreach name $::env(HIGHLIGHT_NETS) {
+    gui::highlight_net $name 1
+  }
+}
+
 file mkdir [file dirname $image]
 save_image -resolution [expr {[info exists ::env(RESOLUTION)] ? $::env(RESOLUTION) : 0.04}] {*}$options [file normalize $image]
