@@ -8,8 +8,9 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-2.0b`` of the run table, the release
-build of both levels, unless a figure names another run.
+Figures here come from run ``release-2.0.1`` of the run table, the release
+build of both levels, whose layout is the same, byte for byte, as release
+2.0's (run ``release-2.0b``), unless a figure names another run.
 
 Changes in release 2.0
 ----------------------
@@ -22,8 +23,8 @@ For chip integration:
   by 2. The chip's clock controller must deliver both within the same 20 ps
   of skew between our two clock pins (section Clocks). The port budgets in ns
   are those of release 1.2.
-- Ports, pins, pin order, the outline and the supply pins are those of
-  release 1.2, and so is the register map, the corrected-error limit
+- Ports, pins, pin order, the outline, the macro places and the supply pins
+  are those of release 1.2, and so is the register map, the corrected-error limit
   included (Interface document, sections Registers and Interrupt).
 - Every view of both levels is new (GDS, LEF, netlist, SPEF, Liberty and
   SDC). The timing views are at 833 ps, and each corner's Liberty view is
@@ -329,8 +330,9 @@ Hand-off views
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
 ``make signoff``, and ``make release`` runs both from one clean build. The
-manifest gives each level's sign-off verdict, which for release 2.0 is open
-on the frozen check alone (README, What is closed and what is open). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+manifest gives each level's sign-off verdict. Release 2.0.1 passes at both
+levels with the release bars. Release 2.0, the first build of the same
+layout, was open on the frozen check alone. Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================

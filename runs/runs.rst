@@ -67,6 +67,8 @@ hold-9                 \-         ambleside_acct sign-off slack +49.2     0     
 hold-final             e12fca6    acct_partition sign-off OPEN  +96.4     0        +9.2   0        0     9,821      `Hold repair`_
 hold-final             e12fca6    ambleside_acct sign-off OPEN  +49.2     0        +7.8   0        0     78,406     `Hold repair`_
 release-2.0b           8f650c0    both levels    release FAIL   +96.4     0        +9.2   0        0     \-         `Release 2.0`_
+frozen-extract         0e912ea    both levels    frozen PASS    \-        \-       \-     \-       \-    \-         `Release 2.0.1`_
+release-2.0.1          0e912ea    both levels    release PASS   +96.4     0        +9.2   0        0     \-         `Release 2.0.1`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -84,3 +86,4 @@ release-2.0b           8f650c0    both levels    release FAIL   +96.4     0     
 .. _Speed grade: speed_1200.rst
 .. _Release 2.0: release_2_0.rst
 .. _Hold repair: hold_repair.rst
+.. _Release 2.0.1: release_2_0_1.rst
