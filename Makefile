@@ -438,7 +438,7 @@ signoff-acct_partition:
 signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-ambleside_acct_first_fail: eco-gds
+signoff-ambleside_acct_first_fail: eco-gds eco-synth
 	signoff run signoff/ambleside_acct_first_fail.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # A release applies the sign-off command's release bars to the partition and

@@ -131,9 +131,14 @@ $(ECO_LAYOUT)/final.gds: $(ECO_LAYOUT)/gds.stamp
 # on the release's layout and on the ECO's.
 ECO_PATHS := $(ECO_LAYOUT)/paths
 
+# The clear's crossing from the control port to the register, and the ID
+# bit's path into the read data, are also read on their own.
+ECO_PAIRS := u_ctl_port/uncorr_count_clear*/CLK u_core_ctl/last_fail_*/D \
+  u_ctl_port/read_address*/CLK u_ctl_port/s_axi_rdata[0]*/D
+
 # $(1) release or eco, $(2) its folder, $(3) mode, $(4) the mode's constraints
 define eco_paths_run
-$(ECO_ENV) FLOW_SDC=$(4) ECO_MODE=$(3) ECO_DEF=$(2)/final.def ECO_SPEF=$(2)/final.spef \
+$(ECO_ENV) FLOW_SDC=$(4) ECO_MODE=$(3) ECO_DEF=$(2)/final.def ECO_SPEF=$(2)/final.spef ECO_PAIRS="$(ECO_PAIRS)" \
   ECO_NETS=$(ECO_LAYOUT)/changed_nets.txt ECO_REPORT=$(ECO_PATHS)/$(1).$(3).rpt \
   $(PNR) flow/eco_paths.tcl > $(ECO_PATHS)/$(1).$(3).log 2>&1 || { tail -20 $(ECO_PATHS)/$(1).$(3).log; exit 1; }
 endef

@@ -22,7 +22,7 @@ close $handle
 
 # worst path through a net, as slack in the constraints' unit (ps) and its two ends
 proc worst_through {name delay scene} {
-  set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes $scene -group_path_count 1]
+  set paths [find_timing_paths -through [get_nets $name] -path_delay $delay -scenes $scene -group_path_count 1 -sort_by_slack]
   if {[llength $paths] == 0} {
     return [list "" "" ""]
   }
@@ -46,6 +46,19 @@ foreach name $names {
   set setup [expr {$setup eq "" ? "none" : $setup}]
   set hold [expr {$hold eq "" ? "none" : $hold}]
   puts $report [format "%-36s %10s %10s  %s" $name $setup $hold "$start -> $end"]
+}
+
+# Named paths, each as "from-pins to-pins", such as the clear's crossing
+puts $report ""
+puts $report [format "%-60s %10s %10s" "from -> to" "ss setup" "ff hold"]
+foreach {from to} [env_or ECO_PAIRS ""] {
+  set slacks {}
+  foreach {delay scene} {max ss min ff} {
+    set paths [find_timing_paths -from [get_pins $from] -to [get_pins $to] -path_delay $delay -scenes $scene \
+      -group_path_count 1 -sort_by_slack]
+    lappend slacks [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  }
+  puts $report [format "%-60s %10s %10s" "$from -> $to" {*}$slacks]
 }
 close $report
 puts "eco_paths: $mode written to $out"
