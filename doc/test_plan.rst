@@ -257,30 +257,128 @@ decides each case at its ports: after a clear, ``ECC_LAST_FAIL[31]`` must be
 set exactly when ``ECC_UNCORR_COUNT`` is nonzero, and ``[12:0]`` must name the
 first detection that the count holds.
 
-==================================================== ===============================================
-case                                                 expected
-==================================================== ===============================================
-``ID`` read                                          ``0x4143_0101``
-two failures in sequence after a clear               the first is kept, the count reads 2
-a clear, then a failure                              the failure is taken
-a failure in the clear's core cycle, register valid  the count reads 1, the register names that
-before                                               failure (finding M1)
-the same, register not valid before                  the same
-a failure one core cycle before the clear, valid     the count reads 0, ``[31]`` clear, ``[12:0]``
-and not valid before                                 unchanged, and the next failure is taken
-several banks in one cycle                           the lowest BFR-id
-core reset around a clear                            the register reads zero after the reset, and
-                                                     the next failure is taken
-control reset around a clear                         the register and the count agree as above,
-                                                     whether or not the clear took effect
-saturated count                                      the register keeps the first failure (model
-                                                     only, since 2^32 detections are out of reach)
-==================================================== ===============================================
+The new test runs as ``+test=ecc +then=first_fail``, after both resets are
+pulsed, because the design file has no room for a thirteenth run. The
+patched package expects ``ID`` to read ``0x4143_0101`` in every run that
+reads it. ``+test=ecc`` keeps its cases and checks them by the new rule: the
+eight double errors expect the first of them to stay in the register, each
+pair of detections in one cycle follows a count clear, and the count clear
+that is swept across one error also reads ``ECC_LAST_FAIL`` at every offset.
+``+test=axi`` also writes each byte lane of the writable registers alone
+(section Mutants that survive).
+
+``first_fail`` loads words with two flipped bits through the SRAM backdoor
+into nine counters of set 6, again after each core reset. An update of such
+a counter is one detection and writes the word back as it was read, so one
+counter can fail as often as a case needs. The last column of the table
+gives what the patched bench saw on the RTL of release 2.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 38 28
+
+   * - case
+     - expected
+     - release 2.0.1 RTL
+   * - ``ID`` read
+     - ``0x4143_0101``
+     - fails in every run that reads it
+   * - three failures after a reset, the second with a lower BFR-id
+     - the first is kept, the count reads 3
+     - fails, the register names the latest
+   * - a count write with no strobe, then one with a strobe of ``0x4``
+     - the first changes nothing, the second clears ``[31]`` and keeps
+       ``[12:0]``
+     - fails, ``[31]`` stays set with a count of 0
+   * - a clear, then two failures
+     - the first is taken and kept
+     - the first passes, the second fails
+   * - four banks in one cycle after a clear, then a lower BFR-id
+     - the lowest of the four is taken and kept
+     - the first passes, the second fails
+   * - four banks in one cycle after a first failure
+     - the first failure is kept, the count reads 5
+     - fails
+   * - a failure in the clear's core cycle, register valid before
+     - the count reads 1, the register names that failure (finding M1)
+     - passes
+   * - the same, register not valid before
+     - the same
+     - passes, but the clear ahead of it left ``[31]`` set
+   * - a failure one core cycle before the clear, valid and not valid before
+     - the count reads 0 and ``[31]`` is clear. ``[12:0]`` names the earlier
+       failure when the register was valid, and the dropped one when it was
+       not. The next failure is taken.
+     - fails, ``[31]`` stays set
+   * - two banks failing in one cycle around the clear, register valid
+     - the count reads 2 and the register names the lower BFR-id, or the
+       count reads 0 as above
+     - fails where they are dropped
+   * - core reset at every ``clk`` cycle of a count clear's write
+     - the count and the register read zero, and the next failure is taken
+     - passes
+   * - control reset at every ``clk`` cycle of a count clear's write
+     - the register and the count agree as above, whether or not the clear
+       took effect, and the next failure is taken or not as the count says
+     - fails at the 10 offsets where the clear took effect
+   * - saturated count
+     - the register keeps the first failure (model only, since 2^32
+       detections are out of reach)
+     - not run
+
+The bench cannot see the core cycle in which a clear or a detection lands,
+so it sweeps one across the other. The count clear's write starts at a fixed
+``ctl_clk`` edge, and the descriptor that brings the detection is offered
+from 48 ``clk`` cycles before that edge to 16 after it, one cycle at a time.
+At each offset the count must read 0 or the number of detections and the
+register must agree with it. Along the sweep the outcome must change exactly
+once, from dropped to kept, so the sweep is seen to cross the clear. A bank
+reads on every other core cycle, so the sweeps run after a core reset
+released in each phase of ``ctl_clk``, as in the corrected-error limit tests.
+
+In each phase the first sweep, with the register not valid, measures where
+the clear stops dropping the detection. The sweep with the register valid
+must find the same edge, and the one with two banks runs over six cycles
+either side of it. Offsets are counted in ``clk`` cycles from the start of
+the clear's write to the cycle in which the descriptor is offered.
+
+===== ==================== ==================
+phase last offset dropped  first offset kept
+===== ==================== ==================
+0     -16                  -15
+1     -15                  -14
+===== ==================== ==================
+
+Two copies of the RTL patch changed by hand show which core cycles these
+are. One whose index does not load in the clear's cycle, and one whose valid
+bit falls in that cycle despite a detection, both fail only in phase 0, at
+offsets -15 and -14. So phase 0 brings the detection into the clear's own
+core cycle, and phase 1 brings it into the core cycle before the clear
+(offset -15) or the one after it.
+
+The two reset sweeps cut a count clear at every ``clk`` cycle from its first
+AXI cycle to four cycles after its response (offsets 0 to 12), with one
+failure counted beforehand. ``rst_n`` is held for its minimum of 16 cycles
+and ``ctl_rst_n`` for its minimum of 8 ``ctl_clk`` cycles. The control reset
+stops the clear at offsets 0 to 2 and lets it through from offset 3 on. Its
+outcome may change only once along the sweep, and both outcomes must be seen.
+
+On the RTL of release 2.0.1 the patched bench fails four of the twelve runs.
+``test=axi,then=corr_limit``, ``test=reset_core,...`` and
+``test=reset_ctl,...,then=corr_limit_reset`` fail on ``ID`` alone. In
+``test=ecc,then=first_fail``, ``ecc`` fails 28 checks (the seven later double
+errors, the four count clears ahead of the pairs and of the second review
+case, and the 17 offsets at which the swept count clear dropped the error),
+and ``first_fail`` fails as the table shows, at every offset that the clear
+drops in both phases. The other eight runs pass. A run stops after 40
+errors, so these counts were taken with ``+max_errors=100000``.
 
 What is not covered
 -------------------
 
-The saturation of the ECC counts needs 2^32 errors, so no run reaches it.
+The saturation of the ECC counts needs 2^32 errors, so no run reaches it,
+and only the model checks that ``ECC_LAST_FAIL`` keeps the first failure
+through it.
 Counter wrap and the byte count bits from about bit 40 up are reached only in
 ``+test=wrap``, from words loaded through the backdoor, and never by traffic
 alone. Scan shift lies outside this testbench and has its own netlist
@@ -328,14 +426,32 @@ its reason.
        control reset cuts free to take effect or not. The sweep of a control
        reset across a count clear at every ``clk`` cycle of its write was
        added for this mutant in release 1.2 and does not catch it. A better
-       test would need a change to the locked bench.
-   * - ``acct_core_ctl.sv:312``: the core's own error answer to a command
+       test would need a change to the locked bench. For release 2.1, whose
+       bench copy may change, a sweep that holds the write through the
+       control reset, so that the port may take it in the reset's first
+       cycles, was tried on both count clears with the mutant applied by
+       hand. Every offset ended as on the unchanged RTL.
+   * - ``acct_core_ctl.sv:312`` (325 in the copy that release 2.1
+       patches): the core's own error answer to a command
        (``command_error``) stuck at 0 (top, control draw, number 108)
      - The answer is unreachable. A proof from reset with every port free and
        both resets held for their minimum lengths shows that the core never
        starts a command while it is not ready (run record Proof of the core's
        command-error answer, ``make formal-command-error``). The answer stays
        in the RTL as a guard, and its mutant cannot be caught.
+
+For release 2.1 the sign-off command runs the patched bench on the patched
+copy. Its default draw gives the result of release 2.0, with the same three
+survivors at the top (29 of 30 with one more proved equivalent, and 18 of
+20), and takes no mutant from the first-failure logic. The draws with
+``--seed 2`` and ``--seed 3`` take two from it, a lost reset of ``low_part``
+(the partition of the lower failure) and the clear's term of
+``last_fail_valid`` stuck at 1, and ``test=ecc,then=first_fail`` catches
+both. Their survivors in the two control files are ``read_address`` (below)
+and bit 11 of ``SET_ENABLE`` forced high by a write that leaves the upper
+byte alone (``acct_core_ctl.sv:179``). The writes of each byte lane alone,
+over zeros and over ones, were added to ``+test=axi`` for release 2.1 and
+catch the second.
 
 A draw of release 1.2's control port with ``--seed 2``, run outside the
 sign-off, left one more, ``read_address`` loaded without a read taken in
