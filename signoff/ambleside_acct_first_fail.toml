@@ -32,6 +32,13 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The 18 changed nets of the first trial that passed (run eco-ff-3): the
+# nine new ones, the eight released nets whose pins change and the island's
+# tie net (record ECO: first-failure capture).
+[[goal]]
+figure = "nets_rerouted"
+max = 18
+
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.sv"]
