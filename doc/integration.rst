@@ -12,6 +12,33 @@ Figures here come from run ``release-2.0.1`` of the run table, the release
 build of both levels, whose layout is the same, byte for byte, as release
 2.0's (run ``release-2.0b``), unless a figure names another run.
 
+Changes in release 2.1
+----------------------
+
+Release 2.1 is release 2.0.1 with one metal-only change on the top
+(Specification, section First-failure capture). The partition and every base
+layer are unchanged. For chip integration:
+
+- ``ID`` reads ``0x4143_0101``. Its bits ``[7:0]`` are the metal revision, 1
+  from release 2.1 and 0 before it.
+- ``ECC_LAST_FAIL`` holds the first uncorrectable detection since
+  ``ECC_UNCORR_COUNT`` was last cleared, not the last one. A clear of the
+  count clears its valid bit in the same core cycle, and a detection of that
+  cycle is taken (Interface document, section First failure). Software that
+  must work with both releases reads ``ID[7:0]`` first.
+- Only M1 to M4 and the vias V1 to V3 change, for 18 nets of the top. Every
+  cell, fill and tap keeps its master, place and orientation, and M5 to M9
+  with their vias are those of release 2.0.1, so the chip's masks for the
+  base layers and for M5 and up are reused.
+- Nine spares of island ``spare_12`` at the top now carry logic: three
+  ``NAND2x1``, three ``NOR2x1``, both ``INVx2`` and the ``BUFx2``. The
+  island's flops, AOI21, OAI21 and XOR2 and every other island stay tied, so
+  the top keeps 229 of its 238 spare gates and flops for later changes, and
+  the partition all of its 270.
+- The ports, pins, timing views and scan chains keep their form. The top's
+  GDS, netlist, SPEF, Liberty and SDC are written again from the changed
+  layout, and the partition's views are release 2.0.1's.
+
 Changes in release 2.0
 ----------------------
 

@@ -169,4 +169,4 @@ doc/images/ambleside_acct_first_fail_region.png: $(ECO_LAYOUT)/final.def $(ECO_L
 	LEVEL=ambleside_acct $(TOP_VIEW_ENV) DEF=$< IMAGE=$(ECO_LAYOUT)/region.png AREA="$(ECO_PICTURE_AREA)" RESOLUTION=0.03 \
 	  HIGHLIGHT="$(ECO_PICTURE_CELLS)" HIGHLIGHT_NETS="$$(cat $(ECO_LAYOUT)/changed_nets.txt)" QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -no_init -exit flow/picture.tcl > $(ECO_LAYOUT)/picture_region.log 2>&1 || { tail -20 $(ECO_LAYOUT)/picture_region.log; exit 1; }
-	convert $(ECO_LAYOUT)/region.png -resize 720x $@
+	convert $(ECO_LAYOUT)/region.png -resize 720x -colors 64 PNG8:$@
