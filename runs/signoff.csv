@@ -62,3 +62,25 @@ ambleside_acct-corr_limit,synth_cells,14608
 ambleside_acct-corr_limit,timed_endpoints,15304
 ambleside_acct-corr_limit,update_rate_per_lane,1
 ambleside_acct-corr_limit,wire_length_um,240586
+ambleside_acct-first_fail,bench_compactor_width,8
+ambleside_acct-first_fail,bench_cycles,27054
+ambleside_acct-first_fail,bench_fullset_cycles_per_packet,32
+ambleside_acct-first_fail,bench_random_updates_per_cycle,7.085
+ambleside_acct-first_fail,bench_updates_per_cycle,8
+ambleside_acct-first_fail,bench_workload_end_ns,5740.2
+ambleside_acct-first_fail,bench_workload_start_ns,239.9
+ambleside_acct-first_fail,cell_area_um2,2997.05
+ambleside_acct-first_fail,core_area_um2,117555
+ambleside_acct-first_fail,die_area_um2,117555
+ambleside_acct-first_fail,excepted_endpoints,10
+ambleside_acct-first_fail,exceptions,8
+ambleside_acct-first_fail,fullset_lane_cycles,256
+ambleside_acct-first_fail,hold_slack_ns,0.00775
+ambleside_acct-first_fail,max_delays_ns,2.499
+ambleside_acct-first_fail,period_ns,0.833
+ambleside_acct-first_fail,power_mw,86.34
+ambleside_acct-first_fail,setup_slack_ns,0.049248
+ambleside_acct-first_fail,synth_cells,14693
+ambleside_acct-first_fail,timed_endpoints,15304
+ambleside_acct-first_fail,update_rate_per_lane,1
+ambleside_acct-first_fail,wire_length_um,217610
