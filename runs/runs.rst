@@ -7,7 +7,9 @@ otherwise. Hold (at the FF corner), overflow and DRC counts start with the clock
 routing, so they are empty for placement runs. From the clock tree on, clocks
 are propagated; sign-off rows give the command's own figures. The RTL freeze
 is recorded in `RTL freeze`_. Area is the standard-cell,
-tap and macro area of the level.
+tap and macro area of the level. The ECO route rows of first-failure capture
+(``eco-ff-*``) give the worst slack through the changed nets, in the flow's
+own timing of ``make eco-paths``.
 
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 run                    commit     level          stage reached  WNS       TNS      hold   overflow DRC   area um2   record
@@ -69,6 +71,10 @@ hold-final             e12fca6    ambleside_acct sign-off OPEN  +49.2     0     
 release-2.0b           8f650c0    both levels    release FAIL   +96.4     0        +9.2   0        0     \-         `Release 2.0`_
 frozen-extract         0e912ea    both levels    frozen PASS    \-        \-       \-     \-       \-    \-         `Release 2.0.1`_
 release-2.0.1          0e912ea    both levels    release PASS   +96.4     0        +9.2   0        0     \-         `Release 2.0.1`_
+eco-ff-1               \-         ambleside_acct ECO route      \-        \-       \-     0        0     78,406     `ECO first failure`_
+eco-ff-2               \-         ambleside_acct ECO route      -47.2     \-       \-     0        0     78,406     `ECO first failure`_
+eco-ff-3               \-         ambleside_acct ECO route      +15.8     0        +40.0  0        0     78,406     `ECO first failure`_
+eco-ff-record          e19bced    ambleside_acct sign-off PASS  +49.2     0        +7.8   0        0     78,406     `ECO first failure`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -87,3 +93,4 @@ release-2.0.1          0e912ea    both levels    release PASS   +96.4     0     
 .. _Release 2.0: release_2_0.rst
 .. _Hold repair: hold_repair.rst
 .. _Release 2.0.1: release_2_0_1.rst
+.. _ECO first failure: eco_first_fail.rst
