@@ -8,9 +8,11 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-2.0.1`` of the run table, the release
-build of both levels, whose layout is the same, byte for byte, as release
-2.0's (run ``release-2.0b``), unless a figure names another run.
+Figures here come from run ``release-2.1`` of the run table, the release
+build of the partition and of the ECO'd top, unless a figure names another
+run. Figures that the change could not move (the partition's, the
+macros', the base layers') are those of run ``release-2.0.1``, whose layout
+is the same, byte for byte, as release 2.0's (run ``release-2.0b``).
 
 Changes in release 2.1
 ----------------------
@@ -332,6 +334,15 @@ island        level            centre (um)        cells    mix
 ``spare_13``  ambleside_acct   22.03, 243.54      17 + 2   top mix
 ============= ================ ================== ======== =============
 
+From release 2.1, nine of ``spare_12``'s cells carry the first-failure
+change (section Changes in release 2.1): ``spare_12_3`` to ``spare_12_5``
+(``NAND2x1``), ``spare_12_6`` to ``spare_12_8`` (``NOR2x1``),
+``spare_12_14`` and ``spare_12_15`` (``INVx2``) and ``spare_12_16``
+(``BUFx2``). The island keeps its three flops, two ``AOI21x1``, two
+``OAI21x1`` and its ``XOR2x1`` tied, and every other island is whole: the
+top has 229 unused spares besides its 28 ties, and the partition 270
+besides its 24 (``make check-spares`` in run ``release-2.1``).
+
 A metal-only change keeps the base layers (cells and fill) as they are, and
 rewires only the nets it must change. Incremental routing on the database
 cannot promise that. In release 1.2 its incremental passes rerouted the
@@ -357,8 +368,10 @@ Hand-off views
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
 ``make signoff``, and ``make release`` runs both from one clean build. The
-manifest gives each level's sign-off verdict. Release 2.0.1 passes at both
-levels with the release bars. Release 2.0, the first build of the same
+manifest gives each level's sign-off verdict. Release 2.1 passes on the
+partition and on the ECO'd top with the release bars (run ``release-2.1``),
+and the top's views are written from the ECO'd layout. Release 2.0.1 passed
+at both levels the same way. Release 2.0, the first build of the same
 layout, was open on the frozen check alone. Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 

@@ -75,6 +75,7 @@ eco-ff-1               \-         ambleside_acct ECO route      \-        \-    
 eco-ff-2               \-         ambleside_acct ECO route      -47.2     \-       \-     0        0     78,406     `ECO first failure`_
 eco-ff-3               \-         ambleside_acct ECO route      +15.8     0        +40.0  0        0     78,406     `ECO first failure`_
 eco-ff-record          e19bced    ambleside_acct sign-off PASS  +49.2     0        +7.8   0        0     78,406     `ECO first failure`_
+release-2.1            689a1a9    both levels    release PASS   +96.4     0        +9.2   0        0     \-         `Release 2.1`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -94,3 +95,4 @@ eco-ff-record          e19bced    ambleside_acct sign-off PASS  +49.2     0     
 .. _Hold repair: hold_repair.rst
 .. _Release 2.0.1: release_2_0_1.rst
 .. _ECO first failure: eco_first_fail.rst
+.. _Release 2.1: release_2_1.rst
