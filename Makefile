@@ -352,7 +352,7 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan ci-eco
+ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
 	@echo "ci: all checks passed"
 
 # The goals check is left to make signoff, because the die area goal needs a
@@ -364,15 +364,6 @@ ci-signoff:
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
-
-# The ECO's patched copy: its sources through the sign-off command, the
-# patched model's tests, and the proof of the resynthesized top.
-.PHONY: ci-eco
-ci-eco: eco-source
-	mkdir -p $(CI)
-	signoff run signoff/ambleside_acct_first_fail.toml --only lock,design,bench,coverage,mutants --out $(CI)/ambleside_acct_first_fail
-	cd $(ECO_SOURCE)/model && $(PYTHON) -m pytest -q -p no:cacheprovider
-	$(MAKE) --no-print-directory eco-equiv
 
 ci-flow: $(BUILD)/acct_partition/place.odb
 
@@ -395,54 +386,41 @@ ci-floorplan: $(BUILD)/acct_partition/place.odb
 include scripts/checks.mk
 
 
-# ---------------------------------------------------------------- metal-only ECO
-
-include eco/eco.mk
-
-
 # ---------------------------------------------------------------- sign-off
 
-# Release 2.1: both levels to GDS and the metal-only ECO on the top, the
-# sign-off command on the partition and on the ECO'd top (partition first,
-# since the top reads its verdict), the equivalence proofs of both synthesized
-# netlists and of the patched top, the audit of the final netlists, the
-# project's own checks on the routed layouts, the self-tests of the checks
-# that tell spare cells apart, and the slack of the ECO's changed paths. Every
+# Both levels to GDS, the sign-off command on each (partition first, since the
+# top reads its verdict), the equivalence proofs of both synthesized netlists,
+# the audit of the final netlists, the project's own checks on the routed
+# layouts and the self-test of the checks that tell spare cells apart. Every
 # step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
-SIGNED_TOP := $(ECO_LAYOUT)/final
+SIGNED_TOP := $(BUILD)/ambleside_acct/final
 
-.PHONY: signoff signoff-acct_partition signoff-ambleside_acct signoff-ambleside_acct_first_fail bumps-check
-signoff: layout eco-gds
+.PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
+signoff: layout
 	@rm -f $(SIGNOFF_LOG)
-	@for step in signoff-acct_partition signoff-ambleside_acct_first_fail bumps-check equiv-acct_partition \
-	  equiv-ambleside_acct eco-equiv eco-paths; do \
+	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition \
+	  equiv-ambleside_acct; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
 	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
-	  TOP_LAYOUT=$(SIGNED_TOP) XCHECK_RTL="$(ECO_RTL)" || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	  TOP_LAYOUT=$(SIGNED_TOP) || echo "checks FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory spares-selftest PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
 	  TOP_LAYOUT=$(BUILD)/ambleside_acct/final || echo "spares-selftest FAIL" >> $(SIGNOFF_LOG)
-	@$(MAKE) --no-print-directory eco-spares-selftest ECO_TOP_DEF=$(SIGNED_TOP).def \
-	  || echo "eco-spares-selftest FAIL" >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
 	@echo "signoff: every level and check passed"
 
 signoff-acct_partition:
 	signoff run signoff/acct_partition.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# the top of release 2.0.1, without the ECO
 signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-ambleside_acct_first_fail: eco-gds eco-synth
-	signoff run signoff/ambleside_acct_first_fail.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# A release applies the sign-off command's release bars to the partition and
-# the ECO'd top, then collects the hand-off from the same build. The hand-off is collected
+# A release applies the sign-off command's release bars to both levels, then
+# collects the hand-off from the same build. The hand-off is collected
 # whatever the verdict, because a fault of the sign-off command itself
 # (a 'tool:' row in signoff/pending, which the release bars don't accept)
 # must not stop a release, and the target still fails when the sign-off did.
@@ -481,11 +459,10 @@ HANDOFF_WRITER := openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_READER := sta -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
 HANDOFF_VERSIONS = $(shell openroad -version) $(shell sta -version)
 HANDOFF_LAYOUT_acct_partition := $(BUILD)/acct_partition
-# The top is handed off with the ECO.
-TOP_LAYOUT_DIR := $(ECO_LAYOUT)
-HANDOFF_LAYOUT_ambleside_acct := $(ECO_LAYOUT)
+TOP_LAYOUT_DIR := $(BUILD)/ambleside_acct
+HANDOFF_LAYOUT_ambleside_acct := $(BUILD)/ambleside_acct
 HANDOFF_RUN_acct_partition := acct_partition
-HANDOFF_RUN_ambleside_acct := ambleside_acct-first_fail
+HANDOFF_RUN_ambleside_acct := ambleside_acct
 TOP_HANDOFF_VIEWS := $(TOP_LAYOUT_DIR)/handoff/ambleside_acct.lef \
   $(foreach corner,ss tt ff,$(TOP_LAYOUT_DIR)/handoff/ambleside_acct_$(corner).lib)
 
@@ -613,7 +590,7 @@ handoff: handoff-acct_partition handoff-ambleside_acct
 # missing, when its counts do not add up to the synthesis report and the final
 # netlist, or when the layout holds cells of another synthesis run.
 # ADDED_CELLS_DEF_<level> and ADDED_CELLS_NETLIST_<level> point a level at
-# another layout, such as the ECO'd top with ADDED_CELLS_ECO=1.
+# another layout.
 ADDED_CELLS := $(BUILD)/added_cells
 ADDED_CELLS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ADDED_CELLS_RUN := openroad -python -no_splash -threads 2 -exit scripts/added_cells.py
@@ -640,12 +617,6 @@ endef
 
 $(eval $(call added_cells_level,acct_partition,$(LEF_DIR)/fakeram_256x128.lef))
 $(eval $(call added_cells_level,ambleside_acct,$(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/acct_partition/acct_partition.lef))
-
-# the ECO'd top against the release's synthesis, since the change adds no cell
-ifeq ($(ADDED_CELLS_ECO),1)
-ADDED_CELLS_DEF_ambleside_acct := $(ECO_LAYOUT)/final.def
-ADDED_CELLS_NETLIST_ambleside_acct := $(ECO_LAYOUT)/final.v
-endif
 
 .PHONY: added-cells
 added-cells: added-cells-acct_partition added-cells-ambleside_acct

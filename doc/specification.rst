@@ -168,10 +168,9 @@ A detection one edge earlier was taken before the clear and is dropped with
 the old count. The change is combinational, adds no flop and keeps every
 latency.
 
-Release 2.1 makes this change in metal only, on the base layers of release
-2.0.1 (section Spare cells). The RTL of the release stays as it is, and the
-change is a patch in ``eco/first_fail`` that make applies to a copy of the
-sources, as for the corrected-error limit of release 1.2. The clear reaches
+Release 2.1 made this change in metal only, on the base layers of release
+2.0.1 (section Spare cells), as a patch that make applied to a copy of the
+sources. From release 3.0 it is part of the RTL. The clear reaches
 the new gates from ``u_ctl_port``'s ``uncorr_count_clear`` on ``ctl_clk``
 through ``request_edge[3]``, so it is a ``ctl_clk`` to ``clk`` path of one
 core cycle less the 47 ps crossing uncertainty, and it is read first. The

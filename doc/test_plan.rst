@@ -248,10 +248,10 @@ random start state through that run and has no random start of its own.
 First-failure capture
 ---------------------
 
-Release 2.1 is a metal-only change on release 2.0.1, so the released bench
-stays as it is and the cases below come with the change, as patches in
-``eco/first_fail`` to a copy of the bench, the model and the design file. They
-were written from the Interface document (sections Registers and First
+Release 2.1 was a metal-only change on release 2.0.1, so the cases below came
+with the change, as patches to a copy of the bench, the model and the design
+file. From release 3.0 they are part of the bench, the model and the design
+file. They were written from the Interface document (sections Registers and First
 failure) by someone other than the author of the RTL patch. The bench
 decides each case at its ports: after a clear, ``ECC_LAST_FAIL[31]`` must be
 set exactly when ``ECC_UNCORR_COUNT`` is nonzero, and ``[12:0]`` must name the
@@ -259,7 +259,7 @@ first detection that the count holds.
 
 The new test runs as ``+test=ecc +then=first_fail``, after both resets are
 pulsed, because the design file has no room for a thirteenth run. The
-patched package expects ``ID`` to read ``0x4143_0101`` in every run that
+package expects ``ID`` to read ``0x4143_0101`` in every run that
 reads it. ``+test=ecc`` keeps its cases and checks them by the new rule: the
 eight double errors expect the first of them to stay in the register, each
 pair of detections in one cycle follows a count clear, and the count clear

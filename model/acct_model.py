@@ -40,13 +40,16 @@ RESULT_BYTES_HI = 0x064
 RESULT_PACKETS_LO = 0x068
 RESULT_PACKETS_HI = 0x06C
 
-ID_VALUE = 0x4143_0100
+ID_VALUE = 0x4143_0101
+METAL_REVISION = ID_VALUE & 0xFF
 
 CMD_BUSY = 1 << 0
 CMD_DONE = 1 << 1
 CMD_ERROR = 1 << 2
 CMD_CORRECTED = 1 << 3
 CMD_UNCORRECTABLE = 1 << 4
+
+FAIL_VALID = 1 << 31
 
 IRQ_UNCORR = 1 << 0
 IRQ_LIMIT = 1 << 1
@@ -269,13 +272,23 @@ class AcctModel:
     # error reporting
 
     def uncorrectable_events(self, counters, ctl_in_reset=False):
-        """Detections of one core cycle; the control side may be in reset."""
+        """Detections of one core cycle; the control side may be in reset.
+
+        ECC_LAST_FAIL takes the lowest BFR-id of the cycle only while it is
+        not valid, so it keeps the first failure since the count was cleared.
+        """
         if not counters:
             return
         self.uncorr_count = min(self.uncorr_count + len(counters), COUNT_MASK)
-        self.last_fail = (1 << 31) | (min(counters) + 1)
+        if not self.last_fail & FAIL_VALID:
+            self.last_fail = FAIL_VALID | (min(counters) + 1)
         if not ctl_in_reset:
             self.irq_status |= IRQ_UNCORR
+
+    def clear_uncorr(self):
+        """A count clear drops the valid bit and keeps the BFR-id."""
+        self.uncorr_count = 0
+        self.last_fail &= ~FAIL_VALID
 
     def irq(self):
         """Level that irq takes one edge after the present state."""
@@ -313,12 +326,16 @@ class AcctModel:
             self.ctl_cycle()
 
     def core_cycle(self, clear_corr=False, clear_uncorr=False, corr_events=0, uncorr_events=()):
-        """One core cycle in which a count clear and new events may meet."""
+        """One core cycle in which a count clear and new events may meet.
+
+        The clear acts first, so the cleared count and ECC_LAST_FAIL take
+        the detections of the clear's own cycle.
+        """
         if clear_corr:
             self.corr_count = 0
             self.count_cleared = True
         if clear_uncorr:
-            self.uncorr_count = 0
+            self.clear_uncorr()
         self.corr_count = min(self.corr_count + corr_events, COUNT_MASK)
         self.uncorrectable_events(list(uncorr_events))
 
@@ -437,7 +454,7 @@ class AcctModel:
             self.corr_count = 0
             self.count_cleared = True
         elif addr == ECC_UNCORR_COUNT:
-            self.uncorr_count = 0
+            self.clear_uncorr()
         elif addr == INJ_CTRL:
             if data & strobe_mask(strobe) & 1:
                 self.armed = (self.inj_target, flip_mask(self.inj_bits))

@@ -287,16 +287,29 @@ module acct_core_ctl
   // final round and BFR-id
   logic        pick_high;
   logic [11:0] fail_index;
+  logic        fail_detect;
+  logic        fail_take;
 
   assign pick_high = high_valid & (~low_valid | (high_key < low_key));
   assign fail_index = pick_high ? {high_key, 1'b1, high_part} : {low_key, 1'b0, low_part};
+  assign fail_detect = low_valid | high_valid;
+
+  // First failure since the last clear. A detection at the clear's own edge is the one that the
+  // cleared count keeps, so it is taken even when the register was already valid.
+  assign fail_take = fail_detect & (~last_fail_valid | uncorr_clear);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_fail_valid <= 1'b0;
+    end else begin
+      last_fail_valid <= fail_detect | (last_fail_valid & ~uncorr_clear);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       last_fail_id <= '0;
-    end else if (low_valid || high_valid) begin
-      last_fail_valid <= 1'b1;
+    end else if (fail_take) begin
       last_fail_id <= {1'b0, fail_index} + 13'd1;
     end
   end

@@ -83,7 +83,7 @@ module acct_ctl_port
   localparam logic [11:0] ADDR_RESULT_PACKETS_LO = 12'h068;
   localparam logic [11:0] ADDR_RESULT_PACKETS_HI = 12'h06C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4143_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4143_0101;
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 

@@ -1,7 +1,6 @@
 # Own sign-off checks: flat timing, scan shift, four-state reset and outline
 
-.PHONY: report-leakage checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest \
-  check-spares-eco eco-spares-selftest
+.PHONY: report-leakage checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest
 
 CHECKS := $(BUILD)/checks
 comma := ,
@@ -250,47 +249,3 @@ spares-selftest: $(LEVEL_VIEWS) $(BUILD)/acct_partition/global_place.odb $(BUILD
 	@$(call run_bad,$(SPARES_SELFTEST)/flat.txt,env MODE=func CORNER=ss SDC= TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(SPARES_SELFTEST)/flat REPORT=$(SPARES_SELFTEST)/flat/func.ss.rpt $(PNR) scripts/flat_timing.tcl)
 	$(call expect_failure,flat timing (spares),$(SPARES_SELFTEST)/flat.txt,^  no clock at u_part0/extra_0_0/CLK)
 	@echo "spares-selftest: PASS, every check failed on a spare outside the name rule, and the inventory on the moved island"
-
-
-# ---------------------------------------------------------------- spares of the metal-only change
-
-# A used spare keeps its name, so the inventory, the floorplan check and the
-# added cells tell used spares from unused ones by their connections.
-# ECO_TOP_DEF points them at another DEF of the changed top.
-ECO_TOP_DEF ?= $(BUILD)/eco/first_fail/layout/final.def
-ECO_SPARES_SELFTEST := $(SELFTEST)/eco_spares
-ECO_SPARES_TOP := ambleside_acct --build $(BUILD)/ambleside_acct --partition-lef $(BUILD)/acct_partition/acct_partition.lef
-
-check-spares-eco: $(ECO_TOP_DEF)
-	@mkdir -p $(CHECKS)/spares
-	$(SPARE_INVENTORY) $(ECO_SPARES_TOP) --def $(ECO_TOP_DEF) | tee $(CHECKS)/spares/ambleside_acct_eco.txt
-
-# The checks must pass the changed top, with its used spares counted as logic,
-# and fail where a used spare keeps an input on its tie net or drives nothing,
-# or where a spare flop is wired in as a register off the chains.
-eco-spares-selftest: check-spares-eco
-	@rm -rf $(ECO_SPARES_SELFTEST)
-	@mkdir -p $(ECO_SPARES_SELFTEST)
-	@awk -f tests/cases/eco_spare_input_tied.awk $(ECO_TOP_DEF) $(ECO_TOP_DEF) > $(ECO_SPARES_SELFTEST)/input_tied.def
-	@awk -f tests/cases/eco_spare_output_open.awk $(ECO_TOP_DEF) > $(ECO_SPARES_SELFTEST)/output_open.def
-	@awk -f tests/cases/eco_spare_flop_used.awk $(ECO_TOP_DEF) $(ECO_TOP_DEF) > $(ECO_SPARES_SELFTEST)/flop_used.def
-# floorplan check and added cells on the changed top
-	@$(PYTHON) scripts/check_floorplan.py $(ECO_SPARES_TOP) --def $(ECO_TOP_DEF) > $(ECO_SPARES_SELFTEST)/floorplan_top.txt \
-	  || { cat $(ECO_SPARES_SELFTEST)/floorplan_top.txt; echo "eco-spares-selftest: FAIL, the floorplan check failed the changed top"; exit 1; }
-	@grep -E "^PASS (utilization|scan:coverage):|passed" $(ECO_SPARES_SELFTEST)/floorplan_top.txt
-	@$(MAKE) --no-print-directory added-cells-ambleside_acct ADDED_CELLS=$(ECO_SPARES_SELFTEST)/added_cells_top \
-	  ADDED_CELLS_DEF_ambleside_acct=$(ECO_TOP_DEF) ADDED_CELLS_NETLIST_ambleside_acct=$(dir $(ECO_TOP_DEF))final.v
-	@grep "^spare cells in use" $(ECO_SPARES_SELFTEST)/added_cells_top/ambleside_acct.txt
-# inventory with the first used spare input back on its island's tie net
-	@$(call run_bad,$(ECO_SPARES_SELFTEST)/inventory_tied.txt,$(SPARE_INVENTORY) $(ECO_SPARES_TOP) --def $(ECO_SPARES_SELFTEST)/input_tied.def)
-	$(call expect_failure,spare inventory (input tied),$(ECO_SPARES_SELFTEST)/inventory_tied.txt,^FAIL spares:used: .*spare_[0-9]+_[0-9]+ is in use with [A-Z0-9]+ still on the tie net spare_[0-9]+_tie_[0-9]+_low$$)
-# inventory with the first used spare output taken off its net
-	@$(call run_bad,$(ECO_SPARES_SELFTEST)/inventory_open.txt,$(SPARE_INVENTORY) $(ECO_SPARES_TOP) --def $(ECO_SPARES_SELFTEST)/output_open.def)
-	$(call expect_failure,spare inventory (output open),$(ECO_SPARES_SELFTEST)/inventory_open.txt,^FAIL spares:used: .*spare_[0-9]+_[0-9]+ is in use but drives no load$$)
-# floorplan check with a spare flop wired in, which by name would stay off the scan coverage
-	@$(call run_bad,$(ECO_SPARES_SELFTEST)/floorplan.txt,$(PYTHON) scripts/check_floorplan.py $(ECO_SPARES_TOP) --def $(ECO_SPARES_SELFTEST)/flop_used.def)
-	$(call expect_failure,floorplan check (spare flop used),$(ECO_SPARES_SELFTEST)/floorplan.txt,^FAIL scan:coverage: [0-9]+ of [0-9]+ flops on a chain$(comma) [0-9]+ unused spare flops left out$(comma) spare_[0-9]+_[0-9]+ on none$$)
-# added cells with the first used spare output taken off its net, which by name would count as an unused spare
-	@$(call run_bad,$(ECO_SPARES_SELFTEST)/added_cells.txt,$(MAKE) --no-print-directory added-cells-ambleside_acct ADDED_CELLS=$(ECO_SPARES_SELFTEST)/added_cells ADDED_CELLS_DEF_ambleside_acct=$(ECO_SPARES_SELFTEST)/output_open.def ADDED_CELLS_NETLIST_ambleside_acct=$(dir $(ECO_TOP_DEF))final.v)
-	$(call expect_failure,added cells (output open),$(ECO_SPARES_SELFTEST)/added_cells.txt,^added_cells: FAIL spares neither unused nor fully in use$(comma) so counted as neither: spare_[0-9]+_[0-9]+ is in use but drives no load)
-	@echo "eco-spares-selftest: PASS, every check passed the changed top and failed on each bad use of a spare"

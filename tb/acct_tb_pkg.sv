@@ -22,7 +22,7 @@ package acct_tb_pkg;
   localparam logic [11:0] RESULT_PACKETS_LO_ADDR = 12'h068;
   localparam logic [11:0] RESULT_PACKETS_HI_ADDR = 12'h06C;
 
-  localparam logic [31:0] ID_VALUE = 32'h4143_0100;
+  localparam logic [31:0] ID_VALUE = 32'h4143_0101;
 
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [1:0] SLVERR = 2'd2;
