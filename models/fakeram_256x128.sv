@@ -23,7 +23,7 @@ module fakeram_256x128 (
     end
   end
 
-  // testbench backdoor, served between clock edges
+  // testbench backdoor, served as soon as a load is posted
   int backdoor_slot;
 
   initial begin
@@ -31,7 +31,7 @@ module fakeram_256x128 (
     if (backdoor_slot >= 0) fakeram_backdoor_pkg::attach(backdoor_slot);
   end
 
-  always @(negedge clk) begin
+  always @(fakeram_backdoor_pkg::posted) begin
     fakeram_backdoor_pkg::load_t entry;
     while (fakeram_backdoor_pkg::next_load(backdoor_slot, entry)) memory[entry.address] <= entry.word;
   end

@@ -12,6 +12,10 @@ package fakeram_backdoor_pkg;
   load_t loads [SLOTS][$];
   int attached [$];
 
+  // A gated macro has no clock edge while its bank is idle, so the models
+  // wake on this count instead.
+  int posted;
+
   function automatic int digit_at(input string path, input int index);
     if (index >= path.len()) return -1;
     if (path[index] < "0" || path[index] > "9") return -1;
@@ -44,6 +48,7 @@ package fakeram_backdoor_pkg;
     entry.address = address;
     entry.word = word;
     loads[4 * partition + bank].push_back(entry);
+    posted++;
   endfunction
 
   function automatic int waiting();

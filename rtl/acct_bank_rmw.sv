@@ -3,9 +3,9 @@
 // cycle 1. Cycle 2 forms the syndrome and the forwarding select, cycle 3 corrects the word
 // and picks the state to start from, cycle 4 adds and cycle 5 encodes, and the request
 // register holds the write in cycle 7, always a write slot. The new states of the last
-// three read slots stay in a history that shifts every other cycle, and an operation whose
-// address is found there starts from the newest matching state, because the SRAM does not
-// hold it yet.
+// three read slots stay in a history, and an operation whose address is found there starts
+// from the newest matching state, because the SRAM does not hold it yet. The history is a
+// ring of three slots, so a move writes one slot and turns the newest-slot pointer.
 module acct_bank_rmw
   import acct_pkg::*;
 #(
@@ -58,14 +58,46 @@ module acct_bank_rmw
     end
   end
 
-  // history of the last three read slots, newest first; the oldest needs no valid
+  // history ring; valids are by age, newest first, and the oldest needs none
   logic [2:1]                   history_valid;
-  logic [7:0]                   history_addr [1:3];
-  logic                         history_bad [1:3];
-  logic [BYTE_COUNT_BITS-1:0]   history_bytes [1:3];
-  logic [PACKET_COUNT_BITS-1:0] history_packets [1:3];
-  logic [HIGH_BITS-1:0]         history_high [1:3];
+  logic [2:0]                   history_newest;
+  logic [2:0]                   history_older;
+  logic [2:0]                   history_next;
+  logic [7:0]                   slot_addr [3];
+  logic                         slot_bad [3];
+  logic [BYTE_COUNT_BITS-1:0]   slot_bytes [3];
+  logic [PACKET_COUNT_BITS-1:0] slot_packets [3];
+  logic [HIGH_BITS-1:0]         slot_high [3];
   logic [CHECK_BITS-1:0]        encoded_check;
+
+  // slots by age, from the one-hot pointer to the newest
+  assign history_older = {history_newest[0], history_newest[2:1]};
+  assign history_next = {history_newest[1:0], history_newest[2]};
+
+  // newest entry and the address of the one before it
+  logic [7:0]                   newest_addr;
+  logic                         newest_bad;
+  logic [BYTE_COUNT_BITS-1:0]   newest_bytes;
+  logic [PACKET_COUNT_BITS-1:0] newest_packets;
+  logic [HIGH_BITS-1:0]         newest_high;
+  logic [7:0]                   older_addr;
+
+  always_comb begin
+    newest_addr = '0;
+    newest_bad = 1'b0;
+    newest_bytes = '0;
+    newest_packets = '0;
+    newest_high = '0;
+    older_addr = '0;
+    for (int k = 0; k < 3; k++) begin
+      newest_addr = newest_addr | ({8{history_newest[k]}} & slot_addr[k]);
+      newest_bad = newest_bad || (history_newest[k] && slot_bad[k]);
+      newest_bytes = newest_bytes | ({BYTE_COUNT_BITS{history_newest[k]}} & slot_bytes[k]);
+      newest_packets = newest_packets | ({PACKET_COUNT_BITS{history_newest[k]}} & slot_packets[k]);
+      newest_high = newest_high | ({HIGH_BITS{history_newest[k]}} & slot_high[k]);
+      older_addr = older_addr | ({8{history_older[k]}} & slot_addr[k]);
+    end
+  end
 
   // write-back and init sweep
   logic                 writeback_due;
@@ -75,16 +107,16 @@ module acct_bank_rmw
 
   assign writeback_due = op_valid[6];
   assign write_valid = writeback_due || sweep_valid;
-  assign write_addr = sweep_valid ? sweep_addr : history_addr[1];
+  assign write_addr = sweep_valid ? sweep_addr : newest_addr;
 
   // An uncorrectable word goes back as it was read, check bits included, so it stays detectable.
   always_comb begin
     if (sweep_valid) begin
       write_word = '0;
-    end else if (history_bad[1]) begin
-      write_word = {history_high[1], history_packets[1], history_bytes[1]};
+    end else if (newest_bad) begin
+      write_word = {newest_high, newest_packets, newest_bytes};
     end else begin
-      write_word = {encoded_check, RESERVED_BITS'(0), history_packets[1], history_bytes[1]};
+      write_word = {encoded_check, RESERVED_BITS'(0), newest_packets, newest_bytes};
     end
   end
 
@@ -184,6 +216,7 @@ module acct_bank_rmw
   logic [CHECK_BITS-1:0] syndrome;
   logic [3:1]            history_hit;
   logic [3:0]            next_select;
+  logic [2:0]            next_slot_select;
   logic [3:0]            select;
   logic                  syndrome_clk;
 
@@ -195,13 +228,19 @@ module acct_bank_rmw
   // The history shifts at the end of this cycle, so the operation now merging and the two
   // newest history entries are the three that the history will hold in cycle 3.
   assign history_hit[1] = op_valid[4] && (merge_addr == check_addr);
-  assign history_hit[2] = history_valid[1] && (history_addr[1] == check_addr);
-  assign history_hit[3] = history_valid[2] && (history_addr[2] == check_addr);
+  assign history_hit[2] = history_valid[1] && (newest_addr == check_addr);
+  assign history_hit[3] = history_valid[2] && (older_addr == check_addr);
 
   assign next_select[1] = history_hit[1];
   assign next_select[2] = history_hit[2] && !history_hit[1];
   assign next_select[3] = history_hit[3] && !history_hit[2] && !history_hit[1];
   assign next_select[0] = !(|history_hit);
+
+  // After the move the merging operation is in the next slot, and the two
+  // newest entries stay where they are. Without a hit there may be no move.
+  assign next_slot_select = ({3{next_select[1]}} & history_next)
+                          | ({3{next_select[2]}} & history_newest)
+                          | ({3{next_select[3]}} & history_older);
 
   acct_clock_gate u_syndrome_gate (
     .clk       (clk),
@@ -212,7 +251,7 @@ module acct_bank_rmw
 
   always_ff @(posedge syndrome_clk) begin
     syndrome <= recomputed_check ^ sram_word[WORD_BITS-1 -: CHECK_BITS];
-    select <= next_select;
+    select <= {next_slot_select, next_select[0]};
   end
 
   // cycle 3: correction and forwarding mux
@@ -237,11 +276,11 @@ module acct_bank_rmw
     forward_packets = {PACKET_COUNT_BITS{select[0]}} & corrected_counts[COUNT_BITS-1:BYTE_COUNT_BITS];
     forward_high = {HIGH_BITS{select[0]}} & sram_word[WORD_BITS-1:COUNT_BITS];
     forward_bad = select[0] && word_uncorrectable;
-    for (int h = 1; h <= 3; h++) begin
-      forward_bytes = forward_bytes | ({BYTE_COUNT_BITS{select[h]}} & history_bytes[h]);
-      forward_packets = forward_packets | ({PACKET_COUNT_BITS{select[h]}} & history_packets[h]);
-      forward_high = forward_high | ({HIGH_BITS{select[h]}} & history_high[h]);
-      forward_bad = forward_bad || (select[h] && history_bad[h]);
+    for (int k = 0; k < 3; k++) begin
+      forward_bytes = forward_bytes | ({BYTE_COUNT_BITS{select[k+1]}} & slot_bytes[k]);
+      forward_packets = forward_packets | ({PACKET_COUNT_BITS{select[k+1]}} & slot_packets[k]);
+      forward_high = forward_high | ({HIGH_BITS{select[k+1]}} & slot_high[k]);
+      forward_bad = forward_bad || (select[k+1] && slot_bad[k]);
     end
   end
 
@@ -304,39 +343,48 @@ module acct_bank_rmw
 
   assign next_bad = selected_bad && !clear_state;
 
-  // history shift at the end of every merge slot, with or without an operation
-  logic history_clk;
+  // history move at the end of a merge slot
   logic history_shift;
+  logic history_move;
 
   assign history_shift = !read_phase;
 
-  acct_clock_gate u_history_gate (
-    .clk       (clk),
-    .enable    (history_shift),
-    .scan_en   (scan_en),
-    .gated_clk (history_clk)
-  );
+  // The entries must move on an empty merge slot while any of them is valid,
+  // because next_select counts on that move when an empty slot lies between
+  // two operations on one counter. Only an empty history may stand still.
+  assign history_move = history_shift && (op_valid[4] || (|history_valid));
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       history_valid <= '0;
-    end else if (history_shift) begin
-      history_valid <= {history_valid[1], op_valid[4]};
+      history_newest <= 3'b001;
+    end else begin
+      if (history_shift) begin
+        history_valid <= {history_valid[1], op_valid[4]};
+      end
+      if (history_move) begin
+        history_newest <= history_next;
+      end
     end
   end
 
-  always_ff @(posedge history_clk) begin
-    history_addr[1] <= merge_addr;
-    history_bad[1] <= next_bad;
-    history_bytes[1] <= next_bytes;
-    history_packets[1] <= next_packets;
-    history_high[1] <= selected_high;
-    for (int h = 2; h <= 3; h++) begin
-      history_addr[h] <= history_addr[h-1];
-      history_bad[h] <= history_bad[h-1];
-      history_bytes[h] <= history_bytes[h-1];
-      history_packets[h] <= history_packets[h-1];
-      history_high[h] <= history_high[h-1];
+  // a move writes the oldest slot alone
+  for (genvar k = 0; k < 3; k++) begin : g_slot
+    logic slot_clk;
+
+    acct_clock_gate u_history_gate (
+      .clk       (clk),
+      .enable    (history_move && history_next[k]),
+      .scan_en   (scan_en),
+      .gated_clk (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk) begin
+      slot_addr[k] <= merge_addr;
+      slot_bad[k] <= next_bad;
+      slot_bytes[k] <= next_bytes;
+      slot_packets[k] <= next_packets;
+      slot_high[k] <= selected_high;
     end
   end
 
@@ -345,7 +393,7 @@ module acct_bank_rmw
   logic [CHECK_BITS-1:0] next_check;
 
   acct_ecc_encode u_encode (
-    .data  ({RESERVED_BITS'(0), history_packets[1], history_bytes[1]}),
+    .data  ({RESERVED_BITS'(0), newest_packets, newest_bytes}),
     .check (next_check)
   );
 

@@ -205,6 +205,7 @@ module acct_partition
 
     acct_counter_ram u_ram (
       .clk        (clk),
+      .scan_en    (scan_en),
       .ce         (ram_ce),
       .we         (ram_we),
       .addr       (ram_addr),
