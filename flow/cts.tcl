@@ -9,43 +9,47 @@ set_routing_layers -signal [dict get $settings routing signal_layers] \
 set cts [dict get $settings cts]
 buffer_bare_ports [dict get $cts port_buffer]
 
-# The tree builder puts macro clock pins on a tree of their own, far from
-# their registers' arrival. We take the SRAM clock pins off the net for the
-# build, and then give each a leaf buffer of its own at the pin, fed from the
-# branch above the nearest register leaf. On the leaf itself the pin's load
-# and wire made the SRAM 60 ps late at FF.
-set macro_clocks [macro_clock_pins]
-foreach iterm $macro_clocks {
-  set port_of($iterm) [[lindex [[$iterm getNet] getBTerms] 0] getName]
+# SRAM clock gates
+# Each SRAM is clocked by a gate of its own, enabled in the cycles that
+# sample an access. The tree builder would hang the gates on a tree of their
+# own, far from their registers' arrival, so we take each gate's clock pin
+# off the net for the build. The gate then stands where the macro's buffer
+# stood before, on a supply strap at the SRAM pin, and is fed from the branch
+# above the nearest register leaf. On the leaf itself the pin's load and
+# wire made the SRAM 60 ps late at FF.
+set macro_gates [expr {[dict exists $cts macro_gate] ? [macro_clock_gates] : {}}]
+foreach gate $macro_gates {
+  set iterm [$gate findITerm CLK]
+  set port_of($gate) [[lindex [[$iterm getNet] getBTerms] 0] getName]
   $iterm disconnect
 }
 
 clock_tree_synthesis -root_buf [dict get $cts root_buffer] -buf_list [dict get $cts buffers] \
   -apply_ndr none {*}[env_or CTS_ARGS ""]
 
-foreach iterm $macro_clocks {
-  lassign [pin_location $iterm] x y
-  set leaf [nearest_leaf $port_of($iterm) $x $y]
-  set branch $leaf
-  for {set up 0} {$up < [dict get $cts macro_levels_up]} {incr up} {
-    set branch [[[[$branch getFirstOutput] getInst] findITerm A] getNet]
-  }
-  $iterm connect $branch
-  set inst [$iterm getInst]
-  set box [$inst getBBox]
+foreach gate $macro_gates {
+  set gate_master [[ord::get_db] findMaster [dict get $cts macro_gate]]
+  set macro_pin [macro_pin_of_gate $gate]
+  lassign [pin_location $macro_pin] x y
+  set branch [branch_above [nearest_leaf $port_of($gate) $x $y] [dict get $cts macro_levels_up]]
+  [$gate findITerm CLK] connect $branch
+  $gate swapMaster $gate_master
+  set macro [$macro_pin getInst]
+  set box [$macro getBBox]
   set inward [expr {$x > ([$box xMin] + [$box xMax]) / 2 ? 1 : -1}]
-  # The buffer carries the SRAM's clock current every cycle. At the row's end
-  # beside the SRAM it drew the deepest IR drop of the partition, so it
-  # stands on the first vertical supply strap at least a micron inward.
+  # The gate carries the SRAM's clock current in every busy cycle. At the
+  # row's end beside the SRAM such a cell drew the deepest IR drop of the
+  # partition, so it stands on the first vertical supply strap at least a
+  # micron inward.
   set strap [dict get $settings pdn straps [dict get $cts macro_buffer_strap]]
   set steps [expr {([microns $x] + $inward - [dict get $strap offset]) / [dict get $strap pitch]}]
   set steps [expr {$inward > 0 ? ceil($steps) : floor($steps)}]
-  set buffer_x [expr {[dict get $strap offset] + $steps * [dict get $strap pitch] + [dict get $strap width] / 2}]
-  set name [string map {\\ ""} [$inst getName]]/[[$iterm getMTerm] getName]
-  set buffer [insert_buffer -load_pins [get_pins $name] -buffer_cell [dict get $cts macro_buffer] \
-    -location [list $buffer_x [microns $y]] -buffer_name clkbuf_macro -net_name clknet_macro]
-  set_dont_touch $buffer
-  puts "$name on a leaf of its own below [$branch getName]"
+  set gate_x [expr {[dict get $strap offset] + $steps * [dict get $strap pitch] + [dict get $strap width] / 2}]
+  set width [[$gate getMaster] getWidth]
+  $gate setLocation [expr {[dbu $gate_x] - $width / 2}] [expr {$y - [[$gate getMaster] getHeight] / 2}]
+  $gate setPlacementStatus PLACED
+  set_dont_touch [get_cells [string map {\\ ""} [$gate getName]]]
+  puts "[$gate getName] fed from [$branch getName] at the pin of [$macro getName]"
 }
 
 # Clock buffers over the supply rails

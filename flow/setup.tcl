@@ -487,26 +487,47 @@ proc report_scan_enable_tree {} {
 
 # Clock pins of the level's own macros that sit on a clock port's net. The
 # FIFO ports at the top are behind clock gates and stay where they are.
-proc macro_clock_pins {} {
+# Clock gates that drive a macro's clock pin, with their own clock pin on a
+# clock port's net
+proc macro_clock_gates {} {
   set master [dict get $::settings macros master]
   set found {}
   foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getName] ne $master} {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL"} {
-        continue
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    if {$clock_net eq "NULL" || $gated_net eq "NULL"} {
+      continue
+    }
+    set on_port 0
+    foreach bterm [$clock_net getBTerms] {
+      if {[$bterm getName] in [dict get $::settings cts clock_ports]} {
+        set on_port 1
       }
-      foreach bterm [$net getBTerms] {
-        if {[$bterm getName] in [dict get $::settings cts clock_ports]} {
-          lappend found $iterm
-        }
+    }
+    set macro_loads 0
+    foreach iterm [$gated_net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq $master} {
+        incr macro_loads
       }
+    }
+    if {$on_port && $macro_loads > 0} {
+      lappend found $inst
     }
   }
   return $found
+}
+
+proc macro_pin_of_gate {gate} {
+  set master [dict get $::settings macros master]
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq $master} {
+      return $iterm
+    }
+  }
+  error "no macro clock pin below [$gate getName]"
 }
 
 proc pin_location {iterm} {
