@@ -201,7 +201,7 @@ equiv-selftest-run:
 # constraints or the database before it change in content.
 FLOW_SHARED := flow/setup.tcl flow/scan_restitch.tcl constraints/checks.tcl rtl/acct_pkg.sv $(CELLS)/dont_use.txt \
   $(wildcard signoff/frozen/*.def)
-PLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/planlib.py
+PLAN_SCRIPTS := flow/floorplan.py flow/pins.py flow/planlib.py signoff/frozen/acct_partition.def signoff/frozen/ambleside_acct.def
 PARTITION_VIEWS := $(BUILD)/acct_partition/acct_partition.lef \
   $(BUILD)/acct_partition/acct_partition_ss.lib $(BUILD)/acct_partition/acct_partition_ff.lib \
   $(BUILD)/acct_partition/acct_partition_tt.lib

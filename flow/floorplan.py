@@ -12,6 +12,16 @@ import sys
 import planlib
 
 
+def frozen_size(path):
+    """Width and height in um of a rectangular DIEAREA in a DEF."""
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    die = re.search(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;", text, re.M)
+    if not units or not die:
+        sys.exit(f"floorplan: {path} has no rectangular DIEAREA from the origin")
+    return int(die.group(1)) / int(units.group(1)), int(die.group(2)) / int(units.group(1))
+
+
 def partition_plan(settings, netlist, lefs):
     floor = settings["floorplan"]
     macro = settings["macros"]
@@ -50,6 +60,18 @@ def partition_plan(settings, netlist, lefs):
                                 [(inner, rows - band_rows), (width, band_rows)])
         core = (cells + taps + macros) / floor["utilization"]
         width = math.ceil(core / height / unit) * unit
+
+    # The outline is fixed at RTL freeze. With a frozen extract its die
+    # stands, and the area above only gives the utilization estimate.
+    frozen = settings["pins"].get("frozen")
+    if frozen:
+        frozen_w, frozen_h = frozen_size(frozen)
+        if abs(frozen_h - height) > 1e-6:
+            sys.exit(f"floorplan: {rows} rows give {height:.3f} um, the frozen outline {frozen_h:.3f} um")
+        if abs(frozen_w / unit - round(frozen_w / unit)) > 1e-6:
+            sys.exit(f"floorplan: the frozen width {frozen_w:.3f} um is off the {unit:.3f} um grid")
+        print(f"floorplan: frozen width {frozen_w:.3f} um, {width:.3f} um by the area estimate")
+        width = frozen_w
 
     slots = []
     for bank in sorted(banks):
