@@ -63,11 +63,11 @@ module acct_bank_rmw
   logic [2:0]                   history_newest;
   logic [2:0]                   history_older;
   logic [2:0]                   history_next;
-  logic [7:0]                   slot_addr [3];
-  logic                         slot_bad [3];
-  logic [BYTE_COUNT_BITS-1:0]   slot_bytes [3];
-  logic [PACKET_COUNT_BITS-1:0] slot_packets [3];
-  logic [HIGH_BITS-1:0]         slot_high [3];
+  wire  [7:0]                   slot_addr [3];
+  wire                          slot_bad [3];
+  wire  [BYTE_COUNT_BITS-1:0]   slot_bytes [3];
+  wire  [PACKET_COUNT_BITS-1:0] slot_packets [3];
+  wire  [HIGH_BITS-1:0]         slot_high [3];
   logic [CHECK_BITS-1:0]        encoded_check;
 
   // slots by age, from the one-hot pointer to the newest
@@ -370,7 +370,12 @@ module acct_bank_rmw
 
   // a move writes the oldest slot alone
   for (genvar k = 0; k < 3; k++) begin : g_slot
-    logic slot_clk;
+    logic                         slot_clk;
+    logic [7:0]                   addr;
+    logic                         bad;
+    logic [BYTE_COUNT_BITS-1:0]   bytes;
+    logic [PACKET_COUNT_BITS-1:0] packets;
+    logic [HIGH_BITS-1:0]         high;
 
     acct_clock_gate u_history_gate (
       .clk       (clk),
@@ -380,12 +385,18 @@ module acct_bank_rmw
     );
 
     always_ff @(posedge slot_clk) begin
-      slot_addr[k] <= merge_addr;
-      slot_bad[k] <= next_bad;
-      slot_bytes[k] <= next_bytes;
-      slot_packets[k] <= next_packets;
-      slot_high[k] <= selected_high;
+      addr <= merge_addr;
+      bad <= next_bad;
+      bytes <= next_bytes;
+      packets <= next_packets;
+      high <= selected_high;
     end
+
+    assign slot_addr[k] = addr;
+    assign slot_bad[k] = bad;
+    assign slot_bytes[k] = bytes;
+    assign slot_packets[k] = packets;
+    assign slot_high[k] = high;
   end
 
   // cycle 5: encode the newest state
