@@ -10,6 +10,7 @@ module acct_bank_sched
 (
   input  logic                clk,
   input  logic                reset_n,
+  input  logic                scan_en,
   input  logic                cmd_valid,
   input  logic                cmd_clear,
   input  logic [1:0]          cmd_bank,
@@ -29,8 +30,17 @@ module acct_bank_sched
   output logic                sweep_done
 );
 
-  // init sweep
-  always_ff @(posedge clk) begin
+  // init sweep, clocked only until it ends
+  logic sweep_clk;
+
+  acct_clock_gate u_sweep_gate (
+    .clk       (clk),
+    .enable    (!reset_n || sweep_valid),
+    .scan_en   (scan_en),
+    .gated_clk (sweep_clk)
+  );
+
+  always_ff @(posedge sweep_clk) begin
     if (!reset_n) begin
       sweep_valid <= 1'b1;
       sweep_addr <= '0;
@@ -71,11 +81,18 @@ module acct_bank_sched
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (command_load) begin
-      command_clear <= cmd_clear;
-      command_addr <= cmd_addr;
-    end
+  logic command_clk;
+
+  acct_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_load),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    command_clear <= cmd_clear;
+    command_addr <= cmd_addr;
   end
 
   // issue

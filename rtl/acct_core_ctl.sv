@@ -9,6 +9,7 @@ module acct_core_ctl
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ctl_rst_n,
+  input  logic         scan_en,
 
   // requests from the control domain
   input  logic         command_request,
@@ -121,20 +122,51 @@ module acct_core_ctl
     if (!rst_n) begin
       corr_in <= '0;
       uncorr_in <= '0;
-      fail_bank_in <= '0;
-      fail_addr_in <= '0;
       init_done_in <= '0;
       armed_in <= '0;
       response_valid_in <= 1'b0;
-      response_data_in <= '0;
     end else begin
       corr_in <= ecc_corr;
       uncorr_in <= ecc_uncorr;
-      fail_bank_in <= ecc_fail_bank;
-      fail_addr_in <= ecc_fail_addr;
       init_done_in <= init_done;
       armed_in <= inj_armed;
       response_valid_in <= |rsp_valid;
+    end
+  end
+
+  // The failing address and the beat are read only with their valids, so
+  // they are taken only then.
+  logic fail_in_clk;
+  logic response_in_clk;
+
+  acct_clock_gate u_fail_in_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (|ecc_uncorr)),
+    .scan_en   (scan_en),
+    .gated_clk (fail_in_clk)
+  );
+
+  always_ff @(posedge fail_in_clk) begin
+    if (!rst_n) begin
+      fail_bank_in <= '0;
+      fail_addr_in <= '0;
+    end else begin
+      fail_bank_in <= ecc_fail_bank;
+      fail_addr_in <= ecc_fail_addr;
+    end
+  end
+
+  acct_clock_gate u_response_in_gate (
+    .clk       (clk),
+    .enable    (!rst_n || (|rsp_valid)),
+    .scan_en   (scan_en),
+    .gated_clk (response_in_clk)
+  );
+
+  always_ff @(posedge response_in_clk) begin
+    if (!rst_n) begin
+      response_data_in <= '0;
+    end else begin
       response_data_in <= response_merged;
     end
   end
@@ -216,8 +248,26 @@ module acct_core_ctl
   assign uncorr_total = uncorr_count + {27'd0, uncorr_sum};
   assign uncorr_overflow = (&uncorr_count[31:5]) & (uncorr_sum > ~uncorr_count[4:0]);
 
-  // A clear keeps the events of its own cycle.
-  always_ff @(posedge clk) begin
+  // A count moves only with an event or a clear, and a clear keeps the
+  // events of its own cycle.
+  logic corr_count_clk;
+  logic uncorr_count_clk;
+
+  acct_clock_gate u_corr_count_gate (
+    .clk       (clk),
+    .enable    (!rst_n || corr_clear || (|corr_sum)),
+    .scan_en   (scan_en),
+    .gated_clk (corr_count_clk)
+  );
+
+  acct_clock_gate u_uncorr_count_gate (
+    .clk       (clk),
+    .enable    (!rst_n || uncorr_clear || (|uncorr_sum)),
+    .scan_en   (scan_en),
+    .gated_clk (uncorr_count_clk)
+  );
+
+  always_ff @(posedge corr_count_clk) begin
     if (!rst_n) begin
       corr_count <= '0;
     end else if (corr_clear) begin
@@ -229,7 +279,7 @@ module acct_core_ctl
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge uncorr_count_clk) begin
     if (!rst_n) begin
       uncorr_count <= '0;
     end else if (uncorr_clear) begin
@@ -349,7 +399,16 @@ module acct_core_ctl
   end
 
   // result beats
-  always_ff @(posedge clk) begin
+  logic result_clk;
+
+  acct_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (!rst_n || response_take),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (!rst_n) begin
       result_bytes <= '0;
       result_packets <= '0;

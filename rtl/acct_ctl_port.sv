@@ -10,6 +10,7 @@ module acct_ctl_port
   input  logic        ctl_clk,
   input  logic        ctl_rst_n,
   input  logic        core_rst_n,
+  input  logic        scan_en,
 
   // AXI4-Lite slave
   input  logic        s_axi_awvalid,
@@ -467,7 +468,16 @@ module acct_ctl_port
 
   // result copy
   // A new command clears the old result, so that one that ends with error reads zero.
-  always_ff @(posedge ctl_clk) begin
+  logic result_clk;
+
+  acct_clock_gate u_result_gate (
+    .clk       (ctl_clk),
+    .enable    (!ctl_rst_n || command_start || result_load),
+    .scan_en   (scan_en),
+    .gated_clk (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
     if (!ctl_rst_n) begin
       result_bytes_copy <= '0;
       result_packets_copy <= '0;

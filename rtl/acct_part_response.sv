@@ -85,25 +85,42 @@ module acct_part_response
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       rsp_valid <= 1'b0;
-      rsp_data <= '0;
       next_beat <= '0;
       more_beats <= 1'b0;
     end else if (capture) begin
       rsp_valid <= 1'b1;
-      rsp_data <= result_bytes[31:0];
       next_beat <= 2'd1;
       more_beats <= 1'b1;
     end else if (more_beats) begin
       rsp_valid <= 1'b1;
       next_beat <= next_beat + 2'd1;
       more_beats <= (next_beat != 2'd3);
+    end else begin
+      rsp_valid <= 1'b0;
+    end
+  end
+
+  // beat data, clocked only while beats go out
+  logic beat_clk;
+
+  acct_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (!reset_n || capture || more_beats),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    if (!reset_n) begin
+      rsp_data <= '0;
+    end else if (capture) begin
+      rsp_data <= result_bytes[31:0];
+    end else begin
       case (next_beat)
         2'd1: rsp_data <= held_bytes_high;
         2'd2: rsp_data <= held_packets[31:0];
         default: rsp_data <= {14'd0, held_uncorr, held_corr, held_packets[47:32]};
       endcase
-    end else begin
-      rsp_valid <= 1'b0;
     end
   end
 

@@ -150,6 +150,7 @@ module acct_partition
     ) u_sched (
       .clk             (clk),
       .reset_n         (reset_n),
+      .scan_en         (scan_en),
       .cmd_valid       (cmd_valid_q),
       .cmd_clear       (cmd_clear_q),
       .cmd_bank        (cmd_bank_q),
