@@ -225,7 +225,7 @@ module acct_bank_rmw
     .check (recomputed_check)
   );
 
-  // The history shifts at the end of this cycle, so the operation now merging and the two
+  // The history moves at the end of this cycle, so the operation now merging and the two
   // newest history entries are the three that the history will hold in cycle 3.
   assign history_hit[1] = op_valid[4] && (merge_addr == check_addr);
   assign history_hit[2] = history_valid[1] && (newest_addr == check_addr);
