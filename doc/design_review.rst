@@ -8,8 +8,9 @@ was then fixed. A second review of the fixed plan followed, and the architecture
 made during the work (the forwarding loop over two cycles, the south pins in
 the channels, the partition reset registered in the relay stage) were
 reviewed the same way, and so was each later change of the product (the
-corrected-error limit of release 1.2 and the 1.2 GHz speed grade of release
-2.0). The table keeps the findings, their
+corrected-error limit of release 1.2, the 1.2 GHz speed grade of release
+2.0, first-failure capture in release 2.1 and the power recovery of release
+3.0). The table keeps the findings, their
 severity, the fix, and the test or run that covers each. Runs are named by
 their bench plusargs (for example ``test=ecc``).
 
@@ -466,3 +467,98 @@ floorplan. Both plans were reviewed in the same way before any work.
        own check, and used spares count as logic.
      - the spare inventory, floorplan check and added-cell report on the
        ECO'd top, each seen to fail once on a bad input
+
+Review of power recovery
+------------------------
+
+Release 3.0 is a new implementation of both levels with the function of
+release 2.1, which draws less power at idle, at a quarter of line rate and
+at full load (Specification, sections Clock tree and Power and IR drop). It
+gates each SRAM's clock by its bank's chip enable, keeps the forwarding
+history in a ring of gated slots and gates more register groups. The plan of
+that change was reviewed in the same way before any work. The reviewer also
+doubted that the full-load target can be reached, since the SRAMs are busy in
+almost every slot of the traffic window, but could not show a failing case.
+The run record Release 3.0 gives the measured figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - The init sweep writes one word a cycle, with no read slot and no
+       write-back. An SRAM gate enabled by read-slot issues and write-backs
+       would clock none of the sweep's writes, or every other one, so words
+       would survive a core reset, and power-up garbage would raise
+       uncorrectable errors and ``irq``.
+     - serious
+     - The gate's enable is the bank's registered ``ram_ce``, which covers
+       issues, write-backs and every write of the sweep, and is valid in the
+       cycle that the SRAM samples.
+     - ``test=reset_core`` and ``test=reset_sweep`` from random starts, on
+       the RTL (sign-off ``bench``) and on the synthesized and final
+       netlists (sign-off ``gatesim``)
+   * - P2
+     - The SRAM model served the testbench's backdoor loads on its clock
+       pin's falling edge, and the testbench loads only while every bank is
+       idle, when a gated SRAM has no edge. The loads of ``test=wrap`` and
+       the flipped words of two more runs would never be taken.
+     - serious
+     - The model and its backdoor package take a load as soon as it is
+       posted, and nothing else in them changes. The testbench stays as it
+       is.
+     - the testbench's 12 runs on the RTL, on both netlists and as the
+       mutant baseline, with the changed model
+   * - P3
+     - The top charges a hardened partition the power of its own sign-off
+       run, which is the full load. The top's idle and quarter figures would
+       then count each partition at full load, whatever the partitions do,
+       in release 2.1 and release 3.0 alike.
+     - serious
+     - Each load is measured at both levels, and the top's run for a load
+       charges each partition the partition's figure at that load by
+       ``power.macro_mw``, with the reason, for the baseline as well.
+     - the table by level and load for releases 2.1 and 3.0, with what each
+       run charged (run records Power baseline of release 2.1 and Release
+       3.0)
+   * - P4
+     - A history gated by the merging operation's valid stands still on an
+       empty slot. Operation A updates counter X, the next read slot of the
+       bank is empty, and B reads X four cycles after A. B's select was
+       worked out for a history that moves at the empty slot, so it takes
+       the entry before A, and A's update is lost, or another counter's
+       count is written back. In the ring the same rule fails with two
+       empty slots between.
+     - serious
+     - The history moves at a merge slot in which an operation is merging or
+       any entry is valid.
+     - the power bench's ``test=history_gap`` on the RTL and on the final
+       netlist, seen to fail on a ring that moves only with an operation
+       merging; the testbench's ``test=hazard``
+   * - P5
+     - An ICG in series delays the SRAM's clock, and each SRAM input pin
+       then needs about one more hold buffer. Left to the tree builder, which
+       once brought the bare SRAM pins late at FF, the gates would cost
+       enough buffers to take the partition's utilization past 54%.
+     - minor
+     - The gate stands where the macro's clock buffer stood, off the net
+       while the tree is built, and is then fed three levels above the
+       nearest register leaf, one more than the buffer, because the gate is
+       slower.
+     - hold buffers by class against release 2.1 (2,030 in the partition
+       against 3,304) and the partition's utilization (53.3%), in the run
+       record Release 3.0
+   * - P6
+     - The 1 mW of each register file is the IR rule's charge and not the
+       Liberty's. It adds a constant 5 mW to every load, a large share of
+       an idle budget.
+     - minor
+     - The idle and quarter figures are also given without that charge, and
+       each run says what it charged.
+     - the idle and quarter figures without the register files' charge
+       (run records Power baseline of release 2.1 and Release 3.0)

@@ -172,7 +172,7 @@ revision: ``0x4143_0100`` up to release 2.0.1 and ``0x4143_0101`` from release
 2.1. ``ECC_LAST_FAIL`` holds the first uncorrectable detection since
 ``ECC_UNCORR_COUNT`` was last cleared, where release 2.0.1 and earlier hold
 the last one (section First failure). Software tells the two apart by
-``ID[7:0]``.
+``ID[7:0]``. Release 3.0 keeps the map and the ``ID`` value of release 2.1.
 
 Counter commands
 ~~~~~~~~~~~~~~~~
@@ -323,6 +323,8 @@ Order where requests meet
 case                                             outcome
 ================================================ ===========================================
 same counter updated by consecutive descriptors  every update is counted (forwarding)
+same counter updated with one or two empty read  both updates are counted (section Clock
+slots of its bank between the two                gating and scan)
 read-and-clear against descriptors in flight     order free, none lost or counted twice
 read-and-clear against a queued update           updates already in the bank queue are
                                                  counted after the clear
@@ -389,6 +391,31 @@ reset                       effect
                             take effect.
 both                        everything above; the unit starts as after power-up
 =========================== ================================================================
+
+Clock gating and scan
+---------------------
+
+From release 3.0 a bank's SRAM is clocked only in the cycles in which it
+takes a read or a write, so the SRAM of an idle bank is not clocked at all,
+and register groups that hold their value are not clocked either. None of
+this is visible at the ports. The function, the register map and every
+latency are those of release 2.1, and only the power changes.
+
+Each bank starts at most one operation every two cycles, in its read slots.
+Its forwarding history, which holds the new counts of its last three read
+slots, moves on each of those slots while it holds an operation, also on a
+slot that starts none. Two updates of one counter that the bank starts 4 or 6
+cycles apart, with one or two empty read slots between them, are therefore
+both counted, as at every other spacing. The second takes the first one's new
+count from the history, and a flip injected into the first one's write stays
+hidden (section ECC errors and injection).
+
+``scan_en`` is the test enable of every clock gate, the SRAMs' included. In
+scan shift every SRAM is clocked in every cycle and takes whatever access the
+chains have shifted into its request registers, so it can write any word.
+The counters are therefore not kept through a scan test. After the test both
+resets are applied as after power-up, and the core reset's init sweep zeroes
+every counter before ``desc_ready`` rises.
 
 Partition ports
 ---------------

@@ -11,8 +11,12 @@ single-port 256x128 SRAMs, four in each of four identical hardened partitions
 distributor and the AXI4-Lite control port.
 
 The block is built on ASAP7 with the approved cell list and runs at 1.2 GHz
-(833 ps) at the SS corner. This is release 2.0. Release 1.2 is the same
-function at 1.1 GHz (909 ps), built at its own commit. The block has about
+(833 ps) at the SS corner. This is release 3.0, a new implementation of both
+levels from synthesis to GDS. It keeps the function of release 2.1, its
+register map and its ``ID`` value (``0x4143_0101``), and it closes at the same
+833 ps, but it draws less power at idle, at a quarter of line rate and at full
+load (section Power and IR drop). Release 2.1, and release 1.2 at 1.1 GHz
+(909 ps), are built at their own commits. The block has about
 120,000 placed instances and 21 SRAM macros. What software and the
 neighboring logic see at the ports and in the registers is fixed in the
 Interface document. The counter word, its ECC code
@@ -213,6 +217,12 @@ cycle step
 7     write slot, the word is written at the end of the cycle
 ===== ================================================================
 
+The new state from the add of cycle 4 is written into the forwarding history
+(section Forwarding and ECC), and cycles 5 and 6 encode and write back the
+history's newest entry. The SRAM is clocked only at the edges where it takes
+an access (section Clock tree), and the output register takes the SRAM's
+output only in the cycle after a read.
+
 The stage boundaries are the RTL's to tune. The read-to-write distance of 7
 cycles and the slot parity are fixed, because the forwarding below depends on
 them.
@@ -249,14 +259,42 @@ take its forwarded count and write a clean word over it.
 The forwarding loop runs from the newest in-flight state through a mux and
 the add back into that state. The plan closed it in one cycle (hit select
 register, two-level mux, 64-bit add, result register). Because operations on
-a bank start only every other cycle, and the in-flight states do not shift
-between cycles 3 and 4, we give it two: the mux (own corrected word against
+a bank start only every other cycle, and the history does not move between
+cycles 3 and 4, we give it two: the mux (own corrected word against
 the three in-flight states, by a hit select registered in cycle 2) ends in a
 register at cycle 3, and the 64-bit byte add and the 48-bit packet add beside
 it fill cycle 4 alone. The newest state an operation can need is that of the
 operation two cycles ahead, which leaves its add at the end of cycle 2 of the
 younger one and is in place before the mux. A saturating
 add would lengthen the add stage, which is why the counters wrap.
+
+The in-flight states are kept in a history of the last three merge slots
+(the slots in which an operation of the bank is in cycle 4). From release 3.0
+the history is a ring of three slots (generate block ``g_slot``), each behind
+a clock gate of its own (``g_slot[k].u_history_gate``), with a one-hot pointer
+to the newest entry. A move writes the new state into the slot after the
+newest, which holds the oldest entry, and turns the pointer to it, so one slot
+takes a clock edge where release 2.1 clocked all three. The valid bits are
+still kept by age, newest first, and shift at every merge slot. The
+write-back and the encoder read the newest slot through a three-way AND-OR by
+the pointer.
+
+The history moves at a merge slot in which an operation is merging or any
+entry is valid. Only an empty history stands still. The hit select
+(``next_select``) is worked out by age in cycle 2, for the history as it
+will stand after the next move, and it counts on that move even when the merge
+slot is empty. For example, operation A updates counter X, the next two read
+slots of its bank are empty, and B reads X six cycles after A. In B's cycle 2
+the valid bits put A one place older than the newest entry. Had the pointer
+stood still at the empty merge slot between, that place would hold the entry
+before A, B would miss A and start from the stale SRAM word, and A's update
+would be lost (Design review, finding P4).
+
+The select is registered as a one-hot over the physical slots. A hit on the
+merging operation selects the slot after the newest, where the move will put
+it, and a hit on the newest or the older entry selects the slot where that
+entry already stands. The forwarding mux, the add and every latency are those
+of release 2.1.
 
 Throughput
 ----------
@@ -535,8 +573,8 @@ area of the L                       97,800 um2     94,011 um2
 
 The sign-off command reports a level's die area as its bounding box, so the
 top's ``die_area_um2`` is the box's 117,555 um2 and not the 94,011 um2 of the L
-itself. The routed partition came to 53.2% utilization. The run record RTL
-freeze gives the cell counts behind these figures.
+itself. The run record RTL freeze gives the cell counts behind these
+figures.
 
 Floorplan
 ---------
@@ -608,6 +646,15 @@ All partition pins are on the north edge, facing the channel. The lane
 inputs, the clock pin and the scan pins are at its middle. At ``W`` = 8 a
 partition has 185 pins besides its supplies, on its 101.088 um edge.
 
+The partition's die is that of the frozen extract of release 1.2, 101.088 x
+183.600 um. The floorplan takes it from the extract and prints the width that
+the synthesized area would give at 54% beside it, because from release 3.0
+the history ring's muxes and gates make that width one placement step wider
+than the frozen one, which would move the top's pins. At the frozen size the
+area estimate, with the 200 um2 of hold buffers of section Sizes, comes to
+54.4%. The routed partition of release 3.0 stands at 53.3%, against 53.2% in
+release 2.1.
+
 Routing layers
 ~~~~~~~~~~~~~~
 
@@ -621,28 +668,68 @@ Clock tree
 ----------
 
 At each level all registers and SRAMs of the core domain hang on one
-balanced tree. The SRAM clock pins join the register tree and have no separate
-macro tree. At the top, each partition's clock pin is driven early by that
-partition's insertion delay, so that its registers line up with the top's.
-``ctl_clk`` gets a short tree matched in insertion to the top's ``clk`` tree,
-which keeps the 2:1 paths close to the relation at the pins.
+balanced tree. The SRAMs' clock gates join the register tree, and there is
+no separate macro tree. At the top, each partition's clock pin is driven
+early by that partition's insertion delay, so that its registers line up
+with the top's. ``ctl_clk`` gets a short tree matched in insertion to the
+top's ``clk`` tree, which keeps the 2:1 paths close to the relation at the
+pins.
 
 Clock gates sit on the pipeline stage registers, the queue entries, the
-compactor stages and the FIFO ports, always through the clock gate wrapper,
-with their test enable tied to ``scan_en``. The SRAM clocks are not gated,
-because the banks run a slot every cycle.
+compactor stages and the FIFO ports, always through the clock gate wrapper
+``acct_clock_gate``, with their test enable tied to ``scan_en``.
+
+Each bank's SRAM is clocked through a gate of its own (``u_ram/u_gate``, in
+``acct_counter_ram``). Its enable is the bank's registered chip enable
+``ram_ce``, which is set for every issue, every write-back and every write of
+the init sweep, and is valid in exactly the cycle that the SRAM samples. The
+gate's latch holds it through the high phase of the clock. The enable is
+that register and no new decision path, since a late or glitching enable
+would lose or add an access. A slot without an access gets no edge and
+leaves the SRAM's output and contents as they were.
+
+Release 3.0 adds the gates below, on register groups that held their value
+through most cycles of the traffic window in release 2.1. A gate's enable is
+its group's load condition, and where the group has a reset, the enable also
+opens the gate during reset, so that the synchronous reset still reaches the
+flops. Each has ``scan_en`` as its test enable.
+
+=========================================== ====================================== ==========================================
+group                                       gate                                   enable
+=========================================== ====================================== ==========================================
+response beat data, each partition          ``u_response/u_beat_gate``             reset, a result captured, or beats left
+init sweep registers, each bank scheduler   ``u_sched/u_sweep_gate``               reset, or the sweep running
+command register, each bank scheduler       ``u_sched/u_command_gate``             a command loaded
+forwarding history, each slot of each bank  ``u_rmw/g_slot[k].u_history_gate``     a move into that slot
+result beats of the core                    ``u_core_ctl/u_result_gate``           reset, or a beat taken
+corrected and uncorrectable counts          ``u_core_ctl/u_corr_count_gate``,      reset, an event or a clear
+                                            ``u_core_ctl/u_uncorr_count_gate``
+failing-address input                       ``u_core_ctl/u_fail_in_gate``          reset, or any uncorrectable event
+response-beat input                         ``u_core_ctl/u_response_in_gate``      reset, or any response valid
+result copy of the control port             ``u_ctl_port/u_result_gate``           control reset, a command started or a
+(``ctl_clk``)                                                                      result loaded
+=========================================== ====================================== ==========================================
 
 A few clock pins are moved to chosen branches once the tree stands, where
 the builder's balance costs hold buffers or cycle time:
 
-- Each SRAM clock pin gets a buffer of its own, fed two levels above the
-  nearest register leaf, so the SRAMs are clocked a little ahead of the
-  registers that drive their inputs. The buffer stands on the first M5 strap
-  at least a micron from the pin, because it carries the SRAM's clock current
-  every cycle and drew the partition's deepest IR drop at the end of a row.
+- Each SRAM gate stands where the macro's clock buffer stood in release 2.1.
+  Its clock pin is taken off the net while the tree is built, because the
+  builder would hang the gates on a tree of their own, far from their
+  registers. It is then fed from the branch three levels above the register
+  leaf nearest the SRAM's clock pin and sized to ``ICGx4`` (LVT). The gate is
+  slower than the buffer, which was fed two levels up, and the third level
+  keeps the SRAM's edge ahead of the registers that drive its inputs. In
+  release 3.0 the partition needs 2,030 hold buffers against 3,304 after the
+  tree in release 2.1. The gate stands on the first M5 strap at least a
+  micron inward of the pin, because it carries the SRAM's clock current in
+  every busy cycle, and a cell at the end of a row beside the SRAM drew the
+  partition's deepest IR drop.
 - In each bank the merge gate (forwarding mux and add) is fed from the net of
-  the history gate that captures the loop, so both ends of the forwarding
-  loop are clocked from one branch.
+  the first history slot's gate (``g_slot[0].u_history_gate``), as it was
+  fed from the one history gate of release 2.1, so that the loop's merge
+  register and the first slot are clocked from one branch. The other two
+  slot gates stay where the tree builder put them.
 - At the top the descriptor input registers' gate is fed one buffer higher
   than the tree placed it. This clocks the input registers about 20 ps ahead
   of the mean, within the sign-off's 5% of the period for port registers,
@@ -704,6 +791,14 @@ sign-off and of the flat check still pass the clock through the kit's gate,
 so every flop behind a gate is timed in ``shift`` too (run record Shift
 timing behind the clock gates).
 
+Every clock gate takes ``scan_en`` as its test enable, the SRAM gates and the
+gates added in release 3.0 included. In shift each SRAM is therefore clocked
+in every cycle, with the chip enable, write enable, address and data that
+the chains have shifted into its request registers, as in release 2.1, whose
+SRAM clocks were not gated. A shift can write any word, so the counters are
+not kept through a scan test, and the core reset that follows it clears them
+with its init sweep.
+
 Spare cells
 -----------
 
@@ -741,14 +836,30 @@ changes) list the islands and say how a change uses them.
 Power and IR drop
 -----------------
 
-Each 256x128 SRAM is taken at 3 mW, active every cycle. Its Liberty charges
-1.345 pJ on each clock edge plus 0.13 mW of leakage, which at 1.2 GHz is
-2 x 1.345 pJ x 1.2 GHz + 0.13 mW = 3.36 mW. That is already more than the
-3 mW we assume, so nothing is added, and its clock is not gated. Against
-release 1.2 the higher frequency alone raises the partition's drop on ``VDD``
-from 0.38% to about 0.41% (estimate), inside its 0.5%. Each 64x64 FIFO macro
-is charged 1 mW on top of its Liberty, because its gated and bypassed ports
-draw little in the workload.
+The 256x128 SRAM's Liberty charges 1.345 pJ on every clock edge, whether or
+not the chip enable is set, plus 0.13 mW of leakage. Clocked in every cycle at
+1.2 GHz it draws 2 x 1.345 pJ x 1.2 GHz + 0.13 mW = 3.36 mW. Release 2.1
+clocked all 16 SRAMs in every cycle, so the block's power hardly fell with
+its load. From release 3.0 an SRAM is clocked only at the edges where it
+takes an access (section Clock tree), and its power follows the busy slots
+of its bank.
+
+For IR analysis each 256x128 SRAM is taken at 3 mW and each 64x64 register
+file at 1 mW, active every cycle. Each 64x64 FIFO macro is charged 1 mW on
+top of its Liberty, because its gated and bypassed ports draw little. The
+256x128 reaches 3 mW on its Liberty alone only when it is clocked in nearly
+every cycle. The sign-off's own power run, which the IR check takes, is
+therefore the traffic window of the throughput workload at both levels
+(``FIGURE workload_start_ns`` to ``workload_end_ns`` of ``+test=workload``),
+in which every bank is busy in almost every slot. A check of our own
+(``scripts/check_macro_power.py``, Test plan, section Macro power check)
+reads each macro's power in the sign-off's instance list, adds what the
+configuration charges by ``power.macro_mw``, and fails for an SRAM below
+3 mW or a register file below 1 mW. Any shortfall of the SRAMs in that window
+is charged by ``power.macro_mw`` in the level's configuration, with the
+reason. Against release 1.2 the higher frequency alone raised the
+partition's drop on ``VDD`` from 0.38% to about 0.41% (estimate), inside its
+0.5%.
 
 The static IR limit is 3% on VDD and on VSS, shared between the levels
 because their drops add. The top gets 2.5% (from the bump sources to the
@@ -767,3 +878,46 @@ sign-off workload, SRAMs included, drawn at its M6 supply pins. The sign-off
 command charges a hardened block the power of its own run by default, and the
 top's run must fail if that load is absent. Without it the mesh would be judged
 on the FIFO macros and the top's 16,000 instances alone.
+
+Power at three loads
+~~~~~~~~~~~~~~~~~~~~
+
+The chip's power plan budgets the unit at three loads. Each target is the
+block's power against that of release 2.1 at the same load.
+
+======== ====================================================== ======================= ======================
+load     workload                                               run                     block power against
+                                                                                        release 2.1
+======== ====================================================== ======================= ======================
+idle     clocks running, both resets released and the init      power bench,            at most 25%
+         sweep done, no descriptor and no control access, for   ``+test=idle``
+         a window of at least 2 us
+quarter  one descriptor of ``W`` set bits every fourth cycle,   power bench,            at most 50%
+         the bits spread evenly over the 16 banks, no control   ``+test=quarter``
+         access
+full     the throughput workload, in its traffic window         testbench,              at most 95%, and never
+                                                                ``+test=workload``      above 100%
+======== ====================================================== ======================= ======================
+
+Every figure is the sign-off command's power check at TT and 833 ps on the
+final netlist with extracted parasitics, with the same power settings at
+both levels and the register files' 1 mW charge included. Release 2.1's
+layouts are measured with the same benches, windows and settings. The SRAM
+and register-file views are typical only, so the power figures are
+estimates.
+
+Each level has a configuration for each load
+(``signoff/power/LEVEL_LOAD.toml``), run with ``--only power``. The idle
+and quarter loads come from the power bench (``tb/acct_power_tb.sv``, with
+the design files ``designs/ambleside_acct_power.json`` and
+``designs/acct_partition_power.json``), which drives the top through its
+ports (Test plan, section Power bench). The partition is measured through
+the level above, on ``u_part0``, as in its sign-off bench. The sign-off
+command would charge each hardened partition the power of its own run, which
+is the full load, so the top's run for a load charges each partition the
+partition's figure at that load by ``power.macro_mw``, with the reason. The
+block's figure at a load is that run of the top. The idle and quarter
+figures are also given without the register files' charge, which belongs to
+the IR rule and not to the Liberty.
+The run records Power baseline of release 2.1 and Release 3.0 give the
+figures.

@@ -72,7 +72,7 @@ The review findings are numbered as in the Design review document.
        is swept across a burst of updates to its counter, from 12 cycles
        before the command to 48 after, and updates follow right behind a
        read-and-clear.
-     - 14, A1
+     - 14, A1, P4
    * - ``+test=ecc``
      - Single flips in byte, packet, reserved and check bits of idle
        counters, found by a command or by an update. Double flips that are
@@ -127,7 +127,7 @@ The review findings are numbered as in the Design review document.
        which ``CMD_STATUS`` and ``RESULT`` must read zero. Every one of these
        commands follows a read that leaves a count in ``RESULT``. Last come
        both resets with ``scan_mode`` high, with accesses while it stays high.
-     - 3, 13, R4
+     - 3, 13, R4, P1
    * - ``+test=reset_ctl``
      - ``ctl_rst_n`` alone at its minimum length in mid-traffic, with a read
        and a write held through it and taken right after. The control
@@ -148,7 +148,7 @@ The review findings are numbered as in the Design review document.
        control reset cuts a counter of bank 0 in partition 0 while address 0
        of that bank, where the cleared ``CMD`` register points, holds a count.
        That count is read exactly after every cut and must not have changed.
-     - 3
+     - 3, P1
    * - ``+test=wrap``
      - Counter words near their wrap are loaded through the SRAM backdoor
        (below) into all 16 banks. Plain updates carry the byte counts from
@@ -161,7 +161,7 @@ The review findings are numbered as in the Design review document.
        byte bits 40 to 63 and packet bits 40 to 47 are corrected by a read,
        a read-and-clear or an update at the wrap, with the corrected status
        and ``ECC_CORR_COUNT`` checked.
-     - A1
+     - A1, P2
 
 The reset runs also start from a random state of every register and memory
 (``+verilator+rand+reset+2`` with a seed of their own), and every port check
@@ -180,10 +180,15 @@ digit after ``u_part`` and the index after ``g_bank[``). A fixed path in the
 testbench would not hold in every simulation, because the RTL has
 ``u_part0.g_bank[0].u_ram.u_macro``, the top's netlist keeps the partitions
 as ``u_u_part0``, and the partition's netlist names the macro
-``u_g_bank[0].u_ram.u_macro``. A model writes its loads on the falling edge
-of ``clk``, between the edges at which the bank uses the SRAM, and is
-otherwise unchanged. The package is compiled ahead of the models in the
-bench of both designs and in the scan shift and four-state simulations.
+``u_g_bank[0].u_ram.u_macro``. From release 3.0 a model takes its loads as
+soon as the testbench posts them. The package counts the loads posted
+(``posted``), and each model waits on that count. Release 2.1's models took
+them on the falling edge of their clock pin, but a gated SRAM has no clock
+edge while its bank is idle, which is exactly when the testbench loads
+(Design review, finding P2). Nothing else in the model or the package
+changed, and the testbench is unchanged. The package is compiled ahead of
+the models in the bench of both designs, in the power bench and in the scan
+shift and four-state simulations.
 
 The testbench encodes each word with its own Hsiao functions (checked against
 the vectors first), places it by the address map of the Interface document
@@ -373,6 +378,103 @@ and ``first_fail`` fails as the table shows, at every offset that the clear
 drops in both phases. The other eight runs pass. A run stops after 40
 errors, so these counts were taken with ``+max_errors=100000``.
 
+Power bench
+-----------
+
+The idle and quarter loads of the specification (section Power at three
+loads) are runs of a bench of their own, ``tb/acct_power_tb.sv``, because
+the testbench above is locked. It drives the top through its ports and
+looks at nothing inside the design. Injections are armed through the
+registers, and counters are read back with commands. Its design files run
+it at the top (``designs/ambleside_acct_power.json``) and, for the
+partition, through ``u_part0`` (``designs/acct_partition_power.json``).
+
+Each run holds both resets for 16 cycles, waits for ``desc_ready``, checks
+that ``STATUS`` reads the init sweep done and that ``CONFIG`` gives the
+package's ``W``, and prints ``FIGURE compactor_width``. It ends with ``FIGURE
+cycles`` and ``BENCH PASS`` or ``BENCH FAIL``, stops after 20 errors and has
+a watchdog of 30,000 cycles. The idle and quarter runs each open a window
+at a ``ctl_clk`` sampling point for 3,000 core cycles (2.5 us at 833 ps), so
+that it holds whole control cycles. Its start and end are printed as FIGURE
+lines, which the power configurations take as the window, and an AXI
+request or response inside it is an error.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 34 16
+
+   * - run
+     - what it drives
+     - what it checks and prints
+     - findings
+   * - ``+test=idle``
+     - Five descriptors of three set bits over all partitions, the last one
+       twice, drained and read back. Then a window with no descriptor and no
+       AXI transfer.
+     - No descriptor offered or taken in the window, and every touched
+       counter read again after it. ``idle_start_ns``, ``idle_end_ns``,
+       ``idle_updates_per_cycle``.
+     - P3, P6
+   * - ``+test=quarter``
+     - One descriptor of ``W`` set bits every fourth cycle, each due at an
+       exact edge, from 24 descriptors before the window to 16 after it.
+       Descriptor ``k`` takes banks ``kW`` to ``kW+W-1`` modulo 16, so two
+       consecutive ones touch ``2W`` banks and every bank takes ``W``
+       updates in 16 descriptors. Each bank uses four counters (two sets by
+       two rows), never the same one twice in a row, with random lengths.
+     - Every descriptor taken at its due edge, the window at its planned
+       edge, and ``W/4`` updates a cycle in the window within 1% (2 at
+       ``W`` = 8). Every touched counter read back. ``quarter_start_ns``,
+       ``quarter_end_ns``, ``quarter_updates_per_cycle``.
+     - P3, P6
+   * - ``+test=history_gap``
+     - 44 pairs of updates, each pair on a counter of its own, taken 1 to
+       11 edges apart from both edge parities, so their reads lie 2 to 12
+       cycles apart in either slot phase, with one and two empty read slots
+       of the bank between them among the cases. Half the pairs run alone,
+       and in the other half the other banks take updates of their own
+       counters around and between the two. A single-bit flip is armed for
+       the first update of each pair.
+     - Each pair's counter and the background counters read back. The flip
+       must stay hidden (no corrected word) up to 6 edges apart and be
+       corrected exactly once from 8 edges on, so a history that keeps a
+       state past its window fails too. ``history_gap_pairs``.
+     - P4
+
+A run therefore fails if the load is off its definition (a descriptor late,
+refused or inside the idle window, an AXI transfer inside a window, the
+quarter rate outside its band) or if a read-back is wrong. All three runs
+pass on the RTL of both levels. The design files hold all three, so the
+sign-off's ``gatesim`` check of a power configuration runs them on the
+synthesized and final netlists, and their results there are measured in the
+run record Release 3.0.
+
+Two negative checks were seen to fail. ``+test=history_gap`` fails on a
+copy of the RTL whose history slots move only with an operation merging.
+There the pair whose second update reads its counter with two empty read
+slots between comes back one update short (finding P4). ``+test=quarter``
+fails on its rate check when a copy of the bench offers a descriptor every
+third cycle.
+
+Macro power check
+-----------------
+
+``scripts/check_macro_power.py`` holds a power run to the IR rule of the
+specification (section Power and IR drop). It reads the run's instance list
+(``power/instances.tsv``), adds what the configuration and the files it
+includes charge each macro type by ``power.macro_mw``, and fails for every
+256x128 SRAM below 3 mW and every 64x64 register file below 1 mW. It also
+fails when the list holds no such macro, or when the list or the
+configuration cannot be read. ``make macro-power-check`` runs it on the
+sign-off runs of both levels. At the top the SRAMs stand inside the
+hardened partitions, so the top's list gives the five register files, and
+the partition's run covers the SRAMs.
+
+Its self-test, ``make macro-power-selftest``, gives the check
+``tests/cases/macro_power_low.tsv``, which holds one SRAM above 3 mW and one
+below it. The self-test passes only if the check fails and names the second
+SRAM as the cause, and the check was seen to fail there.
+
 What is not covered
 -------------------
 
@@ -382,7 +484,23 @@ through it.
 Counter wrap and the byte count bits from about bit 40 up are reached only in
 ``+test=wrap``, from words loaded through the backdoor, and never by traffic
 alone. Scan shift lies outside this testbench and has its own netlist
-simulation.
+simulation. No run sends traffic after a scan test. The counters are then as
+unknown as at power-up, which the reset runs from a random start cover.
+
+The power bench leaves out the following:
+
+- No window holds a counter command, an injection or an ECC event, so the
+  power of control traffic is measured at no load.
+- The quarter load is one pattern, the even spread over the 16 banks.
+  Random spreads and bursts at the same mean rate are not measured.
+- The partition's figure at each load is that of ``u_part0``, and the top
+  charges it to all four partitions. The idle load has no traffic, and the
+  quarter load spreads its traffic evenly over the partitions, so the four
+  carry the same load.
+- The bench takes no reset after power-up and starts from no random state.
+  The resets stay with the testbench above.
+- ``+test=history_gap`` sends updates only. Reads and read-and-clears among
+  updates of one counter are left to ``+test=hazard``.
 
 Mutants that survive
 --------------------
