@@ -345,14 +345,14 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 # ---------------------------------------------------------------- continuous integration
 
 # The sign-off command's checks that need only the sources (coverage since the
-# RTL freeze), the model's own tests, the partition's flow through placement
-# with the equivalence proof of its stitched netlist, the early sign-off of
-# both levels, and the floorplan check on the legalized placement. Each own
-# check is also shown to fail on a bad input.
+# RTL freeze), the power bench on RTL, the model's own tests, the partition's
+# flow through placement with the equivalence proof of its stitched netlist,
+# the early sign-off of both levels, and the floorplan check on the legalized
+# placement. Each own check is also shown to fail on a bad input.
 CI := $(BUILD)/ci
 
-.PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan
-ci: ci-signoff ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
+.PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan ci-power
+ci: ci-signoff ci-power ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
 	@echo "ci: all checks passed"
 
 # The goals check is left to make signoff, because the die area goal needs a
@@ -364,6 +364,12 @@ ci-signoff:
 
 ci-model:
 	cd model && $(PYTHON) -m pytest -q -p no:cacheprovider
+
+# The power bench's runs on RTL, through the partition's configuration,
+# whose bench holds the whole top
+ci-power:
+	mkdir -p $(CI)
+	signoff run signoff/power/acct_partition_idle.toml --only design,bench --out $(CI)/power_bench
 
 ci-flow: $(BUILD)/acct_partition/place.odb
 
@@ -386,13 +392,20 @@ ci-floorplan: $(BUILD)/acct_partition/place.odb
 include scripts/checks.mk
 
 
+# ---------------------------------------------------------------- power by load
+
+include scripts/power.mk
+
+
 # ---------------------------------------------------------------- sign-off
 
 # Both levels to GDS, the sign-off command on each (partition first, since the
 # top reads its verdict), the equivalence proofs of both synthesized netlists,
-# the audit of the final netlists, the project's own checks on the routed
-# layouts and the self-test of the checks that tell spare cells apart. Every
-# step runs; the target fails at the end if any of them failed.
+# the power of both levels at the three loads, the macros' power in the
+# sign-off runs against the IR rule, the power bench on the partition's
+# netlists, the audit of the final netlists, the project's own checks on the
+# routed layouts and the self-test of the checks that tell spare cells apart.
+# Every step runs; the target fails at the end if any of them failed.
 SIGNOFF_CORES := 6
 SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
@@ -402,7 +415,7 @@ SIGNED_TOP := $(BUILD)/ambleside_acct/final
 signoff: layout
 	@rm -f $(SIGNOFF_LOG)
 	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition \
-	  equiv-ambleside_acct; do \
+	  equiv-ambleside_acct power macro-power-check macro-power-selftest power-gatesim; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
 	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)

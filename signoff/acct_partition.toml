@@ -6,6 +6,14 @@ synth = "build/acct_partition/synth/netlist.v"
 def = "build/acct_partition/final.def"
 gds = "build/acct_partition/final.gds"
 
+# The power, which the IR check also takes, is that of the throughput
+# workload's traffic window. The SRAM clocks are gated, so only there is every
+# bank busy in every slot, as the specification's IR rule assumes.
+[power]
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
 # Release 2.0 keeps the ports, pins, pin order and outline of release 1.2,
 # so that the top's placement and routing to it stay valid.
 # The start is release 1.2's floorplan view (outline, pins and the macros as
