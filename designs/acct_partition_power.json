@@ -50,7 +50,9 @@
     "plusargs": [
       "+test=idle",
       "+test=quarter",
-      "+test=history_gap"
+      "+test=history_gap",
+      "+test=bad_forward",
+      "+test=fail_index"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,4 @@
-// Power workloads of ambleside_acct: idle, quarter load and the forwarding history
+// Power workloads of ambleside_acct, and tests of the forwarding history and of uncorrectable words
 module acct_power_tb;
 
   timeunit 1ns;
@@ -17,7 +17,10 @@ module acct_power_tb;
   // registers
   localparam logic [11:0] CONFIG_ADDR = 12'h004;
   localparam logic [11:0] STATUS_ADDR = 12'h008;
+  localparam logic [11:0] IRQ_STATUS_ADDR = 12'h024;
   localparam logic [11:0] ECC_CORR_COUNT_ADDR = 12'h030;
+  localparam logic [11:0] ECC_UNCORR_COUNT_ADDR = 12'h034;
+  localparam logic [11:0] ECC_LAST_FAIL_ADDR = 12'h038;
   localparam logic [11:0] INJ_TARGET_ADDR = 12'h040;
   localparam logic [11:0] INJ_BITS_ADDR = 12'h044;
   localparam logic [11:0] INJ_CTRL_ADDR = 12'h048;
@@ -26,6 +29,7 @@ module acct_power_tb;
   localparam logic [11:0] RESULT_BYTES_LO_ADDR = 12'h060;
   localparam logic [1:0] OKAY = 2'd0;
   localparam logic [4:0] CMD_DONE_CLEAN = 5'b00010;
+  localparam logic [4:0] CMD_DONE_UNCORRECTABLE = 5'b10010;
 
   // clocks
   logic clk;
@@ -191,16 +195,23 @@ module acct_power_tb;
   endtask
 
   // scoreboard
+  // A counter marked bad holds an uncorrectable word, so it keeps its raw
+  // fields through updates. Commands that read such a word count as
+  // detections.
   longint unsigned expect_bytes [COUNTERS];
   longint unsigned expect_packets [COUNTERS];
   bit touched [COUNTERS];
+  bit bad [COUNTERS];
+  int expect_detections;
 
   initial begin
     for (int n = 0; n < COUNTERS; n++) begin
       expect_bytes[n] = 0;
       expect_packets[n] = 0;
       touched[n] = 1'b0;
+      bad[n] = 1'b0;
     end
+    expect_detections = 0;
   end
 
   // window bookkeeping, in rising edges of clk
@@ -268,8 +279,10 @@ module acct_power_tb;
     for (int i = 0; i < 256; i++) begin
       if (item.bits[i]) begin
         n = 256 * int'(item.si) + i;
-        expect_bytes[n] += longint'(item.len);
-        expect_packets[n] += 1;
+        if (!bad[n]) begin
+          expect_bytes[n] += longint'(item.len);
+          expect_packets[n] += 1;
+        end
         touched[n] = 1'b1;
       end
     end
@@ -446,15 +459,18 @@ module acct_power_tb;
     if (resp !== OKAY) fail($sformatf("write to 0x%03h answered %0d", addr, resp));
   endtask
 
-  // counter read command, compared with the scoreboard
-  task automatic check_counter(input int n, input string what);
+  // counter read or read-and-clear command, compared with the scoreboard
+  task automatic check_counter(input int n, input string what, input bit clear = 1'b0);
     logic [31:0] data;
     logic [31:0] status;
+    logic [4:0] expect_status;
     logic [1:0] resp;
     logic [63:0] bytes;
     logic [47:0] packets;
     int polls;
-    axi_write(CMD_ADDR, {20'd0, 12'(n)}, resp);
+    expect_status = bad[n] ? CMD_DONE_UNCORRECTABLE : CMD_DONE_CLEAN;
+    if (bad[n]) expect_detections++;
+    axi_write(CMD_ADDR, {15'd0, clear, 4'd0, 12'(n)}, resp);
     if (resp !== OKAY) begin
       fail($sformatf("%s: CMD write for counter %0d answered %0d", what, n, resp));
       return;
@@ -464,9 +480,13 @@ module acct_power_tb;
       reg_read(CMD_STATUS_ADDR, status);
       polls++;
     end while (status[0] === 1'b1 && polls < POLL_LIMIT);
-    if (status[4:0] !== CMD_DONE_CLEAN) begin
-      fail($sformatf("%s: counter %0d ends with CMD_STATUS 0x%02h", what, n, status[4:0]));
+    if (status[0] !== 1'b0) begin
+      fail($sformatf("%s: command on counter %0d still busy", what, n));
       return;
+    end
+    if (status[4:0] !== expect_status) begin
+      fail($sformatf("%s: counter %0d ends with CMD_STATUS 0x%02h, expected 0x%02h", what, n, status[4:0],
+                     expect_status));
     end
     bytes = 'x;
     packets = 'x;
@@ -485,6 +505,13 @@ module acct_power_tb;
     if (bytes !== expect_bytes[n] || packets !== 48'(expect_packets[n])) begin
       fail($sformatf("%s: counter %0d holds %0d bytes %0d packets, expected %0d bytes %0d packets", what, n,
                      bytes, packets, expect_bytes[n], expect_packets[n]));
+    end
+
+    // a read-and-clear leaves a clean zero, also behind a bad word
+    if (clear) begin
+      expect_bytes[n] = 0;
+      expect_packets[n] = 0;
+      bad[n] = 1'b0;
     end
   endtask
 
@@ -727,6 +754,212 @@ module acct_power_tb;
     $display("FIGURE history_gap_pairs %0d", pairs.size());
   endtask
 
+  // uncorrectable words through the SRAM backdoor
+  // A bad word is the all-zero codeword with one byte bit and one packet bit
+  // flipped, so its raw fields are those two bits. It is written straight
+  // into the SRAM model, and only while every bank is idle.
+  task automatic check_backdoor();
+    int seen [16];
+    int slot;
+    foreach (seen[s]) seen[s] = 0;
+    for (int k = 0; k < fakeram_backdoor_pkg::attached.size(); k++) begin
+      slot = fakeram_backdoor_pkg::attached[k];
+      if (slot >= 0 && slot < 16) seen[slot]++;
+    end
+    foreach (seen[s]) begin
+      if (seen[s] != 1) fail($sformatf("%0d SRAM models serve bank %0d of partition %0d", seen[s], s % 4, s / 4));
+    end
+  endtask
+
+  task automatic load_bad(input int n);
+    logic [11:0] index;
+    logic [127:0] word;
+    index = 12'(n);
+    word = (128'd1 << random_below(64)) | (128'd1 << (64 + random_below(48)));
+    fakeram_backdoor_pkg::load(int'(index[1:0]), int'(index[3:2]), {index[11:8], index[7:4]}, word);
+    expect_bytes[n] = word[63:0];
+    expect_packets[n] = longint'(word[111:64]);
+    bad[n] = 1'b1;
+    touched[n] = 1'b1;
+  endtask
+
+  task automatic wait_loaded(input string what);
+    int count;
+    count = 0;
+    while (fakeram_backdoor_pkg::waiting() > 0 && count < 8) begin
+      step();
+      count++;
+    end
+    if (fakeram_backdoor_pkg::waiting() > 0) begin
+      fail($sformatf("%0d backdoor loads of %s not taken", fakeram_backdoor_pkg::waiting(), what));
+    end
+    steps(2);
+  endtask
+
+  task automatic check_register(input logic [11:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== expected) fail($sformatf("%s: 0x%03h reads 0x%08h, expected 0x%08h", what, addr, data, expected));
+  endtask
+
+  // updates forwarded from a bad word
+  // Each bank has one bad counter and one clean one, in the same set. A
+  // trial updates the bad counter two or three times, one to three read
+  // slots apart, so each later update takes the bad state from the history.
+  // Zero to two updates of the clean counter in the slots just before turn
+  // the history ring by as many places, so that the bad state lands in each
+  // of its three slots. In half the trials the clean counter also fills the
+  // empty slots between the bad updates.
+  int forward_si;
+  int bad_row [16];
+  int clean_row [16];
+
+  // Banks 0 to 7 on even edges and 8 to 15 on odd ones, first to
+  // first+width-1 of each half in one pass.
+  function automatic logic [255:0] half_bits(input int half, input int first, input bit clean);
+    logic [255:0] bits;
+    int bank;
+    bits = '0;
+    for (int j = first; j < 8 && j < first + width; j++) begin
+      bank = 8 * half + j;
+      bits[16 * (clean ? clean_row[bank] : bad_row[bank]) + bank] = 1'b1;
+    end
+    return bits;
+  endfunction
+
+  task automatic test_bad_forward();
+    localparam int PATTERNS = 9;
+    localparam int IDLE_SLOTS = 8;
+    int gaps [PATTERNS][2];
+    int slot_list [$];
+    bit clean_list [$];
+    int slot;
+    int trials;
+    int banks;
+    longint due;
+    logic [31:0] data;
+
+    gaps = '{'{1, 0}, '{2, 0}, '{3, 0}, '{1, 1}, '{2, 2}, '{3, 3}, '{1, 2}, '{2, 3}, '{3, 1}};
+    forward_si = random_below(16);
+    for (int b = 0; b < 16; b++) begin
+      bad_row[b] = random_below(16);
+      clean_row[b] = (bad_row[b] + 1 + random_below(15)) % 16;
+    end
+
+    check_backdoor();
+    check_register(ECC_UNCORR_COUNT_ADDR, 32'd0, "before the first update");
+
+    // The bad words are loaded again for each pattern, so that a word made
+    // clean by one pattern cannot hide a fault from the next.
+    trials = 0;
+    for (int first = 0; first < 8; first += width) begin
+      banks = 2 * ((first + width > 8) ? 8 - first : width);
+      for (int p = 0; p < PATTERNS; p++) begin
+        for (int b = 0; b < 16; b++) load_bad(256 * forward_si + 16 * bad_row[b] + b);
+        wait_loaded("bad counters");
+        ctl_align();
+        due = cycle + 9;
+        for (int turn = 0; turn < 3; turn++) begin
+          for (int fill = 0; fill < 2; fill++) begin
+            slot_list.delete();
+            clean_list.delete();
+            for (int s = 0; s < turn; s++) begin
+              slot_list.push_back(s);
+              clean_list.push_back(1'b1);
+            end
+            slot = turn;
+            slot_list.push_back(slot);
+            clean_list.push_back(1'b0);
+            for (int k = 0; k < 2; k++) begin
+              if (gaps[p][k] == 0) continue;
+              if (fill == 1) begin
+                for (int s = slot + 1; s < slot + gaps[p][k]; s++) begin
+                  slot_list.push_back(s);
+                  clean_list.push_back(1'b1);
+                end
+              end
+              slot += gaps[p][k];
+              slot_list.push_back(slot);
+              clean_list.push_back(1'b0);
+            end
+
+            foreach (slot_list[e]) begin
+              for (int half = 0; half < 2; half++) begin
+                offer(half_bits(half, first, clean_list[e]), forward_si, random_len(), due + 2 * slot_list[e] + half);
+              end
+            end
+            due += 2 * (slot + 1 + IDLE_SLOTS);
+            expect_detections += banks;
+            trials++;
+          end
+        end
+        drain();
+
+        // only the first bad update of each trial reads the SRAM
+        reg_read(ECC_UNCORR_COUNT_ADDR, data);
+        if (data !== 32'(expect_detections)) begin
+          fail($sformatf("gaps %0d,%0d: ECC_UNCORR_COUNT reads %0d, expected %0d", gaps[p][0], gaps[p][1], data,
+                         expect_detections));
+          expect_detections = int'(data);
+        end
+      end
+    end
+
+    reg_read(IRQ_STATUS_ADDR, data);
+    if (data[0] !== 1'b1) fail($sformatf("IRQ_STATUS reads 0x%08h after the detections", data));
+    check_register(ECC_CORR_COUNT_ADDR, 32'd0, "after the trials");
+
+    // read-and-clear of every bad counter, then one update of each
+    for (int b = 0; b < 16; b++) check_counter(256 * forward_si + 16 * bad_row[b] + b, "bad counter", 1'b1);
+    check_register(ECC_UNCORR_COUNT_ADDR, 32'(expect_detections), "after the read-and-clears");
+    for (int half = 0; half < 2; half++) begin
+      for (int first = 0; first < 8; first += width) offer(half_bits(half, first, 1'b0), forward_si, random_len());
+    end
+    drain();
+    check_touched("read after the clears");
+    check_register(ECC_UNCORR_COUNT_ADDR, 32'(expect_detections), "at the end");
+    check_register(ECC_CORR_COUNT_ADDR, 32'd0, "at the end");
+    $display("FIGURE bad_forward_trials %0d", trials);
+  endtask
+
+  // index of the first failure
+  // Each bank gets two bad counters whose SRAM addresses are complements,
+  // so every address bit is seen at both values in every bank. One case at
+  // a time is updated after a count clear, and ECC_LAST_FAIL must name
+  // exactly its BFR-id, which is the counter index plus one.
+  task automatic test_fail_index();
+    int cases [$];
+    int address;
+    int n;
+
+    for (int b = 0; b < 16; b++) begin
+      address = random_below(256);
+      cases.push_back(256 * (address / 16) + 16 * (address % 16) + b);
+      cases.push_back(256 * ((255 - address) / 16) + 16 * ((255 - address) % 16) + b);
+    end
+    check_backdoor();
+    foreach (cases[k]) load_bad(cases[k]);
+    wait_loaded("bad counters");
+    check_register(ECC_LAST_FAIL_ADDR, 32'd0, "after reset");
+
+    foreach (cases[k]) begin
+      n = cases[k];
+      offer(256'd1 << (n % 256), n / 256, random_len());
+      drain(40);
+      check_register(ECC_UNCORR_COUNT_ADDR, 32'd1, $sformatf("counter %0d", n));
+      check_register(ECC_LAST_FAIL_ADDR, {1'b1, 18'd0, 13'(n + 1)}, $sformatf("counter %0d", n));
+      reg_write(ECC_UNCORR_COUNT_ADDR, 32'd0);
+      check_register(ECC_LAST_FAIL_ADDR, {1'b0, 18'd0, 13'(n + 1)}, $sformatf("counter %0d after the clear", n));
+    end
+
+    // The read-and-clears are detections too, and the first one stays.
+    expect_detections = 0;
+    foreach (cases[k]) check_counter(cases[k], "bad counter", 1'b1);
+    check_register(ECC_UNCORR_COUNT_ADDR, 32'(expect_detections), "after the read-and-clears");
+    check_register(ECC_LAST_FAIL_ADDR, {1'b1, 18'd0, 13'(cases[0] + 1)}, "after the read-and-clears");
+    $display("FIGURE fail_index_cases %0d", cases.size());
+  endtask
+
   // test selection
   event test_go;
   event test_done;
@@ -775,7 +1008,23 @@ module acct_power_tb;
 
   initial begin
     @(test_go);
-    if (!(test_name inside {"idle", "quarter", "history_gap"})) begin
+    if (test_name == "bad_forward") begin
+      test_bad_forward();
+      ->test_done;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (test_name == "fail_index") begin
+      test_fail_index();
+      ->test_done;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (!(test_name inside {"idle", "quarter", "history_gap", "bad_forward", "fail_index"})) begin
       fail($sformatf("no test named %s", test_name));
       ->test_done;
     end
