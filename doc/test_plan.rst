@@ -383,9 +383,10 @@ Power bench
 
 The idle and quarter loads of the specification (section Power at three
 loads) are runs of a bench of their own, ``tb/acct_power_tb.sv``, because
-the testbench above is locked. It drives the top through its ports and
-looks at nothing inside the design. Injections are armed through the
-registers, and counters are read back with commands. Its design files run
+the testbench above is locked. It drives the top through its ports, arms
+injections through the registers and reads counters back with commands.
+Two runs also load uncorrectable words through the SRAM backdoor package, as
+the locked bench does. Its design files run
 it at the top (``designs/ambleside_acct_power.json``) and, for the
 partition, through ``u_part0`` (``designs/acct_partition_power.json``).
 
@@ -440,11 +441,33 @@ request or response inside it is an error.
        corrected exactly once from 8 edges on, so a history that keeps a
        state past its window fails too. ``history_gap_pairs``.
      - P4
+   * - ``+test=bad_forward``
+     - One uncorrectable word (the zero codeword with one byte bit and one
+       packet bit flipped) and one clean counter in each of the 16 banks,
+       through the backdoor. The bad counter is updated at nine patterns of
+       gaps (1, 2, 3, 1-1, 2-2, 3-3, 1-2, 2-3 and 3-1 read slots), each
+       after 0, 1 or 2 clean updates so that the bad state lands in each of
+       the history's three slots, with and without clean updates in the
+       empty slots.
+     - ``ECC_UNCORR_COUNT`` exact after each pattern (only the first bad
+       update of a trial reads the SRAM), ``IRQ_STATUS[0]`` set,
+       ``ECC_CORR_COUNT`` zero, each bad counter's read-and-clear with
+       ``CMD_STATUS`` ``0x12`` and its raw fields, and every clean counter.
+     - mutant 24
+   * - ``+test=fail_index``
+     - Two uncorrectable words in each bank of each partition, at an address
+       and its complement, so every bank address bit takes both values, one
+       update each.
+     - After each, ``ECC_UNCORR_COUNT`` reads 1 and ``ECC_LAST_FAIL`` the
+       exact BFR-id with ``[31]`` set, and after the count's clear the same
+       BFR-id with ``[31]`` clear. At the end the 32 read-and-clears and a
+       count of 32 naming the first.
+     - mutant 18
 
 A run therefore fails if the load is off its definition (a descriptor late,
 refused or inside the idle window, an AXI transfer inside a window, the
-quarter rate outside its band) or if a read-back is wrong. All three runs
-pass on the RTL of both levels. The design files hold all three, so the
+quarter rate outside its band) or if a read-back is wrong. All five runs
+pass on the RTL of both levels. The design files hold all five, so the
 sign-off's ``gatesim`` check of a power configuration runs them on the
 synthesized and final netlists, and their results there are measured in the
 run record Release 3.0.
@@ -454,7 +477,11 @@ copy of the RTL whose history slots move only with an operation merging.
 There the pair whose second update reads its counter with two empty read
 slots between comes back one update short (finding P4). ``+test=quarter``
 fails on its rate check when a copy of the bench offers a descriptor every
-third cycle.
+third cycle. ``+test=fail_index`` fails on a copy of the RTL with bit 4 of
+bank 1's failing address forced high (counter 3268 read as ``0x80000dc5``
+for ``0x80000cc5``), and ``+test=bad_forward`` on a copy in which bank 2
+drops the uncorrectable flag of a state forwarded from the third slot
+(``ECC_UNCORR_COUNT`` 80 for 96).
 
 Macro power check
 -----------------
@@ -506,13 +533,16 @@ Mutants that survive
 --------------------
 
 The sign-off command draws mutants from the RTL of each level and runs them
-on this testbench. In the draws of release 2.0 with the default seed, on the
-folded bench, the top catches every mutant but three (29 of 30 in the main
-draw, with one more proved equivalent, and 18 of 20 in the control draw), and
-the partition every mutant but one (30 of 30 and 19 of 20). Each survivor
-stays listed until a better test catches it. The bench is locked for release
-2.0, so a survivor that a new test could catch stays listed as a miss, with
-its reason.
+on this testbench. In the draws of release 3.0 with the default seed, the
+top keeps the three survivors of release 2.0 and 2.1 below, and the
+partition two new ones in the history ring and the failing-address
+selection. The command-address survivor of earlier releases is no longer
+drawn. Each survivor stays listed until a better test catches it. The bench
+is locked, so the better tests of release 3.0 are runs of the power bench
+(section Power bench). The sign-off's own draw on the power bench's design
+file of the partition catches both new survivors, but the partition's
+sign-off configuration draws with the locked bench alone, so they stay on
+its list.
 
 .. list-table::
    :header-rows: 1
@@ -520,22 +550,25 @@ its reason.
 
    * - mutant
      - why no run catches it
-   * - ``acct_bank_sched.sv:75``: the load condition of a bank's command
-       address register inverted (partition, control draw, number 100)
-     - The register then follows the partition's ``cmd_addr`` input in every
-       cycle but the load. Between commands the top holds that input at the
-       ``CMD`` register's value. A control reset does clear it while a sent
-       command still runs, and ``+test=reset_sweep`` cuts a read-and-clear at
-       every cycle and checks that no other counter changes, but at the bank
-       the input changes one cycle after the register has taken the address,
-       so the issued address is the same. A copy of the RTL with the mutant
-       applied by hand passes the extended sweep, and the draws of runs
-       ``signoff-part-3``, ``release-1.0`` and ``release-1.1`` kept it too.
+   * - ``acct_part_response.sv:156``: bit 4 of the address that bank 1
+       gives to the failing-address selection stuck at 1 (partition, main
+       draw, number 18)
+     - No run of the locked bench fails a word of bank 1 at an address with
+       that bit clear and reads ``ECC_LAST_FAIL`` after it.
+       ``+test=fail_index`` of the power bench does, in every bank, and
+       catches it.
+   * - ``acct_bank_rmw.sv:283``: the uncorrectable flag of a state that bank 2
+       forwards from the history's third slot lost (partition, main draw,
+       number 24)
+     - The locked bench updates an uncorrectable word again inside the
+       forwarding window, but not often enough to reach every slot of the
+       ring. ``+test=bad_forward`` of the power bench turns the ring so the
+       bad state lands in each slot, and catches it.
    * - ``acct_clock_gate.sv:8``: the clock of one queue entry's gate inverted
        (top, main draw, number 15)
      - The entry then loads on the falling edge, half a cycle early, with
        the same data. Without delays no run can see the difference.
-   * - ``acct_ctl_port.sv:261``: the control reset of ``corr_count_clear``
+   * - ``acct_ctl_port.sv:262``: the control reset of ``corr_count_clear``
        lost (top, control draw, number 90)
      - The flag is a one-cycle request that falls by itself one cycle after
        the write that raised it, and in the control port it only re-arms the
@@ -549,8 +582,7 @@ its reason.
        control reset, so that the port may take it in the reset's first
        cycles, was tried on both count clears with the mutant applied by
        hand. Every offset ended as on the unchanged RTL.
-   * - ``acct_core_ctl.sv:312`` (325 in the copy that release 2.1
-       patches): the core's own error answer to a command
+   * - ``acct_core_ctl.sv:375``: the core's own error answer to a command
        (``command_error``) stuck at 0 (top, control draw, number 108)
      - The answer is unreachable. A proof from reset with every port free and
        both resets held for their minimum lengths shows that the core never
