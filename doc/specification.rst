@@ -873,6 +873,15 @@ Supplies come from the chip's bump array. Each rail's bumps are 50 um apart and
 staggered against the other rail's, and each bump is given as source points on
 the straps under its 16 um pad.
 
+From release 3.0 the M9 straps stand at a 6.0 um pitch (2.0 um wide, 1.0 um
+apart, the kit's widest strap and its wide-metal spacing), and the M8 straps
+stay at 8.64 um. In the traffic window the arm of the L draws about 20 mW,
+the five register files about 2.9 mW each with their charge, and its
+nearest ``VDD`` bumps stand on the row at y = 225 um, up to 40 um below the
+files. M9 carries that current north into the arm. A closer M8 pitch also
+helped the drop but moved the top's placement and tree, so it was left out
+(run record Power recovery trials).
+
 In the top's IR run each partition instance is charged the power of its
 sign-off workload, SRAMs included, drawn at its M6 supply pins. The sign-off
 command charges a hardened block the power of its own run by default, and the
