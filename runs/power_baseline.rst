@@ -1,5 +1,5 @@
-Release 2.1 power by load
-=========================
+Power baseline of release 2.1
+=============================
 
 Release 3.0's power targets are fractions of release 2.1's power at three
 loads (Architecture, Change 4: power recovery, Targets). This record gives
