@@ -8,11 +8,40 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-2.1`` of the run table, the release
-build of the partition and of the ECO'd top, unless a figure names another
-run. Figures that the change could not move (the partition's, the
-macros', the base layers') are those of run ``release-2.0.1``, whose layout
-is the same, byte for byte, as release 2.0's (run ``release-2.0b``).
+Figures here come from run ``release-3.0`` of the run table, the release
+build of both levels, unless a figure names another run.
+
+Changes in release 3.0
+----------------------
+
+Release 3.0 is a new implementation of both levels, from synthesis to GDS,
+with release 2.1's function. The register map and the function that software
+sees are unchanged, and ``ID`` still reads ``0x4143_0101``, so software can't
+tell release 3.0 from release 2.1 by its registers. For chip integration:
+
+- The block draws much less power when it is not busy (section Power by
+  load). Each SRAM is clocked only in the cycles in which it takes an
+  access, and more register groups are clock-gated (Specification, sections
+  Clock tree and Power and IR drop).
+- Ports, pins, pin order, the outline and the macro places are those of
+  release 1.2, as in every release since. The base layers are new, so no
+  mask of release 2.1 is reused, and later metal-only changes start from
+  release 3.0's own spares (section Spare cells and metal-only changes).
+- The top's M9 straps stand at a 6.0 um pitch in place of 8.64 um, so the
+  block's M9 supply pins are new shapes (section Power grid and IR drop).
+  The bump assumption is unchanged.
+- Every view of both levels is new (GDS, LEF, netlist, SPEF, Liberty and
+  SDC). The clock gates in front of the SRAMs and the new gated groups make
+  the trees deeper. The mean clock insertion at the registers at SS is
+  239.3 ps in the partition (213.6 ps in release 2.1) and 433.4 ps for
+  ``clk`` at the top (412.4 ps), in the flow's routed timing, and the
+  Liberty views carry the new insertion delays.
+- The Liberty views carry timing only. The power figures below come from the
+  sign-off command's power check and are not in the views.
+- In scan shift every gate's test enable is ``scan_en``, so the SRAMs are
+  clocked in every shift cycle with the enables that the chains hold, as in
+  release 2.1. Counters are not kept through a scan test; a core reset
+  afterwards clears them with its init sweep.
 
 Changes in release 2.1
 ----------------------
@@ -215,12 +244,13 @@ at our pin by the chip.
 Power grid and IR drop
 ----------------------
 
-The block's mesh runs on M8 and M9, straps of 2.0 um every 8.64 um in each
-direction, tied down to M7 straps and to each partition's M6 supply pins. We
+The block's mesh runs on M8 and M9, straps of 2.0 um, every 8.64 um on M8
+and every 6.0 um on M9 (8.64 um before release 3.0), tied down to M7 straps
+and to each partition's M6 supply pins. We
 assume the chip's bump array over the block: each rail's bumps 50 um apart,
 the ``VSS`` grid shifted by half a pitch in both directions against the
 ``VDD`` grid, each bump with a 16 um pad. The IR analysis feeds each bump as
-source points on the M9 straps under its pad, 67 points for ``VDD`` and 53
+source points on the M9 straps under its pad, 114 points for ``VDD`` and 84
 for ``VSS`` over the L. A chip bump map that differs from this must be checked
 by rerunning our IR analysis with it.
 
@@ -232,23 +262,50 @@ left to the chip's package and bumps.
 ========= ========== ============== =========== ===================
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
-``VDD``   1.63%      0.35%          1.97%       1.03%
-``VSS``   1.21%      0.33%          1.54%       1.46%
+``VDD``   2.49%      0.30%          2.79%       0.21%
+``VSS``   1.38%      0.29%          1.66%       1.34%
 ========= ========== ============== =========== ===================
 
-Each SRAM draws what its Liberty gives, 3.36 mW at 1.2 GHz, which is more
-than the specification's 3 mW, so nothing is added to it. Each FIFO macro is
-charged 1 mW on top of its Liberty, and all macros are taken as active every
-cycle. The block draws 86.34 mW in the sign-off workload, each partition
-18.37 mW of it.
-Power and drop rest on the typical-only views of the SRAMs and register files
-and are estimates.
+The drop is taken at the power of the throughput workload's traffic window,
+in which every bank is busy in nearly every slot: each SRAM draws 3.22 to
+3.27 mW from its Liberty, above the specification's 3 mW, and each FIFO
+macro 2.07 mW with 1 mW charged on top, against the specification's 1 mW
+(the macro power check). The block draws 104.72 mW in that window, each
+partition 20.18 mW of it. The top's ``VDD`` drop peaks at the fifth FIFO
+register file in the arm, 17.4 mV. Power and drop rest on the typical-only
+views of the SRAMs and register files and are estimates.
+
+Power by load
+-------------
+
+The chip's power plan budgets the block at three loads (Specification,
+section Power at three loads). The figures are the sign-off command's power
+check at TT on the final netlists with extracted parasitics, the block's
+from the top's run with each partition charged its figure at the same load
+and each register file its 1 mW IR charge.
+
+======== ============================ =========== =========== ============ ===============
+load     workload                     partition   block       block        release 2.1,
+                                      (each)                  without the  block
+                                                              charge
+======== ============================ =========== =========== ============ ===============
+idle     clocks running, no traffic   2.03 mW     16.33 mW    11.33 mW     75.83 mW
+quarter  one descriptor of 8 set bits 7.38 mW     41.13 mW    36.13 mW     85.07 mW
+         every fourth cycle
+full     the throughput workload      20.18 mW    104.72 mW   99.72 mW     111.07 mW
+======== ============================ =========== =========== ============ ===============
+
+Leakage at TT is about 2.9 mW of each figure, 2.7 mW of it in the macros.
+The block's power at idle is mostly the trunks of the clock trees, the
+register files' charge and leakage, so a chip that stops ``clk`` to an idle
+unit saves most of the rest. The run record Release 3.0 gives each level's
+figures by class.
 
 Test mode
 ---------
 
-The block has full scan on 29 chains at its ports. The longest holds 903
-flops, so a full load takes 903 shift cycles (9.0 us at 100 MHz). The kit's
+The block has full scan on 29 chains at its ports. The longest holds 911
+flops, so a full load takes 911 shift cycles (9.1 us at 100 MHz). The kit's
 scan flop has only an inverted output, so a chain gives its data at
 ``scan_out`` either as shifted in or inverted, as the table says. The scan
 shift check of the sign-off flow shifts every chain on the routed netlists and
@@ -257,10 +314,10 @@ gives the same lengths.
 ================ ============================== ============ ==========================
 chains           registers                      length       at ``scan_out``
 ================ ============================== ============ ==========================
-0 to 4, 6 to 10, the partitions, ``clk``        903 each     inverted
+0 to 4, 6 to 10, the partitions, ``clk``        911 each     inverted
 12 to 16,
 18 to 22
-5, 11, 17, 23    the partitions, ``clk``        902 each     as shifted in
+5, 11, 17, 23    the partitions, ``clk``        906 each     as shifted in
 24 to 26         the top, ``clk``               767 each     inverted
 27               the top, ``clk``               764          as shifted in
 28               the top, ``ctl_clk``           306          as shifted in
@@ -301,47 +358,44 @@ Each island of the partition holds 6 ``DFFHQNx1``, 8 ``NAND2x1``, 8
 ``NOR2x1``, 5 ``AOI21x1``, 5 ``OAI21x1``, 3 ``XOR2x1``, 6 ``INVx2`` and 4
 ``BUFx2`` (the partition mix), and each island of the top 3, 3, 3, 2, 2, 1, 2
 and 1 of the same cells (the top mix), all RVT, with their tie cells
-(``TIELOx1``). The partition's 294 spares are 1.10% of its 26,828 placed
-cells without them, and the top's 266 are 1.21% of its 21,923. The farthest
-standard cell stands 40.1 um from an island in the partition and 45.9 um at
+(``TIELOx1``). The partition's 294 spares are 1.15% of its 25,575 placed
+cells without them, and the top's 266 are 1.20% of its 22,132. The farthest
+standard cell stands 37.8 um from an island in the partition and 45.6 um at
 the top. The top's islands stand in the channels between the partitions, in
 the channel above them and in the upper arm. The table gives each island's
 centre in the level's own coordinates, and its cells with their ties
-(``make check-spares``, run ``release-2.0b``).
+(``make check-spares``, run ``release-3.0``).
 
 ============= ================ ================== ======== =============
 island        level            centre (um)        cells    mix
 ============= ================ ================== ======== =============
-``spare_0``   acct_partition   38.77, 29.43       45 + 4   partition mix
-``spare_1``   acct_partition   59.29, 31.32       45 + 4   partition mix
+``spare_0``   acct_partition   38.77, 31.32       45 + 4   partition mix
+``spare_1``   acct_partition   59.29, 32.67       45 + 4   partition mix
 ``spare_2``   acct_partition   27.76, 90.18       45 + 4   partition mix
 ``spare_3``   acct_partition   77.65, 92.61       45 + 4   partition mix
-``spare_4``   acct_partition   38.77, 143.37      45 + 4   partition mix
-``spare_5``   acct_partition   59.29, 149.31      45 + 4   partition mix
+``spare_4``   acct_partition   38.77, 149.31      45 + 4   partition mix
+``spare_5``   acct_partition   59.29, 152.55      45 + 4   partition mix
 ``spare_0``   ambleside_acct   219.46, 29.97      17 + 2   top mix
-``spare_1``   ambleside_acct   332.64, 35.10      17 + 2   top mix
-``spare_2``   ambleside_acct   106.70, 41.58      17 + 2   top mix
+``spare_1``   ambleside_acct   332.21, 35.10      17 + 2   top mix
+``spare_2``   ambleside_acct   108.65, 42.39      17 + 2   top mix
 ``spare_3``   ambleside_acct   219.46, 92.61      17 + 2   top mix
 ``spare_4``   ambleside_acct   332.21, 102.60     17 + 2   top mix
 ``spare_5``   ambleside_acct   108.65, 127.44     17 + 2   top mix
 ``spare_6``   ambleside_acct   217.73, 160.11     17 + 2   top mix
 ``spare_7``   ambleside_acct   334.15, 164.97     17 + 2   top mix
 ``spare_8``   ambleside_acct   142.34, 184.95     17 + 2   top mix
-``spare_9``   ambleside_acct   277.13, 194.40     17 + 2   top mix
+``spare_9``   ambleside_acct   277.13, 192.51     17 + 2   top mix
 ``spare_10``  ambleside_acct   401.98, 189.81     17 + 2   top mix
-``spare_11``  ambleside_acct   31.10, 203.58      17 + 2   top mix
-``spare_12``  ambleside_acct   83.81, 225.99      17 + 2   top mix
+``spare_11``  ambleside_acct   34.99, 214.38      17 + 2   top mix
+``spare_12``  ambleside_acct   84.67, 228.42      17 + 2   top mix
 ``spare_13``  ambleside_acct   22.03, 243.54      17 + 2   top mix
 ============= ================ ================== ======== =============
 
-From release 2.1, nine of ``spare_12``'s cells carry the first-failure
-change (section Changes in release 2.1): ``spare_12_3`` to ``spare_12_5``
-(``NAND2x1``), ``spare_12_6`` to ``spare_12_8`` (``NOR2x1``),
-``spare_12_14`` and ``spare_12_15`` (``INVx2``) and ``spare_12_16``
-(``BUFx2``). The island keeps its three flops, two ``AOI21x1``, two
-``OAI21x1`` and its ``XOR2x1`` tied, and every other island is whole: the
-top has 229 unused spares besides its 28 ties, and the partition 270
-besides its 24 (``make check-spares`` in run ``release-2.1``).
+In release 2.1 nine of ``spare_12``'s cells carried the first-failure
+change. Release 3.0 has new base layers with that change in its logic, and
+every spare of both levels is unused again: the top keeps its 238 spare
+gates and flops besides 28 ties, and the partition its 270 besides 24
+(``make check-spares`` in run ``release-3.0``).
 
 A metal-only change keeps the base layers (cells and fill) as they are, and
 rewires only the nets it must change. Incremental routing on the database
@@ -368,11 +422,8 @@ Hand-off views
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
 ``make signoff``, and ``make release`` runs both from one clean build. The
-manifest gives each level's sign-off verdict. Release 2.1 passes on the
-partition and on the ECO'd top with the release bars (run ``release-2.1``),
-and the top's views are written from the ECO'd layout. Release 2.0.1 passed
-at both levels the same way. Release 2.0, the first build of the same
-layout, was open on the frozen check alone. Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+manifest gives each level's sign-off verdict. Release 3.0 passes at both
+levels with the release bars (run ``release-3.0``). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================

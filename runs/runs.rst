@@ -76,6 +76,14 @@ eco-ff-2               \-         ambleside_acct ECO route      -47.2     \-    
 eco-ff-3               \-         ambleside_acct ECO route      +15.8     0        +40.0  0        0     78,406     `ECO first failure`_
 eco-ff-record          e19bced    ambleside_acct sign-off PASS  +49.2     0        +7.8   0        0     78,406     `ECO first failure`_
 release-2.1            689a1a9    both levels    release PASS   +96.4     0        +9.2   0        0     \-         `Release 2.1`_
+power-baseline-2.1     689a1a9    both levels    power, 3 loads \-        \-       \-     \-       \-    \-         `Power baseline`_
+p30-part-1             84d1382    acct_partition sign-off FAIL  \-        \-       \-     0        0     \-         `Power recovery trials`_
+p30-part-2             7a24f22    acct_partition sign-off FAIL  +85.5     0        +8.0   0        0     9,897      `Power recovery trials`_
+p30-top-1              7a24f22    ambleside_acct sign-off FAIL  +37.2     0        +7.5   0        0     78,611     `Power recovery trials`_
+p30-top-2              755072f    ambleside_acct sign-off FAIL  -3.8      -3.8     +8.9   0        0     78,611     `Power recovery trials`_
+p30-top-3              d9fd782    ambleside_acct finish, IR     -19.6     -19.6    +10.0  0        0     78,611     `Power recovery trials`_
+p30-record             d76a65f    both levels    sign-off PASS  +85.5     0        +8.0   0        0     \-         `Release 3.0`_
+release-3.0            d76a65f    both levels    release PASS   +85.5     0        +8.0   0        0     \-         `Release 3.0`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -96,3 +104,6 @@ release-2.1            689a1a9    both levels    release PASS   +96.4     0     
 .. _Release 2.0.1: release_2_0_1.rst
 .. _ECO first failure: eco_first_fail.rst
 .. _Release 2.1: release_2_1.rst
+.. _Power baseline: power_baseline.rst
+.. _Power recovery trials: power_recovery.rst
+.. _Release 3.0: release_3_0.rst
