@@ -550,9 +550,9 @@ The run record Release 3.0 gives the measured figure.
        while the tree is built, and is then fed three levels above the
        nearest register leaf, one more than the buffer, because the gate is
        slower.
-     - hold buffers by class against release 2.1 (2,030 in the partition
-       against 3,304) and the partition's utilization (53.3%), in the run
-       record Release 3.0
+     - hold buffers by class against release 2.1 (in the partition 2,191,
+       1,454 of them at the SRAM inputs, against 3,476 and 2,637) and the
+       partition's utilization (53.3%), in the run record Release 3.0
    * - P6
      - The 1 mW of each register file is the IR rule's charge and not the
        Liberty's. It adds a constant 5 mW to every load, a large share of

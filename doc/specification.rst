@@ -720,8 +720,8 @@ the builder's balance costs hold buffers or cycle time:
   leaf nearest the SRAM's clock pin and sized to ``ICGx4`` (LVT). The gate is
   slower than the buffer, which was fed two levels up, and the third level
   keeps the SRAM's edge ahead of the registers that drive its inputs. In
-  release 3.0 the partition needs 2,030 hold buffers against 3,304 after the
-  tree in release 2.1. The gate stands on the first M5 strap at least a
+  release 3.0 the routed partition holds 2,191 hold buffers, 1,454 of them at
+  the SRAM inputs, against 3,476 and 2,637 in release 2.1. The gate stands on the first M5 strap at least a
   micron inward of the pin, because it carries the SRAM's clock current in
   every busy cycle, and a cell at the end of a row beside the SRAM drew the
   partition's deepest IR drop.
