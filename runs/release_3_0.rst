@@ -2,7 +2,7 @@ Release 3.0
 ===========
 
 Release 3.0 is built from commit ``d76a65f`` by one ``make release`` in a
-new checkout with an empty build folder (run ``release-3.0``, {REL_TIME}).
+new checkout with an empty build folder (run ``release-3.0``, 98 min 39 s on 15 cores).
 The sign-off command gave ``SIGNOFF PASS`` with the release bars at both
 levels::
 
@@ -13,7 +13,20 @@ levels::
     PASS  levels       1 of 1 items passed, 0 s
     SIGNOFF PASS ambleside_acct: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
-{REL_OWN}
+The project's own steps of ``make signoff`` passed in the same run (``signoff:
+every level and check passed``): the equivalence proofs of both synthesized
+netlists against their RTL (``EQUIVALENT``), the bump sources against the
+top's mesh, the six power runs with their class tables (each adding up to
+its run's ``power_mw``), the macro power check and its self-test, the power
+bench's five runs on the partition's synthesized and final netlists from
+random starts (``gatesim``, 10 of 10), the audit of both final netlists,
+flat timing, the scan shift through all 35 chains, the four-state check
+(49 items), the outline, the spare inventory, the leakage report and the
+self-tests of the checks. ``make handoff`` then wrote 21 files for each
+level, with a manifest of commit ``d76a65f`` and a clean tree::
+
+    release: both levels signed off with the release bars, hand-off collected
+    exit 0 after 5919 s
 
 Every figure equals that of the record build at the same commit (run
 ``p30-record``, whose figures ``runs/signoff.csv`` holds), so the record
@@ -69,7 +82,9 @@ ambleside_acct  setup  +37.3 ps   ``u_compactor/sum_group_total[7]`` to
 ambleside_acct  hold   +7.6 ps    ``desc_len[7]`` to ``u_desc_fifo/input_data[267]``
 =============== ====== ========== ================================================================
 
-In shift the partition has +5,768 ps of setup and the top +1,490 ps. {FLAT}
+In shift the partition has +5,768 ps of setup and the top +1,490 ps. The flat check, both levels timed at once with each
+partition instance's own netlist and parasitics, reads +30.7 ps of setup at
+SS and +10.0 ps of hold at FF (+42.4 and +9.7 ps in release 2.1).
 
 Against release 2.1
 -------------------
