@@ -121,6 +121,16 @@ listed as open in the README.
 What was not run or not met
 ---------------------------
 
+Leakage at SS and TT, 3.560 and 2.816 mW for the block, is above release
+2.1's 3.513 and 2.809 mW, so that target is missed. The SRAMs and register
+files give 2.707 mW of it at every corner, and the cells the rest: the
+ring's muxes and the new gates add cells, and the top holds more SLVT and
+LVT cells than before. On the routed partition the resizer's own power
+recovery (``repair_timing -setup -recover_power 100``, run by hand in a
+scratch session) took all of its changes back, as they saved nothing
+without costing slack, and the leakage stayed at 0.682 mW at SS. A swap of
+threshold by slack after routing was not tried.
+
 The power figures rest on the typical-only views of the SRAMs and register
 files and leave glitch power out. ``make power-baseline`` measured release
 2.1 on the build folder of run ``release-2.1``; its own rebuild of commit
