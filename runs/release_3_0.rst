@@ -129,7 +129,14 @@ LVT cells than before. On the routed partition the resizer's own power
 recovery (``repair_timing -setup -recover_power 100``, run by hand in a
 scratch session) took all of its changes back, as they saved nothing
 without costing slack, and the leakage stayed at 0.682 mW at SS. A swap of
-threshold by slack after routing was not tried.
+threshold by slack, in a second scratch session on the same database, took
+the 1,198 SLVT logic cells whose pins had more than 60 ps of setup slack at
+SS to their LVT twins, which share the pin shapes, so no wire changes.
+Leakage at SS fell to 0.619 mW, flow setup at SS from +75.7 to +49.6 ps,
+and hold at FF stayed at +10.0 ps. For four partitions that is 0.25 mW, more
+than the 0.047 mW of the miss. It is not in this release: it changes the
+partition's views and so the top's placement, and it needs a stage of the
+flow and a new release.
 
 The power figures rest on the typical-only views of the SRAMs and register
 files and leave glitch power out. ``make power-baseline`` measured release
