@@ -250,15 +250,16 @@ STAGE_PAIRS := scan_swap:floorplan macros:scan_swap taps:macros pdn:taps pins:pd
   global_place:pins scan_stitch:global_place spares:scan_stitch place:spares
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,acct_partition,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),,)))
 
-# Clock tree, routing, the last repairs, fill and GDS
+# Clock tree, routing, the last repairs, the threshold swap by slack, fill and GDS
 # $(1) level, $(2) extra inputs, $(3) extra environment, $(4) extra LEF and GDS arguments of the stream
 define layout_back
 $(call layout_stage,$(1),cts,place,$(2),$(3) CTS_ARGS="$$(PNR_CTS_ARGS_$(1))" HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_CTS_ARGS_$(1)) $$(PNR_HOLD_ARGS_$(1)))
 $(call layout_stage,$(1),route,cts,$(2),$(3) HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_HOLD_ARGS_$(1)))
 $(call layout_stage,$(1),eco,route,$(2),$(3) HOLD_ARGS="$$(PNR_HOLD_ARGS_$(1))",$$(PNR_HOLD_ARGS_$(1)))
+$(call layout_stage,$(1),vt_swap,eco,$(2),$(3),)
 
-$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/eco.odb
-	@$$(PYTHON) scripts/stamp.py $$@ flow/finish.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/eco.odb \
+$(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/vt_swap.odb
+	@$$(PYTHON) scripts/stamp.py $$@ flow/finish.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/vt_swap.odb \
 	  constraints/$(1).flow.sdc $(2) --text "$$(PNR_VERSION)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/finish.stamp

@@ -1,7 +1,7 @@
 # Fill, final checks and the hand-off files
 source [file join [file dirname [info script]] setup.tcl]
 
-load_stage eco 1
+load_stage vt_swap 1
 set_wire_values
 set_routing_layers -signal [dict get $settings routing signal_layers] \
   -clock [dict get $settings routing clock_layers]
