@@ -13,8 +13,8 @@ acct_partition,excepted_endpoints,0
 acct_partition,exceptions,2
 acct_partition,hold_slack_ns,0.007969
 acct_partition,period_ns,0.833
-acct_partition,power_mw,20.1759
-acct_partition,setup_slack_ns,0.085473
+acct_partition,power_mw,20.1422
+acct_partition,setup_slack_ns,0.057446
 acct_partition,synth_cells,21736
 acct_partition,timed_endpoints,23304
 acct_partition,wire_length_um,187850
@@ -25,21 +25,21 @@ ambleside_acct,bench_random_updates_per_cycle,7.085
 ambleside_acct,bench_updates_per_cycle,8
 ambleside_acct,bench_workload_end_ns,5740.2
 ambleside_acct,bench_workload_start_ns,239.9
-ambleside_acct,cell_area_um2,3017.81
+ambleside_acct,cell_area_um2,3037.47
 ambleside_acct,core_area_um2,117555
 ambleside_acct,die_area_um2,117555
 ambleside_acct,excepted_endpoints,10
 ambleside_acct,exceptions,8
 ambleside_acct,fullset_lane_cycles,256
-ambleside_acct,hold_slack_ns,0.007632
+ambleside_acct,hold_slack_ns,0.007471
 ambleside_acct,max_delays_ns,2.499
 ambleside_acct,period_ns,0.833
-ambleside_acct,power_mw,104.72
-ambleside_acct,setup_slack_ns,0.037333
+ambleside_acct,power_mw,104.452
+ambleside_acct,setup_slack_ns,0.033395
 ambleside_acct,synth_cells,14642
 ambleside_acct,timed_endpoints,15316
 ambleside_acct,update_rate_per_lane,1
-ambleside_acct,wire_length_um,219351
+ambleside_acct,wire_length_um,220002
 ambleside_acct-corr_limit,bench_compactor_width,8
 ambleside_acct-corr_limit,bench_cycles,27054
 ambleside_acct-corr_limit,bench_fullset_cycles_per_packet,32
