@@ -521,6 +521,19 @@ cell list. Repair swaps a cell to a lower threshold only where a path needs
 the slack, after placement and again after the clock tree, and never as a
 blanket, because every swap adds leakage and IR drop.
 
+Repair leaves many SLVT cells on paths that have slack to spare by the end.
+Release 3.0 must leak no more than release 2.1, so a stage after the last
+repairs swaps such cells back. Every SLVT logic cell whose pins all keep more
+than 60 ps of setup slack at SS takes its LVT twin, judged one cell at a time
+on the timing left by the swaps before it, so a path loses at most one cell's
+step below 60 ps. A swapped cell whose pins then fall under 30 ps takes its
+SLVT master back. The twins have the same outline and pins, so the routing
+stands. Registers, clock gates, clock-tree cells and spares keep their
+masters, so no clock arrival moves and hold slack can only grow. The stage
+stops if setup at SS, hold at FF or the slew, capacitance and fanout counts
+get worse than the trip floor (setup above the lower of its value before and
+30 ps).
+
 Sizes
 -----
 
