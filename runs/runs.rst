@@ -84,6 +84,9 @@ p30-top-2              755072f    ambleside_acct sign-off FAIL  -3.8      -3.8  
 p30-top-3              d9fd782    ambleside_acct finish, IR     -19.6     -19.6    +10.0  0        0     78,611     `Power recovery trials`_
 p30-record             d76a65f    both levels    sign-off PASS  +85.5     0        +8.0   0        0     \-         `Release 3.0`_
 release-3.0            d76a65f    both levels    release PASS   +85.5     0        +8.0   0        0     \-         `Release 3.0`_
+vt-record              0f5c746    acct_partition sign-off PASS  +57.4     0        +8.0   0        0     9,897      `Release 3.0.1`_
+vt-record              0f5c746    ambleside_acct sign-off PASS  +33.4     0        +7.5   0        0     78,631     `Release 3.0.1`_
+release-3.0.1          847df03    both levels    release PASS   +33.4     0        +7.5   0        0     \-         `Release 3.0.1`_
 ====================== ========== ============== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -107,3 +110,4 @@ release-3.0            d76a65f    both levels    release PASS   +85.5     0     
 .. _Power baseline: power_baseline.rst
 .. _Power recovery trials: power_recovery.rst
 .. _Release 3.0: release_3_0.rst
+.. _Release 3.0.1: release_3_0_1.rst
