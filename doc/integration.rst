@@ -8,8 +8,30 @@ ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
 provide at the block's boundary and what it gets in the hand-off.
 
-Figures here come from run ``release-3.0`` of the run table, the release
+Figures here come from run ``release-3.0.1`` of the run table, the release
 build of both levels, unless a figure names another run.
+
+Changes in release 3.0.1
+------------------------
+
+Release 3.0.1 is release 3.0's RTL and floorplan with one more flow stage
+at both levels. After the last repairs, SLVT logic cells on paths with more
+than 60 ps of setup slack at SS take their LVT twins (Specification,
+section Threshold voltage), so the block leaks less than release 2.1. For
+chip integration:
+
+- Function, register map, ``ID``, ports, pins, the outline and the macro
+  places are those of release 3.0.
+- The base layers change again: the swapped cells have other threshold
+  implants, and the top was placed and routed anew against the partition's
+  new views. Later metal-only changes start from release 3.0.1's spares.
+- Every view of both levels is new. The mean clock insertion at the
+  registers at SS is 239.3 ps in the partition, as in release 3.0, and
+  421.9 ps for ``clk`` at the top (433.4 ps in release 3.0), in the flow's
+  routed timing.
+- Leakage is 3.217 mW at SS and 2.755 mW at TT for the block (3.513 and
+  2.809 mW in release 2.1), and the power at the three loads changes by
+  under 0.3 mW (section Power by load).
 
 Changes in release 3.0
 ----------------------
@@ -263,15 +285,15 @@ left to the chip's package and bumps.
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
 ``VDD``   2.49%      0.30%          2.79%       0.21%
-``VSS``   1.38%      0.29%          1.66%       1.34%
+``VSS``   1.41%      0.28%          1.69%       1.31%
 ========= ========== ============== =========== ===================
 
 The drop is taken at the power of the throughput workload's traffic window,
 in which every bank is busy in nearly every slot: each SRAM draws 3.22 to
 3.27 mW from its Liberty, above the specification's 3 mW, and each FIFO
 macro 2.07 mW with 1 mW charged on top, against the specification's 1 mW
-(the macro power check). The block draws 104.72 mW in that window, each
-partition 20.18 mW of it. The top's ``VDD`` drop peaks at the fifth FIFO
+(the macro power check). The block draws 104.45 mW in that window, each
+partition 20.14 mW of it. The top's ``VDD`` drop peaks at the fifth FIFO
 register file in the arm, 17.4 mV. Power and drop rest on the typical-only
 views of the SRAMs and register files and are estimates.
 
@@ -289,16 +311,16 @@ load     workload                     partition   block       block        relea
                                       (each)                  without the  block
                                                               charge
 ======== ============================ =========== =========== ============ ===============
-idle     clocks running, no traffic   2.03 mW     16.33 mW    11.33 mW     75.83 mW
-quarter  one descriptor of 8 set bits 7.38 mW     41.13 mW    36.13 mW     85.07 mW
+idle     clocks running, no traffic   2.01 mW     16.11 mW    11.11 mW     75.83 mW
+quarter  one descriptor of 8 set bits 7.36 mW     40.86 mW    35.86 mW     85.07 mW
          every fourth cycle
-full     the throughput workload      20.18 mW    104.72 mW   99.72 mW     111.07 mW
+full     the throughput workload      20.14 mW    104.45 mW   99.45 mW     111.07 mW
 ======== ============================ =========== =========== ============ ===============
 
-Leakage at TT is about 2.9 mW of each figure, 2.7 mW of it in the macros.
+Leakage at TT is about 2.8 mW of each figure, 2.7 mW of it in the macros.
 The block's power at idle is mostly the trunks of the clock trees, the
 register files' charge and leakage, so a chip that stops ``clk`` to an idle
-unit saves most of the rest. The run record Release 3.0 gives each level's
+unit saves most of the rest. The run record Release 3.0.1 gives each level's
 figures by class.
 
 Test mode
@@ -359,12 +381,12 @@ Each island of the partition holds 6 ``DFFHQNx1``, 8 ``NAND2x1``, 8
 ``BUFx2`` (the partition mix), and each island of the top 3, 3, 3, 2, 2, 1, 2
 and 1 of the same cells (the top mix), all RVT, with their tie cells
 (``TIELOx1``). The partition's 294 spares are 1.15% of its 25,575 placed
-cells without them, and the top's 266 are 1.20% of its 22,132. The farthest
-standard cell stands 37.8 um from an island in the partition and 45.6 um at
+cells without them, and the top's 266 are 1.18% of its 22,488. The farthest
+standard cell stands 37.8 um from an island in the partition and 48.0 um at
 the top. The top's islands stand in the channels between the partitions, in
 the channel above them and in the upper arm. The table gives each island's
 centre in the level's own coordinates, and its cells with their ties
-(``make check-spares``, run ``release-3.0``).
+(``make check-spares``, run ``release-3.0.1``).
 
 ============= ================ ================== ======== =============
 island        level            centre (um)        cells    mix
@@ -376,26 +398,26 @@ island        level            centre (um)        cells    mix
 ``spare_4``   acct_partition   38.77, 149.31      45 + 4   partition mix
 ``spare_5``   acct_partition   59.29, 152.55      45 + 4   partition mix
 ``spare_0``   ambleside_acct   219.46, 29.97      17 + 2   top mix
-``spare_1``   ambleside_acct   332.21, 35.10      17 + 2   top mix
-``spare_2``   ambleside_acct   108.65, 42.39      17 + 2   top mix
+``spare_1``   ambleside_acct   332.64, 35.10      17 + 2   top mix
+``spare_2``   ambleside_acct   108.65, 44.28      17 + 2   top mix
 ``spare_3``   ambleside_acct   219.46, 92.61      17 + 2   top mix
 ``spare_4``   ambleside_acct   332.21, 102.60     17 + 2   top mix
-``spare_5``   ambleside_acct   108.65, 127.44     17 + 2   top mix
+``spare_5``   ambleside_acct   106.70, 127.44     17 + 2   top mix
 ``spare_6``   ambleside_acct   217.73, 160.11     17 + 2   top mix
 ``spare_7``   ambleside_acct   334.15, 164.97     17 + 2   top mix
-``spare_8``   ambleside_acct   142.34, 184.95     17 + 2   top mix
+``spare_8``   ambleside_acct   135.00, 184.95     17 + 2   top mix
 ``spare_9``   ambleside_acct   277.13, 192.51     17 + 2   top mix
 ``spare_10``  ambleside_acct   401.98, 189.81     17 + 2   top mix
-``spare_11``  ambleside_acct   34.99, 214.38      17 + 2   top mix
-``spare_12``  ambleside_acct   84.67, 228.42      17 + 2   top mix
-``spare_13``  ambleside_acct   22.03, 243.54      17 + 2   top mix
+``spare_11``  ambleside_acct   40.61, 201.69      17 + 2   top mix
+``spare_12``  ambleside_acct   83.81, 225.99      17 + 2   top mix
+``spare_13``  ambleside_acct   22.03, 244.35      17 + 2   top mix
 ============= ================ ================== ======== =============
 
 In release 2.1 nine of ``spare_12``'s cells carried the first-failure
 change. Release 3.0 has new base layers with that change in its logic, and
 every spare of both levels is unused again: the top keeps its 238 spare
 gates and flops besides 28 ties, and the partition its 270 besides 24
-(``make check-spares`` in run ``release-3.0``).
+(``make check-spares`` in runs ``release-3.0`` and ``release-3.0.1``).
 
 A metal-only change keeps the base layers (cells and fill) as they are, and
 rewires only the nets it must change. Incremental routing on the database
@@ -422,8 +444,8 @@ Hand-off views
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
 ``make signoff``, and ``make release`` runs both from one clean build. The
-manifest gives each level's sign-off verdict. Release 3.0 passes at both
-levels with the release bars (run ``release-3.0``). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+manifest gives each level's sign-off verdict. Release 3.0.1 passes at both
+levels with the release bars (run ``release-3.0.1``). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================

@@ -530,9 +530,9 @@ step below 60 ps. A swapped cell whose pins then fall under 30 ps takes its
 SLVT master back. The twins have the same outline and pins, so the routing
 stands. Registers, clock gates, clock-tree cells and spares keep their
 masters, so no clock arrival moves and hold slack can only grow. The stage
-stops if setup at SS, hold at FF or the slew, capacitance and fanout counts
-get worse than the trip floor (setup above the lower of its value before and
-30 ps).
+stops if hold at FF gets worse, if the slew, capacitance or fanout misses
+grow, or if setup at SS ends below both its value before the swap and 30
+ps.
 
 Sizes
 -----
