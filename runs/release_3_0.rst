@@ -136,7 +136,8 @@ Leakage at SS fell to 0.619 mW, flow setup at SS from +75.7 to +49.6 ps,
 and hold at FF stayed at +10.0 ps. For four partitions that is 0.25 mW, more
 than the 0.047 mW of the miss. It is not in this release: it changes the
 partition's views and so the top's placement, and it needs a stage of the
-flow and a new release.
+flow and a new release. Release 3.0.1 adds that stage (record Release
+3.0.1).
 
 The power figures rest on the typical-only views of the SRAMs and register
 files and leave glitch power out. ``make power-baseline`` measured release
