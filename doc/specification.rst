@@ -522,8 +522,8 @@ the slack, after placement and again after the clock tree, and never as a
 blanket, because every swap adds leakage and IR drop.
 
 Repair leaves many SLVT cells on paths that have slack to spare by the end.
-Release 3.0 must leak no more than release 2.1, so a stage after the last
-repairs swaps such cells back. Every SLVT logic cell whose pins all keep more
+From release 3.0 the block must leak no more than release 2.1, so from
+release 3.0.1 a stage after the last repairs swaps such cells back. Every SLVT logic cell whose pins all keep more
 than 60 ps of setup slack at SS takes its LVT twin, judged one cell at a time
 on the timing left by the swaps before it, so a path loses at most one cell's
 step below 60 ps. A swapped cell whose pins then fall under 30 ps takes its
