@@ -53,6 +53,7 @@ PNR := laypnr -exit -threads $(PNR_THREADS)
 # descriptor inputs and the clock crossing; 45 ps builds it shallower.
 PNR_CTS_ARGS_acct_partition := -max_skew 30
 PNR_CTS_ARGS_ambleside_acct := -max_skew 45
+PNR_CTS_ARGS_ambleside_acct_rect := -max_skew 45
 
 # Unless told otherwise, hold repair also pads ends that already meet the hold
 # margin: at the route stage it added 667 hold buffers to the partition and 969
@@ -60,6 +61,7 @@ PNR_CTS_ARGS_ambleside_acct := -max_skew 45
 # only the ends under the margin, which each level's settings give.
 PNR_HOLD_ARGS_acct_partition := -hold_missed_only
 PNR_HOLD_ARGS_ambleside_acct := -hold_missed_only
+PNR_HOLD_ARGS_ambleside_acct_rect := -hold_missed_only
 
 
 # ---------------------------------------------------------------- own sign-off checks
