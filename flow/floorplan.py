@@ -230,6 +230,109 @@ def top_plan(settings, netlist, lefs, partition):
     }
 
 
+def rows_plan(settings, netlist, lefs, partition):
+    """The rectangular top: the top's column on the west, and the partitions
+    in two rows of two facing a middle channel."""
+    floor = settings["floorplan"]
+    macro = settings["macros"]
+    site_w, row_h = lefs.site
+    part_w = partition["width"]
+    part_h = partition["height"]
+    unit = planlib.lcm_um(site_w, lefs.pitch("M5"))
+    channel = math.floor(floor["channel_um"] / unit) * unit
+    middle = math.floor(floor["channel_um"] / row_h) * row_h
+
+    # The column width is a setting on the site and M5 grid, so that every
+    # partition origin keeps its M5 pins on the top's tracks.
+    column = floor["column_um"]
+    if abs(column / unit - round(column / unit)) > 1e-6:
+        sys.exit(f"floorplan: the column width {column:.3f} um is off the {unit:.3f} um grid")
+    width = column + 2 * part_w + channel
+    height = 2 * part_h + middle
+    die = [[0.0, 0.0], [round(width, 3), 0.0], [round(width, 3), round(height, 3)], [0.0, round(height, 3)]]
+
+    # The lower row as drawn, pins north; the upper row mirrored about x,
+    # pins south, both onto the middle channel.
+    blocks = netlist.instances_of(partition["level"], floor["partition_pattern"])
+    places = floor["partition_places"]
+    if sorted(blocks) != sorted(int(key) for key in places):
+        sys.exit(f"floorplan: partitions {sorted(blocks)}, places given for {sorted(places)}")
+    slots = []
+    for index in sorted(blocks):
+        column_index, row = places[str(index)]
+        slots.append({
+            "instance": blocks[index],
+            "index": index,
+            "x": round(column + column_index * (part_w + channel), 3),
+            "y": round(row * (part_h + middle), 3),
+            "orientation": floor["row_orientations"][row],
+            "row": row,
+        })
+
+    # FIFO macros in the column's east strip, pins west to the input
+    # registers, each centred on a row of VSS bumps; in front of the pins a
+    # strip for hold buffers.
+    rf_w, rf_h = lefs.size(macro["master"])
+    halo = macro["halo_um"]
+    room = planlib.hold_room(lefs, macro, rf_h)
+    fifo = netlist.instances_of(macro["master"], macro["index_pattern"])
+    centres = macro["centres_y_um"]
+    if len(centres) != len(fifo):
+        sys.exit(f"floorplan: {len(fifo)} {macro['master']} instances, {len(centres)} places")
+    pitch = lefs.pitch("M4")
+    x = column - halo - rf_w
+    regfiles = []
+    for position, index in enumerate(sorted(fifo)):
+        y = round(round((centres[position] - rf_h / 2) / pitch) * pitch, 3)
+        regfiles.append({
+            "instance": fifo[index],
+            "index": index,
+            "x": round(x, 3),
+            "y": y,
+            "orientation": macro["orientation"],
+            "side": "east",
+            "pin_edge": "west",
+            "hold_room": [round(x - halo - room, 3), y, round(x - halo, 3), round(y + rf_h, 3)],
+        })
+
+    # Vertical channels between the partitions of each row
+    channels = []
+    for row in (0, 1):
+        members = sorted((s for s in slots if s["row"] == row), key=lambda s: s["x"])
+        for west, east in zip(members, members[1:]):
+            channels.append([round(west["x"] + part_w, 3), west["y"], east["x"], round(west["y"] + part_h, 3)])
+
+    area = netlist.cell_area(lefs, settings["scan"]["exclude_pattern"])
+    macros = len(slots) * part_w * part_h + len(regfiles) * rf_w * rf_h
+    core_area = width * height
+    taps = planlib.tap_area(lefs, settings["taps"], [(width, round(middle / row_h)), (column, round(2 * part_h / row_h))])
+    return {
+        "level": settings["level"],
+        "die": die,
+        "width": round(width, 3),
+        "height": round(height, 3),
+        "column": [0.0, 0.0, round(column, 3), round(height, 3)],
+        "middle_channel": [round(column, 3), round(part_h, 3), round(width, 3), round(part_h + middle, 3)],
+        "channel_um": round(channel, 3),
+        "channel_above_um": round(middle, 3),
+        "partition_size": [part_w, part_h],
+        "partition_master": partition["level"],
+        "partitions": slots,
+        "channels": channels,
+        "macro_master": macro["master"],
+        "macros": regfiles,
+        "halo_um": halo,
+        "area": {
+            "std_synth_um2": round(area["std"], 1),
+            "scan_swap_um2": round(area["scan_delta"], 1),
+            "macros_um2": round(macros, 1),
+            "core_um2": round(core_area, 1),
+            "die_um2": round(width * height, 1),
+            "utilization_estimate": round((area["std"] + area["scan_delta"] + taps + macros) / core_area, 4),
+        },
+    }
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -242,13 +345,17 @@ def main():
     with open(args.settings) as handle:
         settings = json.load(handle)
     lefs = planlib.Lefs(sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))))
-    netlist = planlib.Netlist(args.netlist, settings["level"])
+    netlist = planlib.Netlist(args.netlist, settings.get("module", settings["level"]))
 
     if "partition_level" in settings["floorplan"]:
         if not args.partition_plan:
             sys.exit("floorplan: the top needs --partition-plan")
         with open(args.partition_plan) as handle:
-            plan = top_plan(settings, netlist, lefs, json.load(handle))
+            partition = json.load(handle)
+        if settings["floorplan"].get("arrangement") == "rows":
+            plan = rows_plan(settings, netlist, lefs, partition)
+        else:
+            plan = top_plan(settings, netlist, lefs, partition)
     else:
         plan = partition_plan(settings, netlist, lefs)
 

@@ -2,8 +2,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 read_technology
-read_verilog [need_file [env_or NETLIST build/$level/synth/$level.v] "netlist (NETLIST)"]
-link_design $level
+read_verilog [need_file [env_or NETLIST build/$level/synth/$module.v] "netlist (NETLIST)"]
+link_design $module
 set block [ord::get_db_block]
 
 # A box for the partition, the L polygon for the top. The notch is outside

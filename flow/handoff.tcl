@@ -15,7 +15,7 @@ extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 
 set out [file join $build_dir handoff]
 file mkdir $out
-write_timing_model -corner $corner -library_name ${level}_$corner $out/${level}_$corner.lib
+write_timing_model -corner $corner -library_name ${module}_$corner $out/${module}_$corner.lib
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/$level.lef
+  write_abstract_lef -bloat_occupied_layers $out/$module.lef
 }

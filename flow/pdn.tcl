@@ -30,15 +30,18 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-if {$level eq "ambleside_acct"} {
+if {[top_level]} {
   # Top mesh. M7 runs over the partitions and ties into their M6 pins;
   # the kit's default via arrays on V6 and V8 break the cut spacing rules.
   add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
   add_pdn_connect -grid core -layers {M7 M8}
   add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+  # A halo above and below the partitions keeps the top's M5 strap ends clear
+  # of the pins of a partition that faces the channel from above.
+  set partition_halo [expr {[dict exists $pdn partition_halo_um] ? [dict get $pdn partition_halo_um] : {0 0 0 0}}]
   define_pdn_grid -name partitions -macro -cells [dict get $plan partition_master] \
-    -voltage_domains CORE -halo {0 0 0 0}
+    -voltage_domains CORE -halo $partition_halo
   add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch 0.078
 }
 

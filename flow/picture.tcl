@@ -12,7 +12,7 @@ foreach tag {R L SL} {
 foreach master {fakeram_256x128 fakeregfile_64x64} {
   read_lef $platform_dir/lef/$master.lef
 }
-if {$level eq "ambleside_acct"} {
+if {[info exists ::env(PARTITION_LEF)]} {
   read_lef $::env(PARTITION_LEF)
 }
 read_def $def

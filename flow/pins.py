@@ -140,6 +140,92 @@ def top_regions(settings, plan, netlist, lefs, netlist_path):
     return regions
 
 
+def rows_regions(settings, plan, netlist, lefs, netlist_path):
+    pins = settings["pins"]
+    west_names, west_bits = port_bits(netlist, pins["west"])
+    south_names, _ = port_bits(netlist, pins["south"])
+    missing = set(netlist.ports) - set(west_names) - set(south_names)
+    if missing:
+        sys.exit(f"pins: ports in no region: {' '.join(sorted(missing))}")
+
+    # Descriptor, clock and reset pins on the west edge, centred on the
+    # middle channel, where the input registers and the compactor stand
+    _, low, _, high = plan["middle_channel"]
+    need = stretch_for(west_bits, settings, lefs, pins["layers"]["horizontal"]) * pins["west_spread"]
+    begin = max(0.0, (low + high) / 2 - need / 2)
+    end = min(plan["height"], begin + need)
+    regions = [{"edge": "left", "begin": round(begin, 3), "end": round(end, 3),
+                "ports": sorted(west_names), "bits": west_bits}]
+
+    # South pins: a bit that reaches one partition only (a chain end) goes to
+    # the foot of the channel that lists that partition; the top's own pins
+    # (control, interrupt, test mode and the top's chain ends) go under the
+    # column, below the control port.
+    channels = pins["south_channels"]
+    layers = pins["layers"]["vertical"]
+    owner = partition_of_bits(netlist_path, plan["partition_master"], plan["partitions"])
+    place_x = {p["index"]: p["x"] + plan["partition_size"][0] / 2 for p in plan["partitions"]}
+    orders = [[] for _ in channels]
+    column = []
+    for name in south_names:
+        width = netlist.ports[name][1]
+        for bit in range(width):
+            label = f"{name}[{bit}]" if width > 1 else name
+            part = owner.get(label)
+            if part is not None:
+                chosen = [i for i, c in enumerate(channels) if part in c["partitions"]]
+            else:
+                chosen = [i for i, c in enumerate(channels) if any(fnmatch.fnmatch(name, p) for p in c["ports"])]
+            if not chosen:
+                column.append(label)
+                continue
+            channel = channels[chosen[0]]
+            # west to east: bits of the partitions west of the channel, the
+            # channel's own ports, bits of those east of it
+            box = channel_box(plan, channel)
+            if part is None:
+                rank = 1
+            else:
+                rank = 0 if place_x[part] < (box[0] + box[1]) / 2 else 2
+            pattern = next((i for i, p in enumerate(channel["ports"]) if fnmatch.fnmatch(name, p)), 0)
+            orders[chosen[0]].append(((rank, pattern, name, bit), label))
+
+    _, _, column_x, _ = plan["column"]
+    need = stretch_for(len(column), settings, lefs, layers)
+    if need > column_x:
+        sys.exit(f"pins: {len(column)} pins under the column need {need:.1f} um, it has {column_x:.1f}")
+    regions.append({"edge": "bottom", "begin": 0.0, "end": round(column_x, 3),
+                    "ports": sorted({re.sub(r"\[\d+\]$", "", label) for label in column}),
+                    "bits": len(column), "pins": sorted(column)})
+
+    for channel, order in zip(channels, orders):
+        begin, end = channel_box(plan, channel)
+        slots = 0.0
+        for layer in layers:
+            pitch = lefs.pitch(layer)
+            step = pins["channel_pitch_tracks"]
+            free = (end - begin - 4 * pitch) * (1 - strap_share(settings, lefs, [layer], step))
+            slots += free / (step * pitch)
+        if len(order) > slots:
+            sys.exit(f"pins: {len(order)} pins for the channel at {begin:.1f} um, which has about {slots:.0f} places")
+        labels = [label for _, label in sorted(order)]
+        regions.append({"edge": "bottom", "begin": round(begin, 3), "end": round(end, 3),
+                        "ports": sorted({re.sub(r"\[\d+\]$", "", label) for label in labels}),
+                        "bits": len(labels), "layers": layers,
+                        "pitch_tracks": pins["channel_pitch_tracks"], "order": labels})
+    return regions
+
+
+def channel_box(plan, channel):
+    """West and east x of the gap between two partitions of the lower row."""
+    part_w = plan["partition_size"][0]
+    places = {p["index"]: p for p in plan["partitions"]}
+    west, east = (places[index] for index in channel["between"])
+    if west["y"] != 0.0 or east["y"] != 0.0:
+        sys.exit("pins: a south channel must lie between partitions of the lower row")
+    return west["x"] + part_w, east["x"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--settings", required=True)
@@ -154,9 +240,11 @@ def main():
     with open(args.plan) as handle:
         plan = json.load(handle)
     lefs = planlib.Lefs(sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))))
-    netlist = planlib.Netlist(args.netlist, settings["level"])
+    netlist = planlib.Netlist(args.netlist, settings.get("module", settings["level"]))
 
-    if "partition_size" in plan:
+    if "column" in plan:
+        regions = rows_regions(settings, plan, netlist, lefs, args.netlist)
+    elif "partition_size" in plan:
         regions = top_regions(settings, plan, netlist, lefs, args.netlist)
     else:
         regions = partition_regions(settings, plan, netlist, lefs)

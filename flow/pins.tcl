@@ -147,7 +147,8 @@ if {[dict exists $settings pins frozen]} {
     set names {}
     foreach bterm [$block getBTerms] {
       set port [regsub {\[\d+\]$} [$bterm getName] ""]
-      if {$port in [dict get $region ports]} {
+      # a region may take some bits of a port only, named one by one
+      if {[dict exists $region pins] ? [$bterm getName] in [dict get $region pins] : $port in [dict get $region ports]} {
         lappend names [$bterm getName]
       }
     }

@@ -15,8 +15,8 @@ proc need_file {path what} {
 }
 
 set level [env_or LEVEL ""]
-if {$level ni {acct_partition ambleside_acct}} {
-  error "LEVEL must be acct_partition or ambleside_acct, not '$level'"
+if {$level ni {acct_partition ambleside_acct ambleside_acct_rect}} {
+  error "LEVEL must be acct_partition, ambleside_acct or ambleside_acct_rect, not '$level'"
 }
 set build_dir [env_or BUILD_DIR build/$level]
 set platform_dir [env_or PLATFORM_DIR [env_or FLOW_HOME /opt/orfs/flow]/platforms/asap7]
@@ -25,6 +25,13 @@ file mkdir $report_dir
 
 # plan.tcl holds the plan and the level's settings, both from flow/floorplan.py
 source [need_file $build_dir/plan.tcl "floorplan plan"]
+
+# Both tops are the module ambleside_acct, with the partition as a block.
+set module [expr {[dict exists $settings module] ? [dict get $settings module] : $level}]
+
+proc top_level {} {
+  return [dict exists $::settings floorplan partition_level]
+}
 
 # Libraries
 set vt_tags {R L SL}
@@ -40,7 +47,7 @@ proc read_technology {} {
     read_lef $::platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
   }
   read_lef $::platform_dir/lef/[dict get $::settings macros master].lef
-  if {$::level eq "ambleside_acct"} {
+  if {[top_level]} {
     read_lef [need_file [env_or PARTITION_LEF ""] "partition LEF (PARTITION_LEF)"]
   }
 }
@@ -56,7 +63,7 @@ proc read_libraries {{only ""}} {
     }
     # the kit's macros have one typical view, used at both corners
     read_liberty -corner $corner $::platform_dir/lib/NLDM/[dict get $::settings macros master].lib
-    if {$::level eq "ambleside_acct"} {
+    if {[top_level]} {
       set variable PARTITION_LIB_[string toupper $kit_corner]
       read_liberty -corner $corner [need_file [env_or $variable ""] "partition Liberty ($variable)"]
     }
@@ -139,7 +146,7 @@ proc find_indexed {master pattern} {
 # The SDC is read with the get_* commands wrapped, so that a pattern that
 # finds nothing stops the stage instead of passing as a warning.
 proc read_constraints {} {
-  set sdc [need_file [env_or FLOW_SDC constraints/$::level.flow.sdc] "flow constraints (FLOW_SDC)"]
+  set sdc [need_file [env_or FLOW_SDC constraints/$::module.flow.sdc] "flow constraints (FLOW_SDC)"]
   set ::unmatched {}
   set commands {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach command $commands {
