@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""Holds a placed level and its flow settings to the floorplan and scan targets."""
+"""Holds a placed level, or the rectangular top's plan, and its flow settings to the floorplan and scan targets."""
 
 import argparse
 import collections
 import fnmatch
 import glob
 import json
+import math
 import os
 import re
 import sys
@@ -13,6 +14,7 @@ import tomllib
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow"))
 import planlib  # noqa: E402
+from pins import partition_of_bits  # noqa: E402
 
 # Targets of the specification's floorplan and scan plan
 UTILIZATION = 0.54
@@ -22,6 +24,19 @@ CHAIN_MAX = 1500
 SRAM_ORIENTATION = {"west": "MY", "east": "R0"}
 DEF_ORIENTATION = {"N": "R0", "S": "R180", "FN": "MY", "FS": "MX", "W": "R90", "E": "R270", "FW": "MXR90", "FE": "MYR90"}
 TOLERANCE_UM = 0.1
+
+# The rectangular derivative: partitions in two rows of two, the lower as
+# drawn and the upper mirrored about x, and its pin sides
+RECT = "ambleside_acct_rect"
+ROWS = 2
+PER_ROW = 2
+ROW_ORIENTATIONS = ["R0", "MX"]
+FIFO_MACROS = 5
+FIFO_ORIENTATION = "R0"
+WEST_PORTS = ["desc_*", "clk", "ctl_clk", "rst_n", "ctl_rst_n"]
+COLUMN_PORTS = ["s_axi_*", "irq", "scan_mode", "scan_in", "scan_out"]
+CHANNEL_PORTS = ["scan_en"]
+CHAIN_PORTS = ("scan_in", "scan_out")
 
 
 class Def:
@@ -232,6 +247,14 @@ def check_settings(report, settings, limits, level):
                          f"{value}, the {side} SRAM column needs {target} so that its pins face the middle")
         value = settings["floorplan"]["utilization"]
         report.check("settings:utilization", abs(value - UTILIZATION) < 1e-6, f"{value} against {UTILIZATION}")
+    elif level == RECT:
+        floor = settings["floorplan"]
+        report.check("settings:row_orientations", floor["row_orientations"] == ROW_ORIENTATIONS,
+                     f"{' '.join(floor['row_orientations'])} against {' '.join(ROW_ORIENTATIONS)}")
+        report.check("settings:channel", floor["channel_um"] <= CHANNEL_MAX_UM,
+                     f"{floor['channel_um']} um against at most {CHANNEL_MAX_UM}")
+        report.check("settings:fifo_orientation", macros["orientation"] == FIFO_ORIENTATION,
+                     f"{macros['orientation']} against {FIFO_ORIENTATION}, the FIFO pins must face west")
     else:
         floor = settings["floorplan"]
         report.check("settings:partition_orientation", floor["partition_orientation"] == "R0",
@@ -393,8 +416,9 @@ def check_utilization(report, design, plan, lefs, level, spares):
                      f"{used}, {100 * plan['area']['utilization_estimate']:.1f} % planned after tree and hold, "
                      f"target {100 * UTILIZATION:.0f} %")
     else:
+        shape = "rectangular" if level == RECT else "L-shaped"
         report.check("utilization", value < 1.0,
-                     f"{100 * value:.1f} % of the L-shaped core without unused spares, partitions counted as macros, {used}")
+                     f"{100 * value:.1f} % of the {shape} core without unused spares, partitions counted as macros, {used}")
 
 
 def check_chains(report, design, settings, lefs, package, spares):
@@ -480,9 +504,336 @@ def check_chains(report, design, settings, lefs, package, spares):
     report.check("scan:exclusions", not on_chain, f"{len(on_chain)} synchronizer flops on chains")
 
 
+# The rectangular derivative
+
+def goal_max(limits, figure):
+    for goal in limits.get("goal", []):
+        if goal.get("figure") == figure and "max" in goal:
+            return goal["max"]
+    return None
+
+
+def on_grid(value, unit):
+    return abs(value / unit - round(value / unit)) < 1e-6
+
+
+def plan_boxes(plan, lefs):
+    """Partitions and FIFO macros as (x0, y0, x1, y1, orientation) from the plan."""
+    part_w, part_h = plan["partition_size"]
+    partitions = {p["instance"]: (p["x"], p["y"], p["x"] + part_w, p["y"] + part_h, p["orientation"])
+                  for p in plan["partitions"]}
+    rf_w, rf_h = lefs.size(plan["macro_master"])
+    macros = {m["instance"]: (m["x"], m["y"], m["x"] + rf_w, m["y"] + rf_h, m["orientation"])
+              for m in plan["macros"]}
+    return partitions, macros
+
+
+def def_boxes(design, lefs, master):
+    return {name: box_of(c, lefs) + (DEF_ORIENTATION.get(c[4], c[4]),)
+            for name, c in design.components.items() if c[0] == master}
+
+
+def port_labels(ports):
+    labels = []
+    for name, (_, width) in ports.items():
+        labels += [f"{name}[{bit}]" for bit in range(width)] if width > 1 else [name]
+    return labels
+
+
+def pin_group(label, owner):
+    """The specification's place for one port bit: west, column or channel."""
+    port = re.sub(r"\[\d+\]$", "", label)
+    if port in CHAIN_PORTS and label in owner or any(fnmatch.fnmatch(port, p) for p in CHANNEL_PORTS):
+        return "channel"
+    if any(fnmatch.fnmatch(port, p) for p in WEST_PORTS):
+        return "west"
+    if any(fnmatch.fnmatch(port, p) for p in COLUMN_PORTS):
+        return "column"
+    return None
+
+
+def pin_groups(report, labels, owner):
+    groups = collections.defaultdict(list)
+    for label in labels:
+        groups[pin_group(label, owner)].append(label)
+    stray = groups.pop(None, [])
+    report.check("pins:groups", not stray, f"{len(labels) - len(stray)} of {len(labels)} port bits in a group of the pin plan"
+                 + (f", {stray[0]} in none" if stray else ""))
+    return groups
+
+
+class Rect:
+    """Outline and placement of the rectangular top, from its plan or its DEF."""
+
+    def __init__(self, die, partitions, macros):
+        xs = [x for x, _ in die]
+        ys = [y for _, y in die]
+        self.die = die
+        self.width = max(xs) - min(xs)
+        self.height = max(ys) - min(ys)
+        self.partitions = partitions
+        self.macros = macros
+        self.lower = sorted((b for b in partitions.values() if (b[1] + b[3]) / 2 < self.height / 2), key=lambda b: b[0])
+        self.upper = sorted((b for b in partitions.values() if (b[1] + b[3]) / 2 >= self.height / 2), key=lambda b: b[0])
+        self.column = min(b[0] for b in partitions.values()) if partitions else None
+
+    def channel_foot(self):
+        """West and east x of the gap between the two lower partitions."""
+        if len(self.lower) != PER_ROW:
+            return None
+        return self.lower[0][2], self.lower[1][0]
+
+
+def check_rect(report, rect, plan, settings, limits, lefs):
+    site_w, row_h = lefs.site
+    unit = planlib.lcm_um(site_w, lefs.pitch("M5"))
+    part_w, part_h = plan["partition_size"]
+    middle_target = plan["channel_above_um"]
+
+    # Outline
+    die = rect.die
+    xs = [x for x, _ in die]
+    ys = [y for _, y in die]
+    box_area = rect.width * rect.height
+    notched = box_area - polygon_area(die)
+    report.check("outline:rectangle", len(die) == 4 and notched < 1e-3 and abs(min(xs)) < 1e-6 and abs(min(ys)) < 1e-6,
+                 f"{len(die)} corners from {min(xs):.3f} {min(ys):.3f}, {rect.width:.3f} x {rect.height:.3f} um, "
+                 f"{notched:.1f} um2 notched out")
+    goal = goal_max(limits, "die_area_um2")
+    if goal is None:
+        report.check("outline:area", False, "the limits file has no die_area_um2 goal")
+    else:
+        report.check("outline:area", polygon_area(die) <= goal, f"{polygon_area(die):.1f} um2, at most {goal}")
+    height = 2 * part_h + middle_target
+    report.check("outline:height", abs(rect.height - height) < 1e-3,
+                 f"{rect.height:.3f} um, two partitions and the middle channel give 2 x {part_h} + {middle_target} = {height:.3f}")
+
+    # Partitions
+    master = plan["partition_master"]
+    count = ROWS * PER_ROW
+    report.check("partitions:count", len(rect.partitions) == count, f"{len(rect.partitions)} {master}, {count} wanted")
+    if not rect.partitions:
+        return
+    lower_y = {round(b[1], 3) for b in rect.lower}
+    upper_top = {round(b[3], 3) for b in rect.upper}
+    rows_ok = (len(rect.lower) == PER_ROW and len(rect.upper) == PER_ROW and lower_y == {0.0}
+               and upper_top == {round(rect.height, 3)} and len({round(b[1], 3) for b in rect.upper}) == 1)
+    report.check("partitions:rows", rows_ok,
+                 f"{len(rect.lower)} in the lower row at y {' '.join(f'{y:.3f}' for y in sorted(lower_y))}, "
+                 f"{len(rect.upper)} in the upper row up to y {' '.join(f'{y:.3f}' for y in sorted(upper_top))}")
+    for name, box in sorted(rect.partitions.items()):
+        row = 0 if box in rect.lower else 1
+        orient = box[4]
+        report.check(f"partitions:orientation:{name}", orient == ROW_ORIENTATIONS[row],
+                     f"{orient} in the {'lower' if row == 0 else 'upper'} row, target {ROW_ORIENTATIONS[row]}")
+        report.check(f"partitions:grid:{name}", on_grid(box[0], unit) and on_grid(box[1], row_h),
+                     f"origin {box[0]:.3f} {box[1]:.3f}, x on the {unit:.3f} um grid, y on the {row_h:.3f} um rows")
+
+    gaps = [east[0] - west[2] for row in (rect.lower, rect.upper) for west, east in zip(row, row[1:])]
+    report.check("partitions:channels", len(gaps) == ROWS * (PER_ROW - 1) and all(0 < gap <= CHANNEL_MAX_UM + 1e-6 for gap in gaps),
+                 "vertical channels " + " ".join(f"{gap:.3f}" for gap in gaps) + f" um, at most {CHANNEL_MAX_UM}")
+    if rect.lower and rect.upper:
+        middle = min(b[1] for b in rect.upper) - max(b[3] for b in rect.lower)
+        report.check("partitions:middle_channel", 0 < middle <= CHANNEL_MAX_UM + 1e-6,
+                     f"{middle:.3f} um between the rows, at most {CHANNEL_MAX_UM}")
+    else:
+        report.check("partitions:middle_channel", False, "no channel without two rows")
+
+    # Top column
+    column = rect.column
+    span = max(b[2] for b in rect.partitions.values()) - column
+    bound = 0.0 if goal is None else math.floor((goal / rect.height - span) / unit + 1e-6) * unit
+    report.check("column:grid", on_grid(column, unit), f"{column:.3f} um wide, on the {unit:.3f} um grid")
+    report.check("column:bound", goal is not None and column <= bound + 1e-6,
+                 f"{column:.3f} um, the area bound leaves {bound:.3f} um beside {span:.3f} um of partitions and channel")
+
+    # FIFO macros in the column's east strip
+    halo = settings["macros"]["halo_um"]
+    report.check("macros:count", len(rect.macros) == FIFO_MACROS, f"{len(rect.macros)} {settings['macros']['master']}, {FIFO_MACROS} wanted")
+    for name, box in sorted(rect.macros.items()):
+        report.check(f"macros:orientation:{name}", box[4] == FIFO_ORIENTATION,
+                     f"{box[4]}, target {FIFO_ORIENTATION} with the pins on the west edge")
+        strip = box[0] >= -1e-6 and box[2] <= column + 1e-6 and column - box[2] <= halo + TOLERANCE_UM
+        report.check(f"macros:east_strip:{name}", strip,
+                     f"x {box[0]:.3f} to {box[2]:.3f}, {column - box[2]:.3f} um from the column's east edge, at most {halo}")
+
+
+def check_rect_regions(report, rect, regions, ports, owner):
+    """Pin regions of the plan by edge."""
+    where = collections.defaultdict(list)
+    for number, region in enumerate(regions):
+        if "order" in region:
+            labels = region["order"]
+        elif "pins" in region:
+            labels = region["pins"]
+        else:
+            labels = port_labels({name: ports.get(name, ("", 1)) for name in region["ports"]})
+        for label in labels:
+            where[label].append(number)
+    labels = port_labels(ports)
+    placed = [label for label in labels if len(where.get(label, [])) == 1]
+    extra = sorted(set(where) - set(labels))
+    report.check("pins:coverage", labels and len(placed) == len(labels) and not extra,
+                 f"{len(placed)} of {len(labels)} port bits in exactly one region"
+                 + (f", {next(label for label in labels if label not in placed)} is not" if len(placed) < len(labels) else "")
+                 + (f", {extra[0]} is no port" if extra else ""))
+
+    foot = rect.channel_foot()
+    spans = {
+        "west": ("left", 0.0, rect.height, "on the west edge"),
+        "column": ("bottom", 0.0, rect.column, f"on the south edge under the column (x 0 to {rect.column:.3f})"),
+        "channel": ("bottom", foot[0], foot[1], f"on the south edge between the lower partitions (x {foot[0]:.3f} to {foot[1]:.3f})")
+        if foot else None,
+    }
+    groups = pin_groups(report, labels, owner)
+    for group in ("west", "column", "channel"):
+        members = groups.get(group, [])
+        if spans[group] is None:
+            report.check(f"pins:{group}", False, "no channel between two lower partitions")
+            continue
+        edge, low, high, text = spans[group]
+        stray = [label for label in members if len(where.get(label, [])) != 1
+                 or regions[where[label][0]]["edge"] != edge
+                 or regions[where[label][0]]["begin"] < low - 1e-6 or regions[where[label][0]]["end"] > high + 1e-6]
+        report.check(f"pins:{group}", members and not stray, f"{len(members) - len(stray)} of {len(members)} {text}"
+                     + (f", {stray[0]} is not" if stray else ""))
+    far = [f"{region['edge']} {region['begin']}-{region['end']}" for region in regions if region["edge"] in ("top", "right")]
+    report.check("pins:north_east", not far, f"{len(far)} regions on the north or east edge" + (f", {far[0]}" if far else ""))
+
+
+def check_rect_pins(report, rect, design, settings, limits, ports, owner):
+    """Placed pins of the DEF by edge."""
+    pins = {name: pin for name, pin in design.pins.items() if pin["use"] not in ("POWER", "GROUND")}
+    top_layer = limits["routing"]["top_layer"]
+    allowed = settings["pins"]["layers"]["horizontal"] + settings["pins"]["layers"]["vertical"]
+    wrong_layer = [name for name, pin in pins.items() if not pin["layers"] or not set(pin["layers"]) <= set(allowed)]
+    report.check("pins:layers", not wrong_layer, f"{len(wrong_layer)} pins off {' '.join(allowed)}")
+    report.check("pins:top_layer", all(layer_number(layer) <= layer_number(top_layer) for p in pins.values() for layer in p["layers"]),
+                 f"every pin at or under {top_layer}")
+
+    labels = port_labels(ports)
+    missing = [label for label in labels if label not in pins]
+    extra = sorted(set(pins) - set(labels))
+    report.check("pins:coverage", labels and not missing and not extra,
+                 f"{len(labels) - len(missing)} of {len(labels)} port bits with a placed pin"
+                 + (f", {missing[0]} has none" if missing else "") + (f", {extra[0]} is no port" if extra else ""))
+
+    foot = rect.channel_foot()
+
+    def west(pin):
+        return abs(pin["x"]) < TOLERANCE_UM and -TOLERANCE_UM <= pin["y"] <= rect.height + TOLERANCE_UM
+
+    def south(pin, low, high):
+        return abs(pin["y"]) < TOLERANCE_UM and low - TOLERANCE_UM <= pin["x"] <= high + TOLERANCE_UM
+
+    spans = {
+        "west": (west, "on the west edge"),
+        "column": (lambda pin: south(pin, 0.0, rect.column), f"on the south edge under the column (x 0 to {rect.column:.3f})"),
+        "channel": ((lambda pin: south(pin, *foot)),
+                    f"on the south edge between the lower partitions (x {foot[0]:.3f} to {foot[1]:.3f})") if foot else None,
+    }
+    groups = pin_groups(report, labels, owner)
+    for group in ("west", "column", "channel"):
+        members = groups.get(group, [])
+        if spans[group] is None:
+            report.check(f"pins:{group}", False, "no channel between two lower partitions")
+            continue
+        test, text = spans[group]
+        stray = [label for label in members if label not in pins or not test(pins[label])]
+        report.check(f"pins:{group}", members and not stray, f"{len(members) - len(stray)} of {len(members)} {text}"
+                     + (f", {stray[0]} is not" if stray else ""))
+    far = [name for name, pin in pins.items()
+           if abs(pin["y"] - rect.height) < TOLERANCE_UM or abs(pin["x"] - rect.width) < TOLERANCE_UM]
+    report.check("pins:north_east", not far, f"{len(far)} pins on the north or east edge" + (f", such as {far[0]}" if far else ""))
+
+
+def main_rect(args):
+    level = args.level
+    build = args.build or f"build/{level}"
+    paths = {
+        "settings": args.settings or f"flow/{level}.json",
+        "plan": os.path.join(build, "plan.json"),
+        "limits": args.limits or f"signoff/{level}.limits.toml",
+        "netlist": args.netlist or "build/ambleside_acct/synth/netlist.v",
+    }
+    if args.plan_only:
+        paths["pins"] = os.path.join(build, "pins.json")
+    else:
+        paths["def"] = args.def_path or os.path.join(build, "place.def")
+        paths["package"] = args.package
+        paths["partition LEF"] = args.partition_lef
+    lef_paths = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
+    missing = [f"{what} ({path})" for what, path in paths.items() if not os.path.isfile(path)]
+    if not lef_paths or missing:
+        print("FAIL inputs: missing " + ", ".join(missing or ["platform LEFs"]))
+        print("0 passed, 1 failed")
+        return 1
+
+    # Anything that can't be read or lacks a field fails the check.
+    report = Report()
+    step = "settings"
+    try:
+        with open(paths["settings"]) as handle:
+            settings = json.load(handle)
+        step = "plan"
+        with open(paths["plan"]) as handle:
+            plan = json.load(handle)
+        step = "limits"
+        with open(paths["limits"], "rb") as handle:
+            limits = tomllib.load(handle)
+        step = "LEFs"
+        if not args.plan_only:
+            lef_paths.append(paths["partition LEF"])
+        lefs = planlib.Lefs(lef_paths)
+        step = "netlist"
+        netlist = planlib.Netlist(paths["netlist"], settings["module"])
+        master = plan["partition_master"]
+        instances = [{"instance": name, "index": name} for name, cell in netlist.instances.items() if cell == master]
+        owner = {label: part for label, part in partition_of_bits(paths["netlist"], master, instances).items()
+                 if re.sub(r"\[\d+\]$", "", label) in CHAIN_PORTS}
+
+        step = "checks"
+        check_settings(report, settings, limits, level)
+        if args.plan_only:
+            step = "pins"
+            with open(paths["pins"]) as handle:
+                regions = json.load(handle)["regions"]
+            step = "checks"
+            partitions, macros = plan_boxes(plan, lefs)
+            rect = Rect([tuple(point) for point in plan["die"]], partitions, macros)
+            check_rect(report, rect, plan, settings, limits, lefs)
+            if rect.partitions:
+                check_rect_regions(report, rect, regions, netlist.ports, owner)
+        else:
+            step = "DEF"
+            design = Def(paths["def"])
+            step = "checks"
+            rect = Rect(design.die, def_boxes(design, lefs, master), def_boxes(design, lefs, settings["macros"]["master"]))
+            size = lefs.size(master)
+            report.check("partitions:size", abs(size[0] - plan["partition_size"][0]) < 1e-3 and abs(size[1] - plan["partition_size"][1]) < 1e-3,
+                         f"{size[0]} x {size[1]} um in the LEF, {plan['partition_size'][0]} x {plan['partition_size'][1]} um in the plan")
+            check_rect(report, rect, plan, settings, limits, lefs)
+            if rect.partitions:
+                for name, component in sorted(design.components.items()):
+                    if component[0] == master:
+                        check_keepout(report, design, lefs, name, box_of(component, lefs), 0.0)
+                    elif component[0] == settings["macros"]["master"]:
+                        check_keepout(report, design, lefs, name, box_of(component, lefs), settings["macros"]["halo_um"])
+                check_rect_pins(report, rect, design, settings, limits, netlist.ports, owner)
+            check_supplies(report, design, settings, limits)
+            _, spares = spare_cells(design, lefs, settings["spares"]["prefix"])
+            check_utilization(report, design, plan, lefs, level, spares)
+            check_chains(report, design, settings, lefs, paths["package"], spares)
+    except (OSError, ValueError, KeyError, IndexError, TypeError, AttributeError, SystemExit) as error:
+        where = "the checks stopped" if step == "checks" else f"cannot read the {step}"
+        report.check("inputs", False, f"{where}: {type(error).__name__} {error}")
+    print(f"{report.passed} passed, {report.failed} failed")
+    return 1 if report.failed else 0
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["acct_partition", "ambleside_acct"])
+    parser.add_argument("level", choices=["acct_partition", "ambleside_acct", RECT])
     parser.add_argument("--settings", help="default flow/LEVEL.json")
     parser.add_argument("--build", help="default build/LEVEL")
     parser.add_argument("--def", dest="def_path", help="default BUILD/place.def")
@@ -490,7 +841,14 @@ def main():
     parser.add_argument("--package", default="rtl/acct_pkg.sv")
     parser.add_argument("--partition-lef", default="build/acct_partition/acct_partition.lef")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    parser.add_argument("--plan-only", action="store_true",
+                        help=f"{RECT} only: check plan.json and pins.json of BUILD, no layout")
+    parser.add_argument("--netlist", help=f"{RECT} only: default build/ambleside_acct/synth/netlist.v")
     args = parser.parse_args()
+    if args.level == RECT:
+        return main_rect(args)
+    if args.plan_only or args.netlist:
+        parser.error(f"--plan-only and --netlist apply to {RECT} only")
 
     level = args.level
     build = args.build or f"build/{level}"
