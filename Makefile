@@ -89,12 +89,18 @@ $(TOP_SYNTH)/netlist.v: $(TOP_SYNTH)/inputs.stamp
 # The layout stages point these at each level's final netlist.
 PARTITION_NETLIST ?= $(PARTITION_SYNTH)/netlist.v
 TOP_NETLIST ?= $(TOP_SYNTH)/netlist.v
+RECT_NETLIST ?= $(BUILD)/$(RECT)/final.v
 AUDIT := $(PYTHON) scripts/audit_netlist.py --approved $(CELLS)/approved.txt --physical $(CELLS)/physical.txt
 SLVT_LIMIT := 35
 
 audit: audit-acct_partition audit-ambleside_acct
 
-.PHONY: audit-acct_partition audit-ambleside_acct
+# The rectangular top, once it is laid out; make signoff runs it.
+.PHONY: audit-acct_partition audit-ambleside_acct audit-ambleside_acct_rect
+audit-ambleside_acct_rect: $(RECT_NETLIST) $(CELLS)/approved.txt
+	$(AUDIT) --level ambleside_acct --macro fakeregfile_64x64 --macro acct_partition --max-slvt $(SLVT_LIMIT) $< \
+	  | tee $(dir $<)audit.txt
+
 audit-acct_partition: $(PARTITION_NETLIST) $(CELLS)/approved.txt
 	$(AUDIT) --level acct_partition --macro fakeram_256x128 --max-slvt $(SLVT_LIMIT) $< \
 	  | tee $(dir $<)audit.txt
@@ -212,6 +218,10 @@ TOP_VIEW_ENV := PARTITION_LEF=$(word 1,$(PARTITION_VIEWS)) PARTITION_LIB_SS=$(wo
 # that a build folder other than build/ stays apart.
 level_env = BUILD_DIR=$(BUILD)/$(1) DONT_USE_FILE=$(CELLS)/dont_use.txt
 
+# Both tops are the module ambleside_acct and share its constraints.
+MODULE_ambleside_acct_rect := ambleside_acct
+flow_sdc = constraints/$(or $(MODULE_$(1)),$(1)).flow.sdc
+
 # $(1) level, $(2) netlist, $(3) extra inputs, $(4) extra environment, $(5) extra plan arguments
 define layout_level
 $(BUILD)/$(1)/plan.stamp: FORCE $(2) $(3)
@@ -223,7 +233,7 @@ $(BUILD)/$(1)/plan.tcl: $(BUILD)/$(1)/plan.stamp
 
 $(BUILD)/$(1)/floorplan.stamp: FORCE $(BUILD)/$(1)/plan.tcl
 	@$$(PYTHON) scripts/stamp.py $$@ flow/floorplan.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(2) \
-	  constraints/$(1).flow.sdc $(3) --text "$$(PNR_VERSION)"
+	  $(call flow_sdc,$(1)) $(3) --text "$$(PNR_VERSION)"
 
 $(BUILD)/$(1)/floorplan.odb: $(BUILD)/$(1)/floorplan.stamp
 	LEVEL=$(1) $(call level_env,$(1)) NETLIST=$(2) $(4) $$(PNR) flow/floorplan.tcl > $(BUILD)/$(1)/floorplan.log 2>&1 || { tail -30 $(BUILD)/$(1)/floorplan.log; exit 1; }
@@ -237,7 +247,7 @@ endef
 define layout_stage
 $(BUILD)/$(1)/$(2).stamp: FORCE $(BUILD)/$(1)/$(3).odb
 	@$$(PYTHON) scripts/stamp.py $$@ flow/$(2).tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/$(3).odb \
-	  constraints/$(1).flow.sdc $(4) --text "$$(PNR_VERSION) $(6)"
+	  $(call flow_sdc,$(1)) $(4) --text "$$(PNR_VERSION) $(6)"
 
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/$(1)/$(2).stamp
 	LEVEL=$(1) $(call level_env,$(1)) $(5) $$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }
@@ -260,7 +270,7 @@ $(call layout_stage,$(1),vt_swap,eco,$(2),$(3),)
 
 $(BUILD)/$(1)/finish.stamp: FORCE $(BUILD)/$(1)/vt_swap.odb
 	@$$(PYTHON) scripts/stamp.py $$@ flow/finish.tcl $(FLOW_SHARED) $(BUILD)/$(1)/plan.tcl $(BUILD)/$(1)/vt_swap.odb \
-	  constraints/$(1).flow.sdc $(2) --text "$$(PNR_VERSION)"
+	  $(call flow_sdc,$(1)) $(2) --text "$$(PNR_VERSION)"
 
 $(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v $(BUILD)/$(1)/final.spef &: $(BUILD)/$(1)/finish.stamp
 	LEVEL=$(1) $(call level_env,$(1)) $(3) $$(PNR) flow/finish.tcl > $(BUILD)/$(1)/finish.log 2>&1 || { tail -30 $(BUILD)/$(1)/finish.log; exit 1; }
@@ -320,27 +330,35 @@ $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,ambleside_acct,$(word 1
 $(eval $(call layout_back,ambleside_acct,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--lef $(word 1,$(PARTITION_VIEWS)) --cells $(BUILD)/acct_partition/final.gds))
 $(BUILD)/ambleside_acct/gds.stamp: $(BUILD)/acct_partition/final.gds
 
+# The rectangular derivative: the same netlist and partition views, its own
+# floorplan and everything after it
+RECT := ambleside_acct_rect
+$(eval $(call layout_level,$(RECT),$(TOP_SYNTH)/netlist.v,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--partition-plan $(BUILD)/acct_partition/plan.json))
+$(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(RECT),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(PARTITION_VIEWS),$(TOP_VIEW_ENV))))
+$(eval $(call layout_back,$(RECT),$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--lef $(word 1,$(PARTITION_VIEWS)) --cells $(BUILD)/acct_partition/final.gds))
+$(BUILD)/$(RECT)/gds.stamp: $(BUILD)/acct_partition/final.gds
+
 .PHONY: place layout
-place: place-acct_partition place-ambleside_acct
-layout: gds-acct_partition gds-ambleside_acct
+place: place-acct_partition place-ambleside_acct place-$(RECT)
+layout: gds-acct_partition gds-ambleside_acct gds-$(RECT)
 
 
 # ---------------------------------------------------------------- pictures
 
 doc/images/%_routed.png: $(BUILD)/%/final.def flow/picture.tcl
-	LEVEL=$* $(if $(filter ambleside_acct,$*),$(TOP_VIEW_ENV)) DEF=$< IMAGE=$(BUILD)/$*/routed.png QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* $(if $(filter ambleside_acct $(RECT),$*),$(TOP_VIEW_ENV)) DEF=$< IMAGE=$(BUILD)/$*/routed.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 || { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
 	convert $(BUILD)/$*/routed.png -resize $(PICTURE_WIDTH)x $@
 
 doc/images/%.png: $(BUILD)/%/place.odb
-	LEVEL=$* $(if $(filter ambleside_acct,$*),$(TOP_VIEW_ENV)) QT_QPA_PLATFORM=offscreen \
+	LEVEL=$* $(if $(filter ambleside_acct $(RECT),$*),$(TOP_VIEW_ENV)) QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/picture.png -resize $(PICTURE_WIDTH)x $@
 
 .PHONY: pictures congestion
-pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png \
-  doc/images/acct_partition_routed.png doc/images/ambleside_acct_routed.png
-congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/congestion.png
+pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png doc/images/$(RECT).png \
+  doc/images/acct_partition_routed.png doc/images/ambleside_acct_routed.png doc/images/$(RECT)_routed.png
+congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/congestion.png $(BUILD)/$(RECT)/congestion.png
 
 
 # ---------------------------------------------------------------- continuous integration
@@ -348,12 +366,13 @@ congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/conge
 # The sign-off command's checks that need only the sources (coverage since the
 # RTL freeze), the power bench on RTL, the model's own tests, the partition's
 # flow through placement with the equivalence proof of its stitched netlist,
-# the early sign-off of both levels, and the floorplan check on the legalized
-# placement. Each own check is also shown to fail on a bad input.
+# the early sign-off of both levels, the floorplan check on the legalized
+# placement, and the rectangular top's floorplan check on its plan, which
+# needs no layout. Each own check is also shown to fail on a bad input.
 CI := $(BUILD)/ci
 
 .PHONY: ci ci-signoff ci-model ci-flow ci-early ci-floorplan ci-power
-ci: ci-signoff ci-power ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan
+ci: ci-signoff ci-power ci-model audit-selftest ci-flow equiv-acct_partition-scan ci-early ci-floorplan ci-floorplan-rect
 	@echo "ci: all checks passed"
 
 # The goals check is left to make signoff, because the die area goal needs a
@@ -387,6 +406,27 @@ ci-floorplan: $(BUILD)/acct_partition/place.odb
 	  cat $(CI)/floorplan_selftest.txt; echo "ci-floorplan: FAIL, the check failed for another reason"; exit 1; }
 	@echo "ci-floorplan: the check refused a west column drawn R0, as expected"
 
+# The rectangular derivative's floorplan is checked on its plan alone, since
+# CI routes no partition for its views.
+# $(1) settings, $(2) folder
+rect_plan = $(PYTHON) flow/floorplan.py --settings $(1) --netlist $(TOP_SYNTH)/netlist.v \
+  --partition-plan $(BUILD)/acct_partition/plan.json --out $(2) > $(2).log && \
+  $(PYTHON) flow/pins.py --settings $(1) --netlist $(TOP_SYNTH)/netlist.v --plan $(2)/plan.json --out $(2) >> $(2).log
+
+.PHONY: ci-floorplan-rect
+ci-floorplan-rect: $(TOP_SYNTH)/netlist.v $(BUILD)/acct_partition/plan.tcl
+	mkdir -p $(CI)
+	$(call rect_plan,flow/$(RECT).json,$(CI)/$(RECT))
+	$(PYTHON) scripts/check_floorplan.py $(RECT) --plan-only --build $(CI)/$(RECT) --netlist $(TOP_SYNTH)/netlist.v
+	@$(call rect_plan,tests/cases/floorplan_rect_upper_r0.json,$(CI)/$(RECT)_selftest)
+	@if $(PYTHON) scripts/check_floorplan.py $(RECT) --plan-only --build $(CI)/$(RECT)_selftest --netlist $(TOP_SYNTH)/netlist.v \
+	  --settings tests/cases/floorplan_rect_upper_r0.json > $(CI)/floorplan_rect_selftest.txt 2>&1; then \
+	  echo "ci-floorplan-rect: FAIL, the check passed an upper row drawn R0"; exit 1; fi
+	@grep -q "FAIL partitions:orientation:u_part2: R0 in the upper row" $(CI)/floorplan_rect_selftest.txt || { \
+	  cat $(CI)/floorplan_rect_selftest.txt; echo "ci-floorplan-rect: FAIL, the check failed for another reason"; exit 1; }
+	@grep "^FAIL partitions:" $(CI)/floorplan_rect_selftest.txt
+	@echo "ci-floorplan-rect: the check refused an upper row drawn R0, as expected"
+
 
 # ---------------------------------------------------------------- own sign-off checks
 
@@ -400,9 +440,10 @@ include scripts/power.mk
 
 # ---------------------------------------------------------------- sign-off
 
-# Both levels to GDS, the sign-off command on each (partition first, since the
-# top reads its verdict), the equivalence proofs of both synthesized netlists,
-# the power of both levels at the three loads, the macros' power in the
+# The partition and both tops to GDS, the sign-off command on each (partition
+# first, since a top reads its verdict), the equivalence proofs of both
+# synthesized netlists (the two tops share one), the power of every level at
+# the three loads, the macros' power in the
 # sign-off runs against the IR rule, the power bench on the partition's
 # netlists, the audit of the final netlists, the project's own checks on the
 # routed layouts and the self-test of the checks that tell spare cells apart.
@@ -412,16 +453,17 @@ SIGNOFF_FLAGS :=
 SIGNOFF_LOG := $(BUILD)/signoff.log
 SIGNED_TOP := $(BUILD)/ambleside_acct/final
 
-.PHONY: signoff signoff-acct_partition signoff-ambleside_acct bumps-check
+.PHONY: signoff signoff-acct_partition signoff-ambleside_acct signoff-$(RECT) bumps-check
 signoff: layout
 	@rm -f $(SIGNOFF_LOG)
-	@for step in signoff-acct_partition signoff-ambleside_acct bumps-check equiv-acct_partition \
+	@for step in signoff-acct_partition signoff-ambleside_acct signoff-$(RECT) bumps-check equiv-acct_partition \
 	  equiv-ambleside_acct power macro-power-check macro-power-selftest power-gatesim; do \
 	  $(MAKE) --no-print-directory $$step || echo "$$step FAIL" >> $(SIGNOFF_LOG); done
 	@$(MAKE) --no-print-directory audit PARTITION_NETLIST=$(BUILD)/acct_partition/final.v \
 	  TOP_NETLIST=$(SIGNED_TOP).v || echo "audit FAIL" >> $(SIGNOFF_LOG)
+	@$(MAKE) --no-print-directory audit-$(RECT) || echo "audit-$(RECT) FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory -k checks PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
-	  TOP_LAYOUT=$(SIGNED_TOP) || echo "checks FAIL" >> $(SIGNOFF_LOG)
+	  TOP_LAYOUT=$(SIGNED_TOP) RECT_LAYOUT=$(BUILD)/$(RECT)/final || echo "checks FAIL" >> $(SIGNOFF_LOG)
 	@$(MAKE) --no-print-directory spares-selftest PARTITION_LAYOUT=$(BUILD)/acct_partition/final \
 	  TOP_LAYOUT=$(BUILD)/ambleside_acct/final || echo "spares-selftest FAIL" >> $(SIGNOFF_LOG)
 	@if [ -s $(SIGNOFF_LOG) ]; then cat $(SIGNOFF_LOG); exit 1; fi
@@ -433,7 +475,10 @@ signoff-acct_partition:
 signoff-ambleside_acct:
 	signoff run signoff/ambleside_acct.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# A release applies the sign-off command's release bars to both levels, then
+signoff-$(RECT):
+	signoff run signoff/$(RECT).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# A release applies the sign-off command's release bars to every level, then
 # collects the hand-off from the same build. The hand-off is collected
 # whatever the verdict, because a fault of the sign-off command itself
 # (a 'tool:' row in signoff/pending, which the release bars don't accept)
@@ -447,12 +492,14 @@ release:
 	$(MAKE) --no-print-directory handoff
 	@if [ -s $(RELEASE_STATUS) ]; then cat $(SIGNOFF_LOG); \
 	  echo "release: hand-off collected, but the sign-off with the release bars did not pass"; exit 1; fi
-	@echo "release: both levels signed off with the release bars, hand-off collected"
+	@echo "release: the partition and both tops signed off with the release bars, hand-off collected"
 
-# The committed bump sources must match the top's final mesh.
-bumps-check: $(SIGNED_TOP).def
+# The committed bump sources of each top must match its final mesh.
+bumps-check: $(SIGNED_TOP).def $(BUILD)/$(RECT)/final.def
 	$(PYTHON) scripts/bump_sources.py $< $(BUILD)/ambleside_acct/bumps.toml
 	diff -q signoff/ambleside_acct.bumps.toml $(BUILD)/ambleside_acct/bumps.toml
+	$(PYTHON) scripts/bump_sources.py $(BUILD)/$(RECT)/final.def $(BUILD)/$(RECT)/bumps.toml
+	diff -q signoff/$(RECT).bumps.toml $(BUILD)/$(RECT)/bumps.toml
 
 
 # ---------------------------------------------------------------- hand-off
@@ -477,6 +524,13 @@ TOP_LAYOUT_DIR := $(BUILD)/ambleside_acct
 HANDOFF_LAYOUT_ambleside_acct := $(BUILD)/ambleside_acct
 HANDOFF_RUN_acct_partition := acct_partition
 HANDOFF_RUN_ambleside_acct := ambleside_acct
+# The rectangular top keeps the module and cell name ambleside_acct, so its
+# files carry that name; its folder and manifest say which top it is.
+HANDOFF_LAYOUT_$(RECT) := $(BUILD)/$(RECT)
+HANDOFF_RUN_$(RECT) := ambleside_acct-rect
+HANDOFF_TOP_ambleside_acct := the L top of the router's first chip
+HANDOFF_TOP_$(RECT) := the rectangular top of the router's second chip
+hstem = $(or $(MODULE_$(1)),$(1))
 TOP_HANDOFF_VIEWS := $(TOP_LAYOUT_DIR)/handoff/ambleside_acct.lef \
   $(foreach corner,ss tt ff,$(TOP_LAYOUT_DIR)/handoff/ambleside_acct_$(corner).lib)
 
@@ -485,6 +539,10 @@ HANDOFF_LEF_ambleside_acct := $(word 1,$(PARTITION_VIEWS))
 HANDOFF_LIBERTY_ambleside_acct := $(BUILD)/acct_partition/acct_partition_CORNER.lib
 HANDOFF_READBACK_LIBERTY_ambleside_acct := $(HANDOFF)/acct_partition/acct_partition_CORNER.lib
 HANDOFF_READBACK_NEEDS_ambleside_acct := $(HANDOFF_WORK)/acct_partition/views.stamp
+HANDOFF_LEF_$(RECT) := $(HANDOFF_LEF_ambleside_acct)
+HANDOFF_LIBERTY_$(RECT) := $(HANDOFF_LIBERTY_ambleside_acct)
+HANDOFF_READBACK_LIBERTY_$(RECT) := $(HANDOFF_READBACK_LIBERTY_ambleside_acct)
+HANDOFF_READBACK_NEEDS_$(RECT) := $(HANDOFF_READBACK_NEEDS_ambleside_acct)
 
 handoff_lower = $(subst SS,ss,$(subst TT,tt,$(subst FF,ff,$(1))))
 handoff_at = $(subst CORNER,$(call handoff_lower,$(2)),$(1))
@@ -504,7 +562,7 @@ handoff_liberty = $(foreach vt,RVT LVT SLVT,\
 
 # $(1) level, $(2) suffix after LEVEL_MODE_CORNER
 handoff_sessions = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-  $(HANDOFF_WORK)/$(1)/$(1)_$(mode)_$(call handoff_lower,$(corner))$(2)))
+  $(HANDOFF_WORK)/$(1)/$(call hstem,$(1))_$(mode)_$(call handoff_lower,$(corner))$(2)))
 
 $(TOP_LAYOUT_DIR)/handoff.stamp: FORCE $(TOP_LAYOUT_DIR)/final.odb
 	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(TOP_LAYOUT_DIR)/final.odb \
@@ -517,21 +575,36 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_LAYOUT_DIR)/handoff.stamp
 	    || { tail -30 $(TOP_LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
 	done
 
+RECT_LAYOUT_DIR := $(BUILD)/$(RECT)
+RECT_HANDOFF_VIEWS := $(RECT_LAYOUT_DIR)/handoff/ambleside_acct.lef \
+  $(foreach corner,ss tt ff,$(RECT_LAYOUT_DIR)/handoff/ambleside_acct_$(corner).lib)
+
+$(RECT_LAYOUT_DIR)/handoff.stamp: FORCE $(RECT_LAYOUT_DIR)/final.odb
+	@$(PYTHON) scripts/stamp.py $@ flow/handoff.tcl $(FLOW_SHARED) $(RECT_LAYOUT_DIR)/final.odb \
+	  constraints/ambleside_acct.flow.sdc $(PARTITION_VIEWS) --text "$(PNR_VERSION)"
+
+$(RECT_HANDOFF_VIEWS) &: $(RECT_LAYOUT_DIR)/handoff.stamp
+	for corner in ss tt ff; do \
+	  LEVEL=$(RECT) $(call level_env,$(RECT)) $(TOP_VIEW_ENV) PARTITION_LIB_TT=$(BUILD)/acct_partition/acct_partition_tt.lib LAYOUT_DIR=$(RECT_LAYOUT_DIR) \
+	    CORNER=$$corner $(PNR) flow/handoff.tcl > $(RECT_LAYOUT_DIR)/handoff_$$corner.log 2>&1 \
+	    || { tail -30 $(RECT_LAYOUT_DIR)/handoff_$$corner.log; exit 1; }; \
+	done
+
 # One mode and corner: the timer writes the constraints in a session set up as
 # sign-off's, and a fresh session reads them back on the hand-off's own files.
 # $(1) level, $(2) mode, $(3) corner
 define handoff_session
-$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
-	LEVEL=$(1) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF_LAYOUT_$(1))/final.v LEFS="$(GDS_KIT_LEFS) $(HANDOFF_LEF_$(1))" \
+$(HANDOFF_WORK)/$(1)/$(call hstem,$(1))_$(2)_$(call handoff_lower,$(3)).sdc: $(HANDOFF_WORK)/$(1)/sdc.stamp
+	LEVEL=$(call hstem,$(1)) MODE=$(2) CORNER=$(3) NETLIST=$(HANDOFF_LAYOUT_$(1))/final.v LEFS="$(GDS_KIT_LEFS) $(HANDOFF_LEF_$(1))" \
 	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(3))" \
 	  SPEF=$(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$(3).spef OUT=$$@ SLACKS=$$(basename $$@).tsv \
 	  $(HANDOFF_WRITER) scripts/handoff_sdc.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 
-$(HANDOFF_WORK)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).readback.tsv: $(HANDOFF_WORK)/$(1)/views.stamp \
+$(HANDOFF_WORK)/$(1)/$(call hstem,$(1))_$(2)_$(call handoff_lower,$(3)).readback.tsv: $(HANDOFF_WORK)/$(1)/views.stamp \
   $(HANDOFF_READBACK_NEEDS_$(1)) scripts/handoff_check.tcl scripts/handoff_slacks.tcl
-	LEVEL=$(1) NETLIST=$(HANDOFF)/$(1)/$(1).v \
+	LEVEL=$(call hstem,$(1)) NETLIST=$(HANDOFF)/$(1)/$(call hstem,$(1)).v \
 	  LIBERTY="$(call handoff_liberty,$(1),$(3)) $(call handoff_at,$(HANDOFF_READBACK_LIBERTY_$(1)),$(3))" \
-	  SPEF=$(HANDOFF)/$(1)/$(1)_$(call handoff_lower,$(3)).spef SDC=$(HANDOFF)/$(1)/$(1)_$(2)_$(call handoff_lower,$(3)).sdc \
+	  SPEF=$(HANDOFF)/$(1)/$(call hstem,$(1))_$(call handoff_lower,$(3)).spef SDC=$(HANDOFF)/$(1)/$(call hstem,$(1))_$(2)_$(call handoff_lower,$(3)).sdc \
 	  SLACKS=$$@ PATHS=$$(basename $$(basename $$@)).paths.rpt $(HANDOFF_READER) scripts/handoff_check.tcl > $$(basename $$@).log 2>&1 || { tail -30 $$(basename $$@).log; exit 1; }
 endef
 
@@ -545,7 +618,7 @@ $(HANDOFF_WORK)/$(1)/signoff.txt: FORCE $(HANDOFF_LAYOUT_$(1))/final.def $(HANDO
 $(HANDOFF_WORK)/$(1)/sdc.stamp: FORCE $(HANDOFF_WORK)/$(1)/signoff.txt $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF_LEF_$(1)) \
   $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)))
 	@$(PYTHON) scripts/stamp.py $$@ scripts/handoff_sdc.tcl scripts/handoff_slacks.tcl $(HANDOFF_LAYOUT_$(1))/final.v \
-	  $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(SIGNOFF_HELPER) \
+	  $(foreach mode,$(HANDOFF_MODES),constraints/$(call hstem,$(1)).$(mode).sdc) constraints/$(call hstem,$(1)).flow.sdc $(SIGNOFF_HELPER) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$(corner).spef \
 	    $(call handoff_at,$(HANDOFF_LIBERTY_$(1)),$(corner)) $(filter $(SIGNOFF_RUNS)/%,$(call handoff_liberty,$(1),$(corner)))) \
 	  $(HANDOFF_LEF_$(1)) --text "$$(HANDOFF_VERSIONS) $(GDS_KIT_LEFS) \
@@ -559,27 +632,29 @@ $(HANDOFF_WORK)/$(1)/views.stamp: $(call handoff_sessions,$(1),.sdc) $(HANDOFF_W
   scripts/handoff_manifest.py scripts/handoff_compare.py scripts/lef_outline.py
 	rm -rf $(HANDOFF)/$(1)
 	mkdir -p $(HANDOFF)/$(1)/source
-	cp $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF)/$(1)/$(1).gds
-	cp $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF)/$(1)/$(1).v
-	$(PYTHON) scripts/lef_outline.py --def $(HANDOFF_LAYOUT_$(1))/final.def --lef $(filter %.lef,$(2)) --out $(HANDOFF)/$(1)/$(1).lef
+	cp $(HANDOFF_LAYOUT_$(1))/final.gds $(HANDOFF)/$(1)/$(call hstem,$(1)).gds
+	cp $(HANDOFF_LAYOUT_$(1))/final.v $(HANDOFF)/$(1)/$(call hstem,$(1)).v
+	$(PYTHON) scripts/lef_outline.py --def $(HANDOFF_LAYOUT_$(1))/final.def --lef $(filter %.lef,$(2)) --out $(HANDOFF)/$(1)/$(call hstem,$(1)).lef
 	for corner in $(HANDOFF_CORNERS); do \
-	  cp $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(1)_$$$${corner,,}.spef; done
+	  cp $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/parasitics/$$$$corner.spef $(HANDOFF)/$(1)/$(call hstem,$(1))_$$$${corner,,}.spef; done
 	$(PYTHON) scripts/handoff_manifest.py liberty --netlist $(HANDOFF_LAYOUT_$(1))/final.v $(3) --out $(HANDOFF)/$(1) \
 	  $(filter %.lib,$(2))
 	cp $(call handoff_sessions,$(1),.sdc) $(HANDOFF)/$(1)/
-	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(1).$(mode).sdc) constraints/$(1).flow.sdc $(HANDOFF)/$(1)/source/
+	cp $(foreach mode,$(HANDOFF_MODES),constraints/$(call hstem,$(1)).$(mode).sdc) constraints/$(call hstem,$(1)).flow.sdc $(HANDOFF)/$(1)/source/
 	cp $(CELLS)/approved.txt $(HANDOFF_WORK)/$(1)/signoff.txt $(HANDOFF)/$(1)/
 	$(MAKE) --no-print-directory audit-$(1) PARTITION_NETLIST=$(HANDOFF_LAYOUT_acct_partition)/final.v \
-	  TOP_NETLIST=$(HANDOFF_LAYOUT_ambleside_acct)/final.v -o $(HANDOFF_LAYOUT_$(1))/final.v
+	  TOP_NETLIST=$(HANDOFF_LAYOUT_ambleside_acct)/final.v RECT_NETLIST=$(HANDOFF_LAYOUT_$(RECT))/final.v \
+	  -o $(HANDOFF_LAYOUT_$(1))/final.v
 	cp $(HANDOFF_LAYOUT_$(1))/audit.txt $(HANDOFF)/$(1)/
 	$(PYTHON) scripts/handoff_compare.py sdc $(addprefix $(HANDOFF)/$(1)/,$(notdir $(call handoff_sessions,$(1),.sdc)))
 	touch $$@
 
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_sessions,$(1),.readback.tsv)
-	$(PYTHON) scripts/handoff_compare.py slack --level $(1) --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json \
+	$(PYTHON) scripts/handoff_compare.py slack --level $(call hstem,$(1)) --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json \
 	  --work $(HANDOFF_WORK)/$(1) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) --out $(HANDOFF)/$(1)/timing.txt
-	$(PYTHON) scripts/handoff_manifest.py manifest --level $(1) --dir $(HANDOFF)/$(1) \
-	  --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS)
+	$(PYTHON) scripts/handoff_manifest.py manifest --level $(call hstem,$(1)) --dir $(HANDOFF)/$(1) \
+	  --report $(SIGNOFF_RUNS)/$(HANDOFF_RUN_$(1))/report.json --modes $(HANDOFF_MODES) --corners $(HANDOFF_CORNERS) \
+	  $(if $(HANDOFF_TOP_$(1)),--top "$(HANDOFF_TOP_$(1))")
 
 .PHONY: handoff-$(1)
 handoff-$(1): $(HANDOFF)/$(1)/MANIFEST.txt
@@ -587,12 +662,13 @@ endef
 
 $(eval $(call handoff_level,acct_partition,$(PARTITION_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64))
 $(eval $(call handoff_level,ambleside_acct,$(TOP_HANDOFF_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64 --blocks acct_partition))
+$(eval $(call handoff_level,$(RECT),$(RECT_HANDOFF_VIEWS),--typical-only fakeram_256x128 fakeregfile_64x64 --blocks acct_partition))
 
 # The readback sessions also report the worst paths, which the run records
 # quote in short.
 .PHONY: handoff
-handoff: handoff-acct_partition handoff-ambleside_acct
-	$(PYTHON) scripts/worst_paths.py --work $(HANDOFF_WORK) --levels acct_partition ambleside_acct \
+handoff: handoff-acct_partition handoff-ambleside_acct handoff-$(RECT)
+	$(PYTHON) scripts/worst_paths.py --work $(HANDOFF_WORK) --levels acct_partition ambleside_acct $(RECT)=ambleside_acct \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF_WORK)/worst_paths.txt
 	@echo "handoff: $(HANDOFF)/acct_partition and $(HANDOFF)/ambleside_acct, each with its MANIFEST.txt"
 

@@ -3,7 +3,7 @@
 
 Each rail's bumps stand on a 50 um grid, the VSS grid shifted by half a pitch
 in both directions against the VDD grid. A bump counts when its 16 um pad lies
-inside the L-shaped outline, and it feeds the net at every M9 strap of that
+inside the outline (the L or the rectangle), and it feeds the net at every M9 strap of that
 net under its pad, at the pad's centre line.
 """
 
@@ -25,6 +25,9 @@ def read_def(path):
         sys.exit(f"bump_sources: {path} has no units or die area")
     scale = float(units.group(1))
     outline = [(int(x) / scale, int(y) / scale) for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)", die.group(1))]
+    if len(outline) == 2:
+        (x0, y0), (x1, y1) = outline
+        outline = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
     section = re.search(r"^SPECIALNETS.*?^END SPECIALNETS", text, re.M | re.S)
     if not section:
         sys.exit(f"bump_sources: {path} has no special nets")

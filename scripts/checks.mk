@@ -1,6 +1,7 @@
 # Own sign-off checks: flat timing, scan shift, four-state reset and outline
 
-.PHONY: report-leakage checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest
+.PHONY: report-leakage checks check-flat-timing check-scan-shift check-xcheck check-outline check-spares checks-selftest spares-selftest \
+  check-flat-timing-rect check-scan-shift-rect check-spares-rect check-floorplan-rect
 
 CHECKS := $(BUILD)/checks
 comma := ,
@@ -12,10 +13,13 @@ PARTITION_LAYOUT ?= $(BUILD)/acct_partition/place
 TOP_LAYOUT ?= $(BUILD)/ambleside_acct/place
 PARTITION_CHAINS ?= $(BUILD)/acct_partition/reports/scan_chains.rpt
 TOP_CHAINS ?= $(BUILD)/ambleside_acct/reports/scan_chains.rpt
+RECT_LAYOUT ?= $(BUILD)/ambleside_acct_rect/place
+RECT_CHAINS ?= $(BUILD)/ambleside_acct_rect/reports/scan_chains.rpt
 FROZEN_PARTITION ?= signoff/frozen/acct_partition.def
 FROZEN_TOP ?= signoff/frozen/ambleside_acct.def
 
-checks: check-flat-timing check-scan-shift check-xcheck check-outline check-spares report-leakage
+checks: check-flat-timing check-scan-shift check-xcheck check-outline check-spares report-leakage \
+  check-flat-timing-rect check-scan-shift-rect check-spares-rect check-floorplan-rect
 
 
 # ---------------------------------------------------------------- netlists and parasitics
@@ -33,7 +37,9 @@ endef
 
 $(eval $(call level_views,acct_partition,$(PARTITION_LAYOUT)))
 $(eval $(call level_views,ambleside_acct,$(TOP_LAYOUT)))
+$(eval $(call level_views,ambleside_acct_rect,$(RECT_LAYOUT)))
 LEVEL_VIEWS := $(CHECKS)/acct_partition/state.txt $(CHECKS)/ambleside_acct/state.txt
+RECT_VIEWS := $(CHECKS)/acct_partition/state.txt $(CHECKS)/ambleside_acct_rect/state.txt
 
 
 # ---------------------------------------------------------------- flat timing
@@ -41,13 +47,13 @@ LEVEL_VIEWS := $(CHECKS)/acct_partition/state.txt $(CHECKS)/ambleside_acct/state
 FLAT_MODES := func shift
 FLAT_CORNERS := ss tt ff
 
-# $(1) folder, $(2) constraints (empty for each mode's own)
+# $(1) folder, $(2) constraints (empty for each mode's own), $(3) top (the L unless given)
 define flat_timing
 status=0; \
 for mode in $(FLAT_MODES); do \
   for corner in $(FLAT_CORNERS); do \
-    $(RUN_CHECK) --name "flat_timing $$mode $$corner" --log $(1)/$$mode.$$corner.log --timeout 900 --items 3 -- \
-      env MODE=$$mode CORNER=$$corner SDC=$(2) TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(CHECKS)/acct_partition \
+    $(RUN_CHECK) --name "flat_timing $(if $(3),$(3) )$$mode $$corner" --log $(1)/$$mode.$$corner.log --timeout 900 --items 3 -- \
+      env MODE=$$mode CORNER=$$corner SDC=$(2) TOP_DIR=$(CHECKS)/$(or $(3),ambleside_acct) PARTITION_DIR=$(CHECKS)/acct_partition \
       REPORT=$(1)/$$mode.$$corner.rpt $(PNR) scripts/flat_timing.tcl || status=1; \
   done; \
 done; \
@@ -58,6 +64,12 @@ check-flat-timing: $(LEVEL_VIEWS)
 	@mkdir -p $(CHECKS)/flat
 	@cat $(LEVEL_VIEWS)
 	@$(call flat_timing,$(CHECKS)/flat,)
+
+# the same across the partition and the rectangular top
+check-flat-timing-rect: $(RECT_VIEWS)
+	@mkdir -p $(CHECKS)/flat_rect
+	@cat $(RECT_VIEWS)
+	@$(call flat_timing,$(CHECKS)/flat_rect,,ambleside_acct_rect)
 
 
 # ---------------------------------------------------------------- scan shift
@@ -74,6 +86,7 @@ $(CHECKS)/models/sequential_%.v: $(KIT_SEQUENTIAL_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 SCAN_SOURCES = rtl/acct_pkg.sv $(CELL_MODEL_FILE) models/fakeram_backdoor_pkg.sv models/fakeram_256x128.sv \
   models/fakeregfile_64x64.sv $(CHECKS)/acct_partition/netlist.v $(CHECKS)/ambleside_acct/netlist.v tb/scan_shift_tb.sv
+RECT_SCAN_SOURCES = $(subst $(CHECKS)/ambleside_acct/,$(CHECKS)/ambleside_acct_rect/,$(SCAN_SOURCES))
 
 $(CHECKS)/models/inputs.stamp: FORCE
 	@$(PYTHON) scripts/stamp.py $@ $(KIT_LIBS) --text "$(SYNTH_VERSION)"
@@ -91,6 +104,11 @@ endef
 check-scan-shift: $(LEVEL_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PARTITION_CHAINS) $(TOP_CHAINS)
 	@cat $(LEVEL_VIEWS)
 	@$(call scan_shift,$(CHECKS)/scan,$(SCAN_SOURCES),$(PARTITION_CHAINS),$(TOP_CHAINS))
+
+# every chain of the partitions and of the rectangular top
+check-scan-shift-rect: $(RECT_VIEWS) $(CELL_MODEL_FILE) $(KIT_CLOCK_GATE_MODELS) $(PARTITION_CHAINS) $(RECT_CHAINS)
+	@cat $(RECT_VIEWS)
+	@$(call scan_shift,$(CHECKS)/scan_rect,$(RECT_SCAN_SOURCES),$(PARTITION_CHAINS),$(RECT_CHAINS))
 
 
 # ---------------------------------------------------------------- four-state reset
@@ -126,11 +144,11 @@ check-outline: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def $(FROZEN_PARTITION) $(F
 # ---------------------------------------------------------------- leakage
 
 # The sign-off's power is at TT, so leakage at SS and TT is reported apart,
-# the partition alone and the whole block.
-report-leakage: $(LEVEL_VIEWS)
+# the partition alone and the whole block with each top.
+report-leakage: $(LEVEL_VIEWS) $(RECT_VIEWS)
 	@rm -f $(CHECKS)/leakage.txt
-	for corner in ss tt; do for level in acct_partition ambleside_acct; do \
-	  CORNER=$$corner LEVEL=$$level TOP_DIR=$(CHECKS)/ambleside_acct PARTITION_DIR=$(CHECKS)/acct_partition \
+	for corner in ss tt; do for level in acct_partition ambleside_acct ambleside_acct_rect; do \
+	  CORNER=$$corner LEVEL=$$level TOP_DIR=$(CHECKS)/$${level/acct_partition/ambleside_acct} PARTITION_DIR=$(CHECKS)/acct_partition \
 	    sta -no_init -no_splash -exit scripts/leakage.tcl > $(CHECKS)/leakage_$$level.$$corner.log 2>&1 \
 	    || { tail -5 $(CHECKS)/leakage_$$level.$$corner.log; exit 1; }; \
 	  grep "^leakage " $(CHECKS)/leakage_$$level.$$corner.log >> $(CHECKS)/leakage.txt; \
@@ -148,6 +166,20 @@ check-spares: $(PARTITION_LAYOUT).def $(TOP_LAYOUT).def
 	  | tee $(CHECKS)/spares/acct_partition.txt
 	$(SPARE_INVENTORY) ambleside_acct --build $(BUILD)/ambleside_acct --def $(TOP_LAYOUT).def \
 	  --partition-lef $(BUILD)/acct_partition/acct_partition.lef | tee $(CHECKS)/spares/ambleside_acct.txt
+
+check-spares-rect: $(RECT_LAYOUT).def
+	@mkdir -p $(CHECKS)/spares
+	$(SPARE_INVENTORY) ambleside_acct_rect --build $(BUILD)/ambleside_acct_rect --def $(RECT_LAYOUT).def \
+	  --partition-lef $(BUILD)/acct_partition/acct_partition.lef | tee $(CHECKS)/spares/ambleside_acct_rect.txt
+
+
+# ---------------------------------------------------------------- floorplan of the rectangular top
+
+# Outline, channels, partition places and orientations, pins by edge
+check-floorplan-rect: $(RECT_LAYOUT).def
+	@mkdir -p $(CHECKS)
+	$(PYTHON) scripts/check_floorplan.py ambleside_acct_rect --build $(BUILD)/ambleside_acct_rect --def $(RECT_LAYOUT).def \
+	  | tee $(CHECKS)/floorplan_rect.txt
 
 
 # ---------------------------------------------------------------- self-test

@@ -272,7 +272,7 @@ def run_manifest(args):
 
     commit = git("rev-parse", "HEAD").strip()
     status = [line for line in git("status", "--porcelain").splitlines() if line.strip()]
-    lines = [f"{level} hand-off", "",
+    lines = [f"{level} hand-off" + (f", {args.top}" if args.top else ""), "",
              f"commit    {commit}",
              f"tree      {'clean' if not status else f'{len(status)} paths changed or untracked'}"]
     lines += [f"          {line}" for line in status]
@@ -367,6 +367,7 @@ def main():
 
     manifest = commands.add_parser("manifest", help="write MANIFEST.txt")
     manifest.add_argument("--level", required=True)
+    manifest.add_argument("--top", help="which top this is, where a design has more than one")
     manifest.add_argument("--dir", required=True, type=Path)
     manifest.add_argument("--report", required=True, type=Path)
     manifest.add_argument("--modes", nargs="+", required=True)

@@ -22,11 +22,12 @@ read_liberty [need $kit/lib/NLDM/fakeram_256x128.lib]
 read_liberty [need $kit/lib/NLDM/fakeregfile_64x64.lib]
 
 # The top is linked with its partitions, so its figure is the block's.
+# Both tops are the module ambleside_acct.
 read_verilog [need $::env(PARTITION_DIR)/netlist.v]
-if {$level eq "ambleside_acct"} {
+if {$level ne "acct_partition"} {
   read_verilog [need $::env(TOP_DIR)/netlist.v]
 }
-link_design $level
+link_design [expr {$level eq "acct_partition" ? $level : "ambleside_acct"}]
 
 # report_power gives a row for each group: internal, switching, leakage, total (W)
 sta::redirect_string_begin

@@ -12,6 +12,8 @@ MACRO_POWER_CHECK := $(PYTHON) scripts/check_macro_power.py
 POWER_PARTITION_VARS := -D build=$(BUILD)
 POWER_TOP_VARS = -D build=$(BUILD) -D top_layout=$(BUILD)/ambleside_acct -D top_synth=$(BUILD)/ambleside_acct/synth \
   -D power_runs=$(POWER)/$(1)
+POWER_RECT_VARS = -D build=$(BUILD) -D top_layout=$(BUILD)/ambleside_acct_rect -D top_synth=$(BUILD)/ambleside_acct/synth \
+  -D power_runs=$(POWER)/$(1)
 
 
 # ---------------------------------------------------------------- runs
@@ -44,22 +46,27 @@ power_charge_fresh = test $(POWER)/$(1)/acct_partition_$(2).charge.toml -nt $(3)
 power_partition = rm -f $(POWER)/$(1)/acct_partition_$(2).charge.toml && \
   $(call power_run,$(1),acct_partition,$(2),$(3)) && $(call power_charge,$(1),$(2))
 
-# $(1) tag, $(2) load, $(3) partition vars, $(4) top vars, $(5) partition's build folder
+# $(1) tag, $(2) load, $(3) partition vars, $(4) top vars, $(5) partition's build folder,
+# $(6) the rectangular top's vars, when it is measured too
 power_load = $(call power_partition,$(1),$(2),$(3)) && \
-  $(call power_charge_fresh,$(1),$(2),$(5)) && $(call power_run,$(1),ambleside_acct,$(2),$(4))
+  $(call power_charge_fresh,$(1),$(2),$(5)) && $(call power_run,$(1),ambleside_acct,$(2),$(4)) \
+  $(if $(6),&& $(call power_run,$(1),ambleside_acct_rect,$(2),$(6)))
 
-# Class tables of the six runs of a tag, also kept in classes.txt
-# $(1) tag, $(2) partition vars, $(3) top vars
+# Class tables of the runs of a tag, also kept in classes.txt
+# $(1) tag, $(2) partition vars, $(3) top vars, $(4) the rectangular top's vars, when measured
 power_tables = tables=0; { for load in $(POWER_LOADS); do \
     $(POWER_CLASSES) $(POWER)/$(1)/acct_partition_$$load --config signoff/power/acct_partition_$$load.toml $(2) \
       || tables=1; echo; \
     $(POWER_CLASSES) $(POWER)/$(1)/ambleside_acct_$$load --config signoff/power/ambleside_acct_$$load.toml $(3) \
       || tables=1; echo; \
+    $(if $(4),$(POWER_CLASSES) $(POWER)/$(1)/ambleside_acct_rect_$$load --config signoff/power/ambleside_acct_rect_$$load.toml $(4) \
+      || tables=1; echo;) \
   done; } > $(POWER)/$(1)/classes.txt 2>&1; cat $(POWER)/$(1)/classes.txt; test $$tables = 0
 
 POWER_PARTITION_TARGETS := $(addprefix power-acct_partition-,$(POWER_LOADS))
 POWER_TOP_TARGETS := $(addprefix power-ambleside_acct-,$(POWER_LOADS))
-.PHONY: $(POWER_PARTITION_TARGETS) $(POWER_TOP_TARGETS)
+POWER_RECT_TARGETS := $(addprefix power-ambleside_acct_rect-,$(POWER_LOADS))
+.PHONY: $(POWER_PARTITION_TARGETS) $(POWER_TOP_TARGETS) $(POWER_RECT_TARGETS)
 
 $(POWER_PARTITION_TARGETS): power-acct_partition-%:
 	$(call power_partition,release,$*,$(POWER_PARTITION_VARS))
@@ -68,15 +75,19 @@ $(POWER_TOP_TARGETS): power-ambleside_acct-%:
 	@$(call power_charge_fresh,release,$*,$(BUILD))
 	$(call power_run,release,ambleside_acct,$*,$(call POWER_TOP_VARS,release))
 
-# Every load, the partition ahead of the top. A load that fails leaves the
-# others to run, and the target fails at the end.
+$(POWER_RECT_TARGETS): power-ambleside_acct_rect-%:
+	@$(call power_charge_fresh,release,$*,$(BUILD))
+	$(call power_run,release,ambleside_acct_rect,$*,$(call POWER_RECT_VARS,release))
+
+# Every load, the partition ahead of the two tops. A load that fails leaves
+# the others to run, and the target fails at the end.
 power:
 	@rm -f $(POWER)/release/times.txt
 	@status=0; for load in $(POWER_LOADS); do \
-	  ( $(call power_load,release,$$load,$(POWER_PARTITION_VARS),$(call POWER_TOP_VARS,release),$(BUILD)) ) \
+	  ( $(call power_load,release,$$load,$(POWER_PARTITION_VARS),$(call POWER_TOP_VARS,release),$(BUILD),$(call POWER_RECT_VARS,release)) ) \
 	    || { echo "power: the $$load load failed"; status=1; }; \
 	done; \
-	$(call power_tables,release,$(POWER_PARTITION_VARS),$(call POWER_TOP_VARS,release)) || status=1; \
+	$(call power_tables,release,$(POWER_PARTITION_VARS),$(call POWER_TOP_VARS,release),$(call POWER_RECT_VARS,release)) || status=1; \
 	cat $(POWER)/release/times.txt; exit $$status
 
 
@@ -124,6 +135,7 @@ power-baseline: $(BASELINE_LAYOUTS)
 macro-power-check:
 	$(MACRO_POWER_CHECK) $(BUILD)/signoff/acct_partition/power/instances.tsv --config signoff/acct_partition.toml
 	$(MACRO_POWER_CHECK) $(BUILD)/signoff/ambleside_acct/power/instances.tsv --config signoff/ambleside_acct.toml
+	$(MACRO_POWER_CHECK) $(BUILD)/signoff/ambleside_acct-rect/power/instances.tsv --config signoff/ambleside_acct_rect.toml
 
 # The check must refuse an SRAM at 2.9 mW, and refuse it for that reason.
 macro-power-selftest:

@@ -27,7 +27,7 @@ def centre(box):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("level", choices=["acct_partition", "ambleside_acct"])
+    parser.add_argument("level", choices=["acct_partition", "ambleside_acct", "ambleside_acct_rect"])
     parser.add_argument("--settings", help="default flow/LEVEL.json")
     parser.add_argument("--build", help="default build/LEVEL")
     parser.add_argument("--def", dest="def_path", help="default BUILD/final.def")
@@ -43,7 +43,7 @@ def main():
         "def": args.def_path or os.path.join(build, "final.def"),
     }
     lef_paths = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef")))
-    if level == "ambleside_acct":
+    if level != "acct_partition":
         paths["partition LEF"] = args.partition_lef
         lef_paths.append(args.partition_lef)
     missing = [f"{what} ({path})" for what, path in paths.items() if not os.path.isfile(path)]

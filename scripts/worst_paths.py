@@ -103,7 +103,7 @@ def excerpt(level, mode, corner, title, path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", type=Path, required=True, help="hand-off work folder with the levels' reports")
-    parser.add_argument("--levels", nargs="+", required=True)
+    parser.add_argument("--levels", nargs="+", required=True, help="folders of the work folder, FOLDER=NAME where files are NAME_*")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--out", type=Path, required=True)
     args = parser.parse_args()
@@ -111,10 +111,13 @@ def main():
     # setup at the slow corner, hold at the fast one
     wanted = [("ss", "max"), ("ff", "min")]
     blocks = []
-    for level in args.levels:
+    for entry in args.levels:
+        # FOLDER=NAME where a level's files carry another name than its folder
+        level, _, stem = entry.partition("=")
+        stem = stem or level
         for mode in args.modes:
             for corner, side in wanted:
-                report = args.work / level / f"{level}_{mode}_{corner}.paths.rpt"
+                report = args.work / level / f"{stem}_{mode}_{corner}.paths.rpt"
                 if not report.is_file():
                     fail(f"missing {report}")
                 found = sections(report.read_text())
