@@ -62,3 +62,25 @@ ambleside_acct-corr_limit,synth_cells,14608
 ambleside_acct-corr_limit,timed_endpoints,15304
 ambleside_acct-corr_limit,update_rate_per_lane,1
 ambleside_acct-corr_limit,wire_length_um,240586
+ambleside_acct-rect,bench_compactor_width,8
+ambleside_acct-rect,bench_cycles,27054
+ambleside_acct-rect,bench_fullset_cycles_per_packet,32
+ambleside_acct-rect,bench_random_updates_per_cycle,7.085
+ambleside_acct-rect,bench_updates_per_cycle,8
+ambleside_acct-rect,bench_workload_end_ns,5740.2
+ambleside_acct-rect,bench_workload_start_ns,239.9
+ambleside_acct-rect,cell_area_um2,2985.12
+ambleside_acct-rect,core_area_um2,93999.7
+ambleside_acct-rect,die_area_um2,93999.7
+ambleside_acct-rect,excepted_endpoints,10
+ambleside_acct-rect,exceptions,8
+ambleside_acct-rect,fullset_lane_cycles,256
+ambleside_acct-rect,hold_slack_ns,0.009195
+ambleside_acct-rect,max_delays_ns,2.499
+ambleside_acct-rect,period_ns,0.833
+ambleside_acct-rect,power_mw,104.17
+ambleside_acct-rect,setup_slack_ns,0.017351
+ambleside_acct-rect,synth_cells,14642
+ambleside_acct-rect,timed_endpoints,15316
+ambleside_acct-rect,update_rate_per_lane,1
+ambleside_acct-rect,wire_length_um,200480
