@@ -685,7 +685,7 @@ ADDED_CELLS := $(BUILD)/added_cells
 ADDED_CELLS_LEFS := $(LEF_DIR)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 ADDED_CELLS_RUN := openroad -python -no_splash -threads 2 -exit scripts/added_cells.py
 
-# $(1) level, $(2) macro LEFs
+# $(1) level, $(2) macro LEFs, $(3) synthesis folder, when not the level's own
 define added_cells_level
 ADDED_CELLS_DEF_$(1) ?= $(BUILD)/$(1)/final.def
 ADDED_CELLS_NETLIST_$(1) ?= $(BUILD)/$(1)/final.v
@@ -695,10 +695,10 @@ added-cells-$(1):
 	@mkdir -p $(ADDED_CELLS)
 	@rm -f $(ADDED_CELLS)/$(1).txt
 	@for file in $(ADDED_CELLS_LEFS) $(2) $$(ADDED_CELLS_DEF_$(1)) $$(ADDED_CELLS_NETLIST_$(1)) \
-	  $(BUILD)/$(1)/synth/netlist.v $(BUILD)/$(1)/synth/results.txt flow/$(1).json; do \
+	  $(or $(3),$(BUILD)/$(1)/synth)/netlist.v $(or $(3),$(BUILD)/$(1)/synth)/results.txt flow/$(1).json; do \
 	  [ -f $$$$file ] || { echo "added-cells: FAIL $(1), missing $$$$file"; exit 1; }; done
-	$(ADDED_CELLS_RUN) --level $(1) --def $$(ADDED_CELLS_DEF_$(1)) --netlist $(BUILD)/$(1)/synth/netlist.v \
-	  --synthesis-results $(BUILD)/$(1)/synth/results.txt --final-netlist $$(ADDED_CELLS_NETLIST_$(1)) \
+	$(ADDED_CELLS_RUN) --level $(1) --def $$(ADDED_CELLS_DEF_$(1)) --netlist $(or $(3),$(BUILD)/$(1)/synth)/netlist.v \
+	  --synthesis-results $(or $(3),$(BUILD)/$(1)/synth)/results.txt --final-netlist $$(ADDED_CELLS_NETLIST_$(1)) \
 	  --settings flow/$(1).json $(addprefix --lef ,$(ADDED_CELLS_LEFS) $(2)) --out $(ADDED_CELLS)/$(1).txt \
 	  > $(ADDED_CELLS)/$(1).log 2>&1 || { grep "^added_cells:" $(ADDED_CELLS)/$(1).log || tail -20 $(ADDED_CELLS)/$(1).log; exit 1; }
 	@grep -q "^added_cells: PASS $(1):" $(ADDED_CELLS)/$(1).txt || { echo "added-cells: FAIL $(1), no verdict in $(ADDED_CELLS)/$(1).txt"; exit 1; }
@@ -707,9 +707,10 @@ endef
 
 $(eval $(call added_cells_level,acct_partition,$(LEF_DIR)/fakeram_256x128.lef))
 $(eval $(call added_cells_level,ambleside_acct,$(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/acct_partition/acct_partition.lef))
+$(eval $(call added_cells_level,$(RECT),$(LEF_DIR)/fakeregfile_64x64.lef $(BUILD)/acct_partition/acct_partition.lef,$(TOP_SYNTH)))
 
 .PHONY: added-cells
-added-cells: added-cells-acct_partition added-cells-ambleside_acct
+added-cells: added-cells-acct_partition added-cells-ambleside_acct added-cells-$(RECT)
 
 
 # ---------------------------------------------------------------- formal

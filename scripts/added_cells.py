@@ -95,7 +95,8 @@ try:
     need(arguments.synthesis_results, "synthesis results")
     need(arguments.final_netlist, "final netlist")
     settings = json.loads(Path(need(arguments.settings, "flow settings")).read_text())
-    synthesized = synthesized_cells(arguments.netlist, arguments.level)
+    # both tops are the module that the settings name
+    synthesized = synthesized_cells(arguments.netlist, settings.get("module", arguments.level))
     synthesis_reported = synthesis_count(arguments.synthesis_results)
     final_reported = final_netlist_count(arguments.final_netlist)
 except InputError as error:
