@@ -10,6 +10,8 @@ $(error FLOW_HOME is not set; it names the installed flow with the ASAP7 platfor
 endif
 
 BUILD := build
+# the rectangular top, beside the L
+RECT := ambleside_acct_rect
 PYTHON := python3
 RTL := $(sort $(wildcard rtl/*.sv))
 PARTITION_RTL := rtl/acct_pkg.sv rtl/acct_clock_gate.sv rtl/acct_ecc_encode.sv rtl/acct_ecc_decode.sv \
@@ -332,7 +334,6 @@ $(BUILD)/ambleside_acct/gds.stamp: $(BUILD)/acct_partition/final.gds
 
 # The rectangular derivative: the same netlist and partition views, its own
 # floorplan and everything after it
-RECT := ambleside_acct_rect
 $(eval $(call layout_level,$(RECT),$(TOP_SYNTH)/netlist.v,$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--partition-plan $(BUILD)/acct_partition/plan.json))
 $(foreach pair,$(STAGE_PAIRS),$(eval $(call layout_stage,$(RECT),$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))),$(PARTITION_VIEWS),$(TOP_VIEW_ENV))))
 $(eval $(call layout_back,$(RECT),$(PARTITION_VIEWS),$(TOP_VIEW_ENV),--lef $(word 1,$(PARTITION_VIEWS)) --cells $(BUILD)/acct_partition/final.gds))
