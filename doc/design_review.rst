@@ -9,10 +9,10 @@ made during the work (the forwarding loop over two cycles, the south pins in
 the channels, the partition reset registered in the relay stage) were
 reviewed the same way, and so was each later change of the product (the
 corrected-error limit of release 1.2, the 1.2 GHz speed grade of release
-2.0, first-failure capture in release 2.1 and the power recovery of release
-3.0). The table keeps the findings, their
-severity, the fix, and the test or run that covers each. Runs are named by
-their bench plusargs (for example ``test=ecc``).
+2.0, first-failure capture in release 2.1, the power recovery of release
+3.0 and the rectangular derivative of release 3.1). The table keeps the
+findings, their severity, the fix, and the test or run that covers each.
+Runs are named by their bench plusargs (for example ``test=ecc``).
 
 First review
 ------------
@@ -562,3 +562,86 @@ The run record Release 3.0 gives the measured figure.
        each run says what it charged.
      - the idle and quarter figures without the register files' charge
        (run records Power baseline of release 2.1 and Release 3.0)
+
+Review of the rectangular derivative
+------------------------------------
+
+Release 3.1 adds a rectangular top for the router's second chip, with the
+L's RTL, partition and synthesized netlist and a floorplan of its own
+(Specification, section Rectangular derivative). The plan of that top and
+its limits were reviewed in the same way before any work. The reviewer
+checked and found sound the height and the widest column against the area
+bound, the channel widths, the west pins and the empty north and east edges,
+one partition run serving both tops, and the reach of the partitions' supply
+grid into the mirrored row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 10 28 22
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Under the L's bump rule the column, at most 34.128 um wide, holds one
+       ``VDD`` bump column (pads at x = 17 to 33 um) and no ``VSS`` one. The
+       nearest ``VSS`` pads (x = 42 to 58 um) stand over the west
+       partitions. Register files at the column's west side (x = 1 to 12 um),
+       where the plan had them, send their ``VSS`` current 30 to 41 um east
+       on M8. The L's worst file read 2.49% on ``VDD`` from 25 um sideways of
+       its bump, so about 3% on ``VSS`` is likely, against the top's 2.5%.
+     - serious
+     - The register files stand in the column's east strip (x = 24.768 to
+       33.128 um) with their pins facing west, each centred on a ``VSS`` bump
+       row. The mesh pitch is set from the IR map of the first routed trial
+       in the full-load window (the sign-off's ``ir`` check needs routed
+       nets, so it can't read a placement before the tree). The L's pitches,
+       8.64 um on M8 and 6.0 um on M9, leave the files within the share and
+       stay. The derivative's bump sources are written by the same rule to a
+       file of its own.
+     - the sign-off's ``ir`` check of the derivative in the full-load window
+       (run ``rect-record``: 1.87% on ``VSS`` and 1.38% on ``VDD``, both worst
+       at the supply pin of ``g_macro[2]``),
+       with its IR map in the run record Release 3.1; the macro power check
+       on the derivative's run; the L's bump check, unchanged
+   * - R2
+     - The plan judged the column's south edge too short and sent the AXI
+       pins to the foot of a channel. About 120 nets (AXI, ``irq``,
+       ``scan_mode``, the top's chain ends) would then run about 450 um
+       through the west end of the middle channel, which already carries
+       about 370 partition nets (about 300 at the L's busiest place). Under
+       the L's pin rule on M5 and M7 the 118 pins need only about 13 um of
+       the 34 um edge.
+     - minor
+     - The AXI pins, ``irq``, ``scan_mode`` and the top's chains stand on the
+       south edge under the column. Only the partitions' chains and
+       ``scan_en`` stand at the foot of the vertical channel between the
+       lower partitions.
+     - the derivative's floorplan check (pins by edge); the global-route
+       congestion map at the first global route; the AXI port paths at SS
+       (run ``rect-record``, flat timing check: +284.6 ps in and +246.7 ps
+       out, against +149.5 and +229.8 ps in the L)
+   * - R3
+     - The plan counted on pins facing each other across the middle channel
+       to share wires. They are different nets: each partition has its own
+       relay (``u_relay0`` to ``u_relay3``) driving its own lane and credit
+       nets, so a span of 42.5 um holds 370 different pins and two relays of
+       about 80 flops, twice the L's density, and no lane wire serves both
+       rows.
+     - minor
+     - The claimed relief is dropped, both relays are budgeted in each span,
+       and pin access there is read at the first placement.
+     - congestion and pin access at the first placement; the sign-off's
+       ``routing`` check
+   * - R4
+     - A mirrored origin can't keep every track. With the upper row at
+       y = 195.480 um the M4 tracks line up but the M6 tracks are 0.040 um
+       off, and no y fixes both.
+     - minor
+     - The partition's signal pins are on M5, which keeps its x under the
+       mirror, so origins with x on the 0.432 um grid keep them on track.
+       The supply vias onto the partitions' M6 pins need no track.
+     - the sign-off's ``routing``, ``drc`` and ``lvs`` checks on the
+       derivative; the floorplan check of the partition origins

@@ -85,6 +85,41 @@ port                dir   width   clock     function
 CTL_SCAN_CHAINS`` from the package ``acct_pkg``. The AXI4-Lite port has no
 ``awprot`` or ``arprot`` because the unit gives every access the same rights.
 
+Pin edges
+~~~~~~~~~
+
+The block comes as two tops: the L of the router's first chip and, from
+release 3.1, the rectangle of its second. Both are the module
+``ambleside_acct`` with the ports above, and everything else in this document
+holds for both. Only the places of their pins differ. Coordinates are in um
+from the block's southwest corner. Chains 0 to 23 are the partitions', six
+for each of ``u_part0`` to ``u_part3`` in turn, and chains 24 to 28 the
+top's own.
+
+========= ======= ================================= ================================================ =====
+top       edge    span (um)                         pins                                             count
+========= ======= ================================= ================================================ =====
+L         west    y = 183.7 to 258.5                ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``,  280
+                                                    ``desc_*``
+L         south   x = 101.2 to 112.6, channel of    ``s_axi_*``, ``irq``, ``scan_mode``, chains 0    130
+                  ``u_part0`` and ``u_part1``       to 5 and 24 to 28
+L         south   x = 214.2 to 225.0, channel of    ``scan_en``, chains 6 to 11                      13
+                  ``u_part1`` and ``u_part2``
+L         south   x = 327.0 to 337.8, channel of    chains 12 to 23                                  24
+                  ``u_part2`` and ``u_part3``
+rectangle west    y = 162.486 to 216.594            ``clk``, ``ctl_clk``, ``rst_n``, ``ctl_rst_n``,  280
+                                                    ``desc_*``
+rectangle south   x = 0 to 34.128, under the top's  ``s_axi_*``, ``irq``, ``scan_mode``, chains 24   118
+                  column                            to 28
+rectangle south   x = 135.216 to 146.880, channel   ``scan_en``, chains 0 to 23                      49
+                  of ``u_part0`` and ``u_part1``
+========= ======= ================================= ================================================ =====
+
+A chain's pins are its ``scan_in`` and ``scan_out`` bits. Neither top has a
+pin on its north or east edge, and the L has none on its notch edges or on
+the south edge under a partition. West pins are on M4 and M6, south pins on
+M5 and M7.
+
 Descriptor link
 ---------------
 

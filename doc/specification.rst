@@ -11,10 +11,11 @@ single-port 256x128 SRAMs, four in each of four identical hardened partitions
 distributor and the AXI4-Lite control port.
 
 The block is built on ASAP7 with the approved cell list and runs at 1.2 GHz
-(833 ps) at the SS corner. This is release 3.0, a new implementation of both
-levels from synthesis to GDS. It keeps the function of release 2.1, its
-register map and its ``ID`` value (``0x4143_0101``), and it closes at the same
-833 ps, but it draws less power at idle, at a quarter of line rate and at full
+(833 ps) at the SS corner. This is release 3.1. Release 3.0 was a new
+implementation of both levels from synthesis to GDS, and release 3.1 keeps
+its partition and L top and adds a rectangular top. The design keeps the
+function of release 2.1, its register map and its ``ID`` value
+(``0x4143_0101``), and it closes at the same 833 ps, but it draws less power at idle, at a quarter of line rate and at full
 load (section Power and IR drop). Release 2.1, and release 1.2 at 1.1 GHz
 (909 ps), are built at their own commits. The block has about
 120,000 placed instances and 21 SRAM macros. What software and the
@@ -24,6 +25,11 @@ and the mapping of a bit to its partition, bank and address are given there,
 in the sections Counter word and Counter index and BFR-id. Note that any 16
 consecutive bit positions land in 16 different banks, which the throughput
 figures below rely on.
+
+Release 3.1 adds a second top for the router's second chip, a rectangle with
+no notch (section Rectangular derivative). It has the L's RTL, its hardened
+partition and its synthesized top netlist, and a floorplan of its own. Both
+tops are the module ``ambleside_acct``, so a chip takes one or the other.
 
 Units
 -----
@@ -676,6 +682,230 @@ M7 (vertical) passes over a partition, so all horizontal top wiring runs in the
 channels or the upper arm. The AXI and scan wires run north in the channels
 between the partitions. M8 and M9 carry the top's power mesh, and M7 straps tie
 it down to the partitions' M6 supply pins.
+
+Rectangular derivative
+----------------------
+
+The router's second chip places its eight units in two columns, each beside
+its egress pipeline. The egress modifier's buffer memories stand elsewhere
+there, so a unit's slot is a rectangle no larger than the L's own 94,011
+um2, with the descriptors coming from the west and the control and test
+buses running along the south. The rectangular derivative fills that slot.
+Its RTL, constraints and synthesized netlist are those of the L's top, and
+its partitions are the same routed ``acct_partition``, so one sign-off run of
+the partition and one equivalence proof of the top's netlist serve both
+tops. Everything from the floorplan on is its own: outline, pins, partition
+places, power grid and bumps, placement, clock tree, scan stitching, spares,
+routing and fill.
+
+Both tops are the module ``ambleside_acct``, and the derivative's GDS top
+cell has that name too. Its level and build folder are
+``ambleside_acct_rect``, its flow settings ``flow/ambleside_acct_rect.json``
+and its sign-off configuration ``signoff/ambleside_acct_rect.toml`` (run name
+``ambleside_acct-rect``). Every target of the L holds for it, but its
+outline must be one rectangle of at most 94,000 um2 (``die_area_um2`` in its
+limits).
+
+Outline
+~~~~~~~
+
+The partitions stand in two rows of two, facing a middle channel, and the
+top's own logic fills a column on the west. The height is two partition rows
+and the channel between them, 183.600 + 11.880 + 183.600 = 379.080 um (1,404
+rows). The width is the column ``w`` beside two partitions and one channel,
+``w`` + 101.088 + 11.664 + 101.088 = ``w`` + 213.840 um. The area bound
+allows 94,000 / 379.080 = 247.969 um of width, so ``w`` is at most 34.129 um,
+and on the 0.432 um origin grid (below) the column is 34.128 um. The outline
+is 247.968 x 379.080 um, 93,999.7 um2. No margin is left, since one more grid
+step would make it 94,163.5 um2. The sign-off command reports a level's die
+area as its bounding box, which here is the outline itself.
+
+The column, the middle channel and the two vertical channels give the top
+12,937 + 2,540 + 4,283 = 19,760 um2 for its own cells and the five register
+files (1,170 um2). The L gives the same logic 19,772 um2 in its upper arm,
+the channel above the partitions and three vertical channels. The figure
+gives the outline in um (``[RF]`` is a FIFO register file).
+
+::
+
+          x=0           34.128       135.216  146.880      247.968
+  y=379.080 +-----------+------------------+--+------------------+
+            |           |                  |  |                  |
+            |           |     u_part2      |  |     u_part3      |
+            |      [RF] |   MX, pins face  |  |   MX, pins face  |
+            |      [RF] |       south      |  |       south      |
+            |           |                  |  |                  |
+  y=195.480 | inputs,   +------------------+--+------------------+
+            | compactor,| channel: lane bus, relays, clock trunk |
+  y=183.600 | control   +------------------+--+------------------+
+            |      [RF] |                  |  |                  |
+            |      [RF] |     u_part0      |  |     u_part1      |
+            |      [RF] |   R0, pins face  |  |   R0, pins face  |
+            |           |       north      |  |       north      |
+            |           |                  |  |                  |
+  y=0       +-----------+------------------+--+------------------+
+             AXI, irq,                      scan_en and the
+             scan_mode,                     partitions' chains
+             top's chains
+
+The lower row stands as drawn, with its pins on the north edge. The upper row
+is mirrored about the x axis, so its pins face south into the same channel.
+
+============ ===================== ==================== ===========
+instance     origin (um)           orientation          pins face
+============ ===================== ==================== ===========
+``u_part0``  34.128, 0             R0 (DEF ``N``)       north
+``u_part1``  146.880, 0            R0 (DEF ``N``)       north
+``u_part2``  34.128, 195.480       MX (DEF ``FS``)      south
+``u_part3``  146.880, 195.480      MX (DEF ``FS``)      south
+============ ===================== ==================== ===========
+
+Origin grid
+~~~~~~~~~~~
+
+Every partition origin has x on a 0.432 um grid, the least common multiple
+of the placement site (0.054 um) and the M5 pitch (0.048 um), and y on the
+0.270 um rows (0 and 724 rows). The partition's signal pins are all on M5,
+which runs north and south. A mirror about the x axis keeps every x, so the
+M5 pins of the upper row land on the top's M5 tracks just as those of the
+lower row do. The column and the channels are then whole numbers of sites.
+
+The horizontal layers are flipped by the mirror. At y = 195.480 um the M4
+tracks of the upper row line up with the top's, but the M6 tracks are 0.040
+um off, and no y on the row grid lines up both. The top needs neither. No
+signal pin of the partition is on M4 or M6, and the top meets a partition
+on M6 only with the supply vias from its M7 straps onto the partition's M6
+supply pins, which stand where a strap crosses a pin and need no track.
+
+Channels
+~~~~~~~~
+
+The vertical channel between the partitions of each row is 11.664 um wide
+(x = 135.216 to 146.880 um, 27 grid steps), and the middle channel is 11.880
+um high (y = 183.600 to 195.480 um, 44 rows), from the column to the east
+edge. Both are within the specification's 12 um. The column is the top's own
+region and not a channel between partitions, so the bound does not apply to
+it.
+
+The middle channel is about 214 um long, against 439 um in the L, and the
+pins of all four partitions face it, 740 in all. It carries the lane bus,
+the four relays (``u_relay0`` to ``u_relay3``) and the clock trunk east from
+the column. Each partition has its own relay and its own lane and credit
+nets, so no wire serves both rows. Where two partitions' pins face each
+other, about 42.5 um of each edge, the channel holds 370 different pins and
+two relays. The vertical channels are kept free at global placement and left
+to repair, as in the L.
+
+Pins
+~~~~
+
+The descriptor, clock and reset pins are on the west edge, centred on the
+height of the middle channel (y = 189.54 um), where the input registers and
+the compactor stand. At the pin rule (every third track, M4 and M6 in turn,
+clear of the M6 straps) the 280 pins need about 27 um, and they are spread
+over twice that. The AXI pins, ``irq``, ``scan_mode`` and the top's own chain
+ends are on the south edge under the column, where the same rule on M5 and
+M7 needs about 13 um of the 34 um edge. Their wires run north in the column
+and stay out of the middle channel, whose west end is the busiest place in
+the block. Only the partitions' chain ends and ``scan_en`` stand at the foot
+of the vertical channel between the lower partitions (every second track),
+and their wires run north in that channel. No pin is on the north or east
+edge.
+
+======= ============================ ============================================== =====
+edge    span (um)                    pins                                           count
+======= ============================ ============================================== =====
+west    y = 162.486 to 216.594       ``clk``, ``ctl_clk``, ``rst_n``,               280
+                                     ``ctl_rst_n``, ``desc_*``
+south   x = 0 to 34.128, under the   ``s_axi_*`` (106), ``irq``, ``scan_mode``,     118
+        column                       ``scan_in`` and ``scan_out`` 24 to 28
+south   x = 135.216 to 146.880,      ``scan_en``, ``scan_in`` and ``scan_out`` 0    49
+        between ``u_part0`` and      to 23
+        ``u_part1``
+======= ============================ ============================================== =====
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the L's: M1 and M2 rails, M5 and M6 straps, M7 straps tied to
+the partitions' M6 supply pins, and the M8 and M9 mesh of 2.0 um straps every
+8.64 um and 6.0 um. The supply pins of the upper row are mirrored with it,
+and the M7 straps reach them in the same way. The top's M5 straps stop 0.54
+um (two rows) short of each partition's north and south edges, by a halo in
+the grid of the partitions (``partition_halo_um``). With the upper row
+mirrored, its M5 signal pins lie on its south edge, and straps that ended
+0.096 um below that edge left the router no room for end-of-line and metal
+spacing between its wires to those pins and the ``VDD`` strap ends (run
+record Release 3.1).
+
+The bumps follow the L's rule. Each rail's bumps stand on a 50 um grid from
+the block's origin, ``VDD`` at x and y = 25 + 50k um and ``VSS`` at x and y =
+50k um, and a bump counts when its 16 um pad lies inside the outline. Over
+the rectangle that gives 35 ``VDD`` bumps (x = 25 to 225 um, y = 25 to 325 um)
+and 28 ``VSS`` bumps (x = 50 to 200 um, y = 50 to 350 um). The ``VDD`` row at
+375 um and the ``VSS`` column at 250 um fall out, because their pads would
+cross the north and east edges. ``scripts/bump_sources.py`` writes the
+derivative's sources from its final DEF to a file of its own,
+``signoff/ambleside_acct_rect.bumps.toml``, so the L's file and its check
+stay as they are. The IR limit is shared as in the L, 2.5% for the top and
+0.5% in the partition.
+
+The column holds one ``VDD`` bump column (x = 25 um, pads from 17 to 33 um)
+and no ``VSS`` one. The nearest ``VSS`` pads (x = 42 to 58 um) stand over the
+west partitions, so the column's ``VSS`` current must run east on M8 to reach
+them. This decides where the register files stand.
+
+Register files and the top's logic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The descriptor input registers stand at the west edge beside their pins. The
+five FIFO register files stand in the column's east strip, under the ``VDD``
+bump column, with their pins facing west to those registers. Each is
+centred on a row of ``VSS`` bumps, so its ``VSS`` current takes that row's M8
+straps straight east to a bump about 21 um away. At the column's west edge
+the same current would run 30 to 41 um, and in the L the worst file already
+read 2.49% on ``VDD`` from 25 um sideways of its bump. The row at y = 200 um
+is left to the mouth of the middle channel, where the lane bus and the clock
+trunk leave the column.
+
+================== =================== ==================
+instance           origin (um)         ``VSS`` row (um)
+================== =================== ==================
+``g_macro[0]``     24.768, 36.000      50
+``g_macro[1]``     24.768, 86.016      100
+``g_macro[2]``     24.768, 135.984     150
+``g_macro[3]``     24.768, 236.016     250
+``g_macro[4]``     24.768, 285.984     300
+================== =================== ==================
+
+The files (``u_desc_fifo/u_ram/g_macro[k].u_ram``, 8.36 x 28.0 um) stand as
+drawn (R0), 1.0 um from the column's east edge. Their y origins are
+multiples of the M4 pitch (0.048 um), so a centre lies within 0.02 um of its
+row. A strip of 3.78 um in front of each file's pins (x = 19.988 to 23.768
+um) is kept free at global placement for the hold buffers at its inputs, and
+repair and legalization may use it later.
+
+No region holds the top's units, and they stand where their connections draw
+them. The compactor fills the column west of the register files around the
+height of the middle channel, beside the input registers. The distributor
+lies along the west half of the middle channel, and each relay in the
+channel beside its partition's pins. The control port lies in the column between the
+core-domain registers near the channel and its pins on the south edge. The
+top routes on M1 to M7, and only M7 (vertical) passes over a partition, so
+the top's horizontal wires run in the column and the middle channel.
+
+Clock tree of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The trees are built as in the L (section Clock tree), with the same gates,
+feeds and matching and the same skew bound for the tree builder, 45 ps. The
+``clk`` trunk runs from the root at the west pins east along the middle
+channel, which every partition's clock pin faces. Each partition's clock pin
+is a sink driven early by that partition's own insertion delay, so that its
+registers line up with the top's. The farthest partition's pins are about
+170 um of wire from the distributor (estimate), against about 390 um across
+the bend of the L, so the tree is shorter than the L's. The Integration
+notes (section Rectangular top) give its insertion delays.
 
 Clock tree
 ----------

@@ -502,6 +502,76 @@ Its self-test, ``make macro-power-selftest``, gives the check
 below it. The self-test passes only if the check fails and names the second
 SRAM as the cause, and the check was seen to fail there.
 
+Rectangular top
+---------------
+
+The rectangular top of release 3.1 has the L's RTL and synthesized netlist,
+so the testbench, the power bench, the mutants and the equivalence proof of
+the top serve both tops. What is new is its layout, and the checks below
+hold it.
+
+Floorplan check
+~~~~~~~~~~~~~~~
+
+``scripts/check_floorplan.py``, given the level ``ambleside_acct_rect``,
+holds the derivative to its floorplan (Specification, section Rectangular
+derivative):
+
+- the outline is one rectangle from the origin, within the limits'
+  ``die_area_um2``, and two partitions and the middle channel high;
+- four partitions stand in two rows, the lower R0 and the upper MX, with x
+  origins on the 0.432 um grid and y origins on the rows, channels of at
+  most 12 um, and a column on the grid within the area bound;
+- the five register files stand as drawn in the column's east strip;
+- every port bit is in exactly one pin group (the west edge, the south edge
+  under the column, or the foot of the channel between the lower
+  partitions), and no pin is on the north or east edge.
+
+CI runs it as ``make ci-floorplan-rect`` on the plan and the pin regions that
+the floorplan and pin scripts write from the synthesized netlist, because CI
+routes no partition, whose views a layout of the derivative would need. Its bad input,
+``tests/cases/floorplan_rect_upper_r0.json``, is the derivative's settings
+with the upper row drawn R0. CI passes only if the check refuses that plan
+for the orientation of ``u_part2``, and the check was seen to fail there, on
+``u_part2``, ``u_part3`` and the settings' row orientations. ``make signoff``
+runs it on the final DEF (``check-floorplan-rect``), where it also reads the
+placed pins and their layers, the keep-outs around the partitions and
+register files, the supply pins, the utilization and the scan chains.
+
+Sign-off with two tops
+~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff`` builds the partition and both tops to GDS and runs the
+following for the derivative, next to the same steps for the L. A failure of
+any of them fails ``make signoff``.
+
+=============================== ======================================================
+target                          what it runs on the rectangular top
+=============================== ======================================================
+``signoff-ambleside_acct_rect`` the sign-off command on ``signoff/ambleside_acct_rect.toml``
+                                (run ``ambleside_acct-rect``)
+``power``                       the power at idle, quarter and full load,
+                                ``signoff/power/ambleside_acct_rect_LOAD.toml``, each
+                                partition charged its figure at that load
+``macro-power-check``           the register files of the derivative's sign-off run
+                                against the IR rule
+``bumps-check``                 each top's committed bump sources against its final mesh
+``audit-ambleside_acct_rect``   the audit of the final netlist
+``check-flat-timing-rect``      flat timing across the partition and the rectangular
+                                top, in both modes at SS, TT and FF
+``check-scan-shift-rect``       the scan shift through every chain of the partitions and
+                                of the rectangular top
+``check-spares-rect``           the spare inventory of the rectangular top
+``report-leakage``              leakage at SS and TT of the partition and of the block
+                                with each top
+``check-floorplan-rect``        the floorplan check on the final DEF
+=============================== ======================================================
+
+The four-state check runs on the RTL, which both tops share. The outline
+check holds the L to the extract of release 1.2 and has no counterpart here,
+because the derivative's outline and pins are new and nothing earlier holds
+them.
+
 What is not covered
 -------------------
 
