@@ -595,11 +595,11 @@ grid into the mirrored row.
      - serious
      - The register files stand in the column's east strip (x = 24.768 to
        33.128 um) with their pins facing west, each centred on a ``VSS`` bump
-       row. The mesh pitch is set from the IR map of the first routed trial
-       in the full-load window (the sign-off's ``ir`` check needs routed
-       nets, so it can't read a placement before the tree). The L's pitches,
-       8.64 um on M8 and 6.0 um on M9, leave the files within the share and
-       stay. The derivative's bump sources are written by the same rule to a
+       row. The mesh pitch is set from the IR map of the first trial in the
+       full-load window before the tree (the placed database routed with
+       unbuffered clock nets, since the sign-off's ``ir`` check needs routed
+       nets): 1.33% on ``VDD`` and 1.79% on ``VSS``, so the L's pitches, 8.64
+       um on M8 and 6.0 um on M9, stay. The derivative's bump sources are written by the same rule to a
        file of its own.
      - the sign-off's ``ir`` check of the derivative in the full-load window
        (run ``rect-record``: 1.87% on ``VSS`` and 1.38% on ``VDD``, both worst

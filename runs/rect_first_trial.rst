@@ -127,3 +127,32 @@ density target. The compactor and the input registers stand there. A
 narrower column would push them north and south along the column, away from
 the channel, so the column stays at 34.128 um, and with it the outline of
 247.968 x 379.080 um.
+
+IR drop before the tree
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off's ``ir`` check reads a routed database: on the placed one it
+stopped with "extraction found no routed net". So the placed database of
+trial 2 was routed as it stood, with the clock nets unbuffered, by a scratch
+script (``global_route`` and ``detailed_route`` on ``place.odb``, no marker
+left), and the check ran on that DEF in the full-load traffic window
+(``signoff run signoff/ambleside_acct_rect.toml --only ir -D
+layout=build/trial/rect_pretree/route``). It read 1.33% on ``VDD`` and 1.79%
+on ``VSS``, both worst at the supply pin of the third FIFO register file
+(``g_macro[2]``, x = 28.9, y = 149.9 um), which stands under the column's
+``VDD`` bump column and straddles the ``VSS`` row at 150 um. ``VSS`` is the
+worse, because its current leaves the column east to the bumps at x = 50 um.
+Both leave room under the top's 2.5% share (0.71% on ``VSS``), so the M8
+and M9 pitches stay the L's, 8.64 and 6.0 um, and the tree was built on that
+mesh. With the tree in, the sign-off reads 1.38% and 1.87% at the same pin
+(run record Release 3.1).
+
+``VDD`` (left) and ``VSS`` (right) before the tree, worst drop of each 2 um
+bin, blue for none and red for the worst bin of each net
+(``scripts/ir_map.py``):
+
+.. image:: images/ambleside_acct_rect_ir_vdd_pretree.png
+   :width: 248
+
+.. image:: images/ambleside_acct_rect_ir_vss_pretree.png
+   :width: 248
