@@ -356,9 +356,16 @@ doc/images/%.png: $(BUILD)/%/place.odb
 	  openroad -no_init -exit flow/picture.tcl > $(BUILD)/$*/picture.log 2>&1 || { tail -20 $(BUILD)/$*/picture.log; exit 1; }
 	convert $(BUILD)/$*/picture.png -resize $(PICTURE_WIDTH)x $@
 
+# Both tops side by side at one scale, the L at the picture width
+doc/images/tops_routed.png: doc/images/ambleside_acct_routed.png doc/images/$(RECT)_routed.png \
+  $(BUILD)/ambleside_acct/plan.json $(BUILD)/$(RECT)/plan.json
+	convert $< -size 12x1 xc:black \( $(word 2,$^) -resize $$(jq -n "100 * $$(jq .width $(word 4,$^)) / $$(jq .width $(word 3,$^))")% \) \
+	  -background black -gravity south +append +repage -depth 8 $@
+
 .PHONY: pictures congestion
 pictures: doc/images/acct_partition.png doc/images/ambleside_acct.png doc/images/$(RECT).png \
-  doc/images/acct_partition_routed.png doc/images/ambleside_acct_routed.png doc/images/$(RECT)_routed.png
+  doc/images/acct_partition_routed.png doc/images/ambleside_acct_routed.png doc/images/$(RECT)_routed.png \
+  doc/images/tops_routed.png
 congestion: $(BUILD)/acct_partition/congestion.png $(BUILD)/ambleside_acct/congestion.png $(BUILD)/$(RECT)/congestion.png
 
 
