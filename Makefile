@@ -678,7 +678,7 @@ $(eval $(call handoff_level,$(RECT),$(RECT_HANDOFF_VIEWS),--typical-only fakeram
 handoff: handoff-acct_partition handoff-ambleside_acct handoff-$(RECT)
 	$(PYTHON) scripts/worst_paths.py --work $(HANDOFF_WORK) --levels acct_partition ambleside_acct $(RECT)=ambleside_acct \
 	  --modes $(HANDOFF_MODES) --out $(HANDOFF_WORK)/worst_paths.txt
-	@echo "handoff: $(HANDOFF)/acct_partition and $(HANDOFF)/ambleside_acct, each with its MANIFEST.txt"
+	@echo "handoff: $(HANDOFF)/acct_partition, $(HANDOFF)/ambleside_acct and $(HANDOFF)/$(RECT), each with its MANIFEST.txt"
 
 
 # ---------------------------------------------------------------- added cells

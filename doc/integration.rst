@@ -6,10 +6,22 @@ router chip. It is a hard L-shaped block, routed and signed off on its own,
 with four copies of the hardened partition ``acct_partition`` inside it. The
 ports and registers are given in the Interface document and the design and
 its derivations in the Specification. This note says what the chip must
-provide at the block's boundary and what it gets in the hand-off.
+provide at the block's boundary and what it gets in the hand-off. From
+release 3.1 the block also comes as a rectangle for the router's second chip
+(section Rectangular top). The rest of this note describes the L unless it
+says otherwise.
 
 Figures here come from run ``release-3.0.1`` of the run table, the release
 build of both levels, unless a figure names another run.
+
+Changes in release 3.1
+----------------------
+
+Release 3.1 adds the rectangular top for the router's second chip (section
+Rectangular top). For the first chip the L is release 3.0.1's design, with
+its function, ports, pins and outline, and it is built and signed off in the
+same build as the rectangle. The first line of its hand-off manifest now
+names the top that the folder holds.
 
 Changes in release 3.0.1
 ------------------------
@@ -480,3 +492,119 @@ sequential Liberty as the sign-off does, with the clock gates' falling
 OpenSTA turns that arc off while ``scan_en`` is held at one, and in ``shift``
 the partition of release 1.2 then had 681 timed endpoints instead of 11,543.
 The chip's own shift timing must account for this.
+
+Rectangular top
+---------------
+
+The router's second chip places its eight units in two columns, each beside
+its egress pipeline, with the egress modifier's buffer memories elsewhere,
+and takes the rectangular top. The first chip keeps the L. Both tops have the
+same function, ports, registers and ``ID``, the same port budgets, clocks,
+resets and test mode as given in this note, and the same partition inside.
+Both carry the module and GDS top cell name ``ambleside_acct``, so a chip
+instantiates one of them and reads only that top's views. The two can't
+stand in one netlist or one GDS.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+The outline is a rectangle with the origin at its southwest corner. The
+block uses every routing layer inside it, as the L does, so the chip routes
+nothing across it. The hand-off LEF's rectangle is the block itself, and
+nothing overlaps it.
+
+============================== ==============================================
+item                           value
+============================== ==============================================
+outline                        247.968 x 379.080 um (93,999.7 um2)
+top's column                   x = 0 to 34.128 um, the full height
+partitions                     101.088 x 183.600 um each, ``u_part0`` and
+                               ``u_part1`` at x = 34.128 and 146.880 um,
+                               y = 0, as drawn, ``u_part2`` and ``u_part3``
+                               at the same x and y = 195.480 um, mirrored
+                               about the x axis
+============================== ==============================================
+
+The pins stand on the west edge, on the south edge under the top's column,
+and on the south edge at the foot of the channel between ``u_part0`` and
+``u_part1`` (Interface document, section Pin edges). No pin is on the north
+or east edge. Pins on the west edge alternate between M4 and M6, and pins on
+the south edge between M5 and M7. The LEF gives every pin's exact shape, and
+``VDD`` and ``VSS`` are pins on the M9 straps of the mesh.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The mesh is the L's, 2.0 um straps every 8.64 um on M8 and every 6.0 um on
+M9, tied down to M7 straps and to each partition's M6 supply pins. We assume
+the same bump array as over the L: each rail's bumps on a 50 um grid from the
+block's origin, ``VDD`` at x and y = 25 + 50k um and ``VSS`` at x and y = 50k
+um, each counted when its 16 um pad lies inside the outline. Over the
+rectangle that gives 35 ``VDD`` and 28 ``VSS`` bumps, which the IR analysis
+feeds as 105 and 84 source points on the M9 straps under their pads. The
+points stand in ``signoff/ambleside_acct_rect.bumps.toml``, which
+``scripts/bump_sources.py`` writes from the final DEF, and ``make signoff``
+checks each top's committed file against its final mesh. The top's column
+lies under one ``VDD`` bump column and no ``VSS`` one, and the register files
+stand where they do for that reason (Specification, section Rectangular
+derivative). A chip bump map that differs must be checked by rerunning our
+IR analysis with it.
+
+The 3% of static drop is shared as for the L. In the full-load window the
+top's own drop is 1.38% on ``VDD`` and 1.87% on ``VSS``, both worst at a register
+file's supply pin (run ``rect-record``),
+and the partition adds its own drop, which its one sign-off run gives for
+both tops (section Power grid and IR drop). The power at the three loads is
+measured as for the L (``make power``, with
+``signoff/power/ambleside_acct_rect_LOAD.toml``), each partition charged its
+figure at the same load: 16.13, 40.77 and 104.17 mW at idle, a quarter and
+full load (run ``release-3.1``), against the same targets.
+
+Clocks
+~~~~~~
+
+The rules of section Clocks hold unchanged, the 20 ps of skew between the
+clock pins included. The derivative's tree is shorter than the L's, because
+its partitions lie closer to the top's logic. In the flow's finish-stage
+report, which is not the sign-off's timing, the mean insertion at the
+registers is 358.0 ps at SS and 209.4 ps at FF for ``clk`` (421.9 and 243.9
+ps in the L) and 389.5 and 220.6 ps for ``ctl_clk``. The chip balances its
+tree to the Liberty views of the top it takes, which carry the signed-off
+insertion at each clock pin.
+
+The scan chains are those of section Test mode. The top's chains are
+stitched anew in the derivative's placement with the same number of flops on
+each, so their lengths and what they give at ``scan_out`` are the L's. The
+top is given 11 islands of spare cells of the top mix, with no standard cell
+more than 50 um from one, and ``make check-spares-rect`` lists them from its
+final DEF.
+
+Hand-off
+~~~~~~~~
+
+``make handoff`` collects the derivative's views into
+``build/handoff/ambleside_acct_rect``, beside the partition's and the L's
+folders, and ``make release`` builds and signs off all three from one clean
+build. The views are built and read back as for the L (section Hand-off
+views), on the derivative's own layout and sign-off run. Its files carry the
+module's name, as the L's do, and the first line of its ``MANIFEST.txt``
+names the top: "ambleside_acct hand-off, the rectangular top of the router's
+second chip" (the L's says "the L top of the router's first chip").
+
+================================================== ==========================================
+file                                               view
+================================================== ==========================================
+``ambleside_acct.gds``                             the merged layout with the four partitions
+``ambleside_acct.lef``                             the abstract: the rectangle, pins,
+                                                   obstructions and supply pins
+``ambleside_acct.v``                               the routed netlist, the partitions as
+                                                   instances
+``ambleside_acct_ss.lib``, ``_tt``, ``_ff``        timing models with the insertion delay at
+                                                   each clock pin
+``ambleside_acct_ss.spef``, ``_tt``, ``_ff``       parasitics as the sign-off timed them
+``ambleside_acct_MODE_CORNER.sdc``                 one file for each of ``func`` and
+                                                   ``shift`` at SS, TT and FF, the source
+                                                   constraints in ``source/``
+``approved.txt``, ``audit.txt``, ``signoff.txt``   the cell list, the audit of the final
+                                                   netlist and the sign-off's figures
+================================================== ==========================================
