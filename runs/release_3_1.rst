@@ -51,9 +51,9 @@ top of the router's second chip.
 
 The three final DEFs are byte for byte those of the builds before them: the
 partition's and the L's equal release 3.0.1's (run ``release-3.0.1``), and
-the rectangle's equals that of its record build (run ``rect-record``), so
-every sign-off figure equals the figures that ``runs/signoff.csv`` holds and
-the record check passed at every level. The lock check compared the locked
+the rectangle's equals that of its record build (run ``rect-record``), and
+the record check found every main figure within 2% of ``runs/signoff.csv``
+at every level. The lock check compared the locked
 limits, bench, model and design file and passed. The rectangle's
 configuration includes its own locked limits, which the check matched.
 
@@ -132,7 +132,7 @@ The clock trees
 ---------------
 
 Both tops are built by the same tree stage, with the tree builder's skew
-bound of 45 ps, the SRAM and FIFO gates fed from the register tree and
+bound of 45 ps, the FIFO register files' gates fed from the register tree and
 ``ctl_clk`` matched to ``clk`` at the root. The partitions' clock pins all
 face the middle channel, and the trunk to them runs east along it from the
 root at the west pins: the root buffer stands at (0.1, 193.9 um) and its
