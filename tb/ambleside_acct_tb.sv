@@ -1648,6 +1648,17 @@ module ambleside_acct_tb;
     corr_expected++;
     expect_counts("replaced injection");
 
+    // the same bit named twice with [16] set flips nothing
+    n1 = 256 * 13 + 16 * 7 + 9;
+    send_update(n1, random_len());
+    drain(40);
+    arm_injection(n1, {15'd0, 1'b1, 1'b0, 7'd45, 1'b0, 7'd45});
+    send_update(n1, random_len());
+    drain(40);
+    reg_expect(STATUS_ADDR, 32'd0, "same-bit injection taken", 32'h4);
+    expect_command(n1, 1'b0, 5'b00010, "read of a counter whose two flips cancel");
+    expect_counts("same-bit injection");
+
     // count registers clear on any write with a strobe
     reg_write(ECC_CORR_COUNT_ADDR, 32'hFFFF_FFFF, 4'h0);
     expect_counts("count write with no strobe");
