@@ -134,7 +134,10 @@ For each set bit ``i`` of an accepted descriptor whose set is enabled, the
 counter ``256*si + i`` gets one packet and ``desc_len`` bytes. A descriptor of a
 disabled set, or with no bit set, is consumed and changes nothing. The set
 enable mask is applied as a descriptor enters the compactor, so a change of
-``SET_ENABLE`` also applies to descriptors still waiting in the FIFO.
+``SET_ENABLE`` also applies to descriptors still waiting in the FIFO. A
+descriptor accepted after the B response of a ``SET_ENABLE`` write follows
+the new mask. One accepted earlier follows the new mask if it had not entered
+the compactor when the write reached the core.
 
 Throughput at compactor width ``W`` (``COMPACT_WIDTH``):
 
@@ -182,15 +185,16 @@ address     name                   access domain   reset value and function
 ``0x040``   ``INJ_TARGET``         RW     ctl      ``0``, ``[11:0]`` counter index to inject into
 ``0x044``   ``INJ_BITS``           RW     ctl      ``0``, ``[6:0]`` first bit, ``[14:8]`` second bit,
                                                    ``[16]`` flip both bits
-``0x048``   ``INJ_CTRL``           W      core     a write with ``[0]`` set arms the injection
+``0x048``   ``INJ_CTRL``           W      core     a write with ``[0]`` set arms the injection,
+                                                   reads as zero
 ``0x050``   ``CMD``                RW     ctl      ``0``, ``[11:0]`` counter index, ``[16]`` clear;
                                                    a write starts the command
-``0x054``   ``CMD_STATUS``         R      ctl      ``[0]`` busy, ``[1]`` done, ``[2]`` error,
+``0x054``   ``CMD_STATUS``         R      ctl      ``0``, ``[0]`` busy, ``[1]`` done, ``[2]`` error,
                                                    ``[3]`` corrected, ``[4]`` uncorrectable
-``0x060``   ``RESULT_BYTES_LO``    R      ctl      byte count ``[31:0]``
-``0x064``   ``RESULT_BYTES_HI``    R      ctl      byte count ``[63:32]``
-``0x068``   ``RESULT_PACKETS_LO``  R      ctl      packet count ``[31:0]``
-``0x06C``   ``RESULT_PACKETS_HI``  R      ctl      ``[15:0]`` packet count ``[47:32]``
+``0x060``   ``RESULT_BYTES_LO``    R      ctl      ``0``, byte count ``[31:0]``
+``0x064``   ``RESULT_BYTES_HI``    R      ctl      ``0``, byte count ``[63:32]``
+``0x068``   ``RESULT_PACKETS_LO``  R      ctl      ``0``, packet count ``[31:0]``
+``0x06C``   ``RESULT_PACKETS_HI``  R      ctl      ``0``, ``[15:0]`` packet count ``[47:32]``
 =========== ====================== ====== ======== ==========================================
 
 WC means that any write with a nonzero strobe clears the whole register. RW1C
@@ -236,7 +240,8 @@ bank queue before the command reached the bank scheduler, and writes zero with v
 check bits. Updates still in the FIFO, the compactor, the channel or the bank
 queue at that moment are counted after the clear, so the order of a command
 against descriptor acceptance is free, but no update is lost or counted twice.
-The sum of the returned count and the count read later is always the total.
+The sum of the returned count and the count read later is always the total,
+unless a control reset drops the result (section Resets).
 
 ECC errors and injection
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,7 +272,9 @@ From release 2.1, ``ECC_LAST_FAIL`` names the first uncorrectable detection
 since the count was last cleared. The count and the register take a
 detection in the same core cycle. The register takes it only while
 ``[31]`` is clear, or in the core cycle of a clear, and then sets ``[31]``.
-Later detections are counted but leave the register as it is.
+Later detections are counted but leave the register as it is. The
+detections of one descriptor can fall in different core cycles, so
+``ECC_LAST_FAIL`` may name any of its failing counters.
 
 A write that clears ``ECC_UNCORR_COUNT`` clears ``[31]`` in the core cycle in
 which it clears the count. The count restarts from the detections of that
@@ -295,8 +302,10 @@ A write to ``INJ_CTRL`` with ``[0]`` set arms one injection for the counter in
 inverted, and bit ``INJ_BITS[14:8]`` too when ``INJ_BITS[16]`` is set. The
 injection then disarms. Arming again before the write replaces the armed
 one, also when the new target lies in another partition. When both bits are
-the same and ``[16]`` is set, the two flips cancel. A plain read command
-writes its word back, so it also takes an armed injection.
+the same and ``[16]`` is set, the two flips cancel. The arm takes
+``INJ_TARGET`` and ``INJ_BITS`` as they stand, and later writes to them apply
+to the next arm. A plain read command writes its word back, so it also takes
+an armed injection.
 The flip is seen only if the counter then stays idle until its next read from
 the SRAM, because an update issued within 6 cycles after the written one takes
 the forwarded count and writes a clean word over it.
@@ -373,6 +382,9 @@ its core cycle                                   crossing is re-armed one ``ctl_
                                                  after the clear reaches the core, and the
                                                  bit is set again if the count is still at
                                                  the limit
+``ECC_CORR_COUNT`` clear less than one           the bit is set only if a ``ctl_clk`` edge
+``ctl_clk`` cycle after the count reached the    saw the count at or above the limit
+limit
 ``ECC_CORR_LIMIT`` write against a crossing      a crossing of the old limit seen before
                                                  the write sets the bit; from the write on
                                                  only the new limit counts, and a new limit
@@ -414,7 +426,10 @@ reset                       effect
                             Accesses to core-domain registers (``SET_ENABLE``,
                             ``ECC_*``, ``INJ_CTRL``) are held, with their readies low,
                             until the core's registered reset has ended; ``CMD``
-                            writes are answered at once and end with error. The
+                            writes are answered OKAY at once and end with error. A
+                            core-domain register write accepted before the reset is
+                            answered OKAY and takes effect either before the reset,
+                            which then clears it, or after it. The
                             cleared ``ECC_CORR_COUNT`` re-arms the corrected-error
                             limit, and ``IRQ_STATUS[1]`` keeps its value.
 ``ctl_rst_n`` alone         clears the AXI port and the control-domain registers

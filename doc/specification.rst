@@ -362,8 +362,8 @@ while that view is active. Both clocks must run during either reset.
 A domain is in reset while its registered reset is active. The registered
 reset holds ``desc_ready``, the AXI readies and all valids low, so no port
 accepts a transfer while the logic behind it is in reset. Note that the
-registered reset follows the pin by three or four cycles of its clock, and a
-transfer taken in that window is cleared with the rest of the domain.
+registered reset is set at the second or third edge after the pin falls, and a
+transfer taken at those edges is cleared with the rest of the domain.
 
 Minimum lengths
 ~~~~~~~~~~~~~~~
