@@ -129,7 +129,7 @@ module acct_bank_rmw
 
   always_comb begin
     for (int j = 0; j < WORD_BITS; j++) begin
-      inject_mask[j] = inject_hit && ((inject_bits[6:0] == 7'(j)) || (inject_bits[14] && (inject_bits[13:7] == 7'(j))));
+      inject_mask[j] = inject_hit && ((inject_bits[6:0] == 7'(j)) ^ (inject_bits[14] && (inject_bits[13:7] == 7'(j))));
     end
   end
 
