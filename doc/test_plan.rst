@@ -80,7 +80,9 @@ The review findings are numbered as in the Design review document.
        which are overwritten, and a second update 2 to 16 cycles behind the
        flipped write, which forwards up to 6 and sees the flip from 8. Two
        detections in one cycle, from a higher bank or partition too, log the
-       lowest BFR-id. Also a replaced injection, the counts,
+       lowest BFR-id. Also a replaced injection, an injection that names
+       one bit twice with ``[16]`` set, whose flips cancel so that the next
+       read is clean and counts nothing, the counts,
        ``ECC_LAST_FAIL``, ``IRQ_STATUS`` and ``irq`` with and without enable,
        write-1-to-clear and empty strobes, and a bad counter updated every
        two cycles and cleared among the updates. The ``IRQ_STATUS`` clear is
