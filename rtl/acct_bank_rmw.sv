@@ -124,12 +124,21 @@ module acct_bank_rmw
   logic                 inject_hit;
   logic [WORD_BITS-1:0] inject_mask;
 
+  logic                 inject_cancel;
+  logic                 inject_flip;
+
   assign inject_hit = inject_armed && (inject_bank == BANK) && (inject_addr == write_addr) && write_valid;
   assign inject_taken = inject_hit;
 
+  // A bit named twice with flip-both set is inverted twice, so the pair flips
+  // nothing. One compare of the two fields does this for all 128 mask bits,
+  // where an XOR in each of them would add about 440 cells to a bank.
+  assign inject_cancel = inject_bits[14] && (inject_bits[13:7] == inject_bits[6:0]);
+  assign inject_flip = inject_hit && !inject_cancel;
+
   always_comb begin
     for (int j = 0; j < WORD_BITS; j++) begin
-      inject_mask[j] = inject_hit && ((inject_bits[6:0] == 7'(j)) ^ (inject_bits[14] && (inject_bits[13:7] == 7'(j))));
+      inject_mask[j] = inject_flip && ((inject_bits[6:0] == 7'(j)) || (inject_bits[14] && (inject_bits[13:7] == 7'(j))));
     end
   end
 
