@@ -535,10 +535,13 @@ on the timing left by the swaps before it, so a path loses at most one cell's
 step below 60 ps. A swapped cell whose pins then fall under 30 ps takes its
 SLVT master back. The twins have the same outline and pins, so the routing
 stands. Registers, clock gates, clock-tree cells and spares keep their
-masters, so no clock arrival moves and hold slack can only grow. The stage
-stops if hold at FF gets worse, if the slew, capacitance or fanout misses
-grow, or if setup at SS ends below both its value before the swap and 30
-ps.
+masters, so no clock arrival moves. A swapped cell is slower on its own
+paths, but its inputs load their driver less, so the driver's other
+branches arrive earlier at FF. Swapped cells that load a net of the worst
+hold path at FF therefore take their SLVT masters back, one path at a time,
+until hold at FF is where it was before the swap. The stage stops if hold at
+FF is still worse, if the slew, capacitance or fanout misses grow, or if
+setup at SS ends below both its value before the swap and 30 ps.
 
 Sizes
 -----

@@ -82,8 +82,7 @@ set suffix "_ASAP7_75t_$from_tag"
 # Each swap is judged on the timing that the ones before it left, so a path
 # loses at most one cell's step below min_slack_ps. The twins share outline
 # and pins, so the wires stand as routed. Registers, clock gates, the clock
-# network and spares keep their masters, so no clock arrival moves, and a
-# slower data cell only adds hold slack.
+# network and spares keep their masters, so no clock arrival moves.
 set swapped {}
 set kept [dict create]
 foreach inst [$block getInsts] {
@@ -146,13 +145,52 @@ for {set round 0} {$round < 5} {incr round} {
   }
 }
 
+# A twin's inputs load their driver less, so the driver's other branches
+# arrive earlier at FF. Swapped cells that load a net of the worst hold path
+# take their masters back until hold is where it was before the swap.
+set swapped_master [dict create]
+foreach entry $swapped {
+  lassign $entry inst now master
+  if {[$inst getMaster] eq $now} {
+    dict set swapped_master [$inst getName] $master
+  }
+}
+set held 0
+for {set round 0} {$round < 20} {incr round} {
+  if {[sta::worst_slack_scene $fast min] * 1e12 >= $hold_before - 0.05} {
+    break
+  }
+  set path [lindex [find_timing_paths -path_delay min -scenes ff -sort_by_slack -group_path_count 1] 0]
+  set back 0
+  foreach point [get_property $path points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {[llength $net] != 1} {
+      continue
+    }
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $load]]
+      set name [$inst getName]
+      if {[dict exists $swapped_master $name]} {
+        $inst swapMaster [$db findMaster [dict get $swapped_master $name]]
+        dict unset swapped_master $name
+        incr back
+      }
+    }
+  }
+  incr held $back
+  if {$back == 0} {
+    break
+  }
+}
+incr reverted $held
+
 set worst_after [expr {[sta::worst_slack_scene $slow max] * 1e12}]
 set hold_after [expr {[sta::worst_slack_scene $fast min] * 1e12}]
 set limits_after [limit_violations]
 set leakage_after [leakage_mw]
 set count [expr {[llength $swapped] - $reverted}]
 set reasons [join [lmap {reason number} $kept {format "%s %d" $reason $number}] ", "]
-puts [format "vt_swap: %d cells %s to %s, %d taken back; kept: %s" $count $from_tag $to_tag $reverted $reasons]
+puts [format "vt_swap: %d cells %s to %s, %d taken back, %d of them for hold; kept: %s" $count $from_tag $to_tag $reverted $held $reasons]
 puts [format "vt_swap: leakage at ss %.4f -> %.4f mW, setup %.1f -> %.1f ps, hold %.1f -> %.1f ps, limit violations %d -> %d" \
   $leakage_before $leakage_after $worst_before $worst_after $hold_before $hold_after $limits_before $limits_after]
 
