@@ -63,7 +63,8 @@
       "+test=quarter",
       "+test=history_gap",
       "+test=bad_forward",
-      "+test=fail_index"
+      "+test=fail_index",
+      "+test=inject_pairs"
     ]
   },
   "spec": "doc/specification.rst",

@@ -465,25 +465,43 @@ request or response inside it is an error.
        BFR-id with ``[31]`` clear. At the end the 32 read-and-clears and a
        count of 32 naming the first.
      - mutant 18
+   * - ``+test=inject_pairs``
+     - In each bank of each partition, an idle counter is updated, armed
+       with two different bits and ``INJ_BITS[16]`` set, updated again,
+       read and then read-and-cleared. The 16 pairs differ and cover byte,
+       packet, reserved and check bits. A second idle counter of the bank
+       takes one bit named twice with ``[16]`` set between its two updates,
+       and is read.
+     - The distinct pair reads ``CMD_STATUS`` ``0x12`` and its raw fields,
+       and ``ECC_UNCORR_COUNT`` grows by one at the read and again at the
+       clear. The same-bit pair reads ``0x02`` and both updates, with
+       ``ECC_CORR_COUNT`` still zero. Every touched counter read back.
+       ``inject_pairs_banks``.
+     - mutant 26
 
 A run therefore fails if the load is off its definition (a descriptor late,
 refused or inside the idle window, an AXI transfer inside a window, the
-quarter rate outside its band) or if a read-back is wrong. All five runs
-pass on the RTL of both levels. The design files hold all five, so the
+quarter rate outside its band) or if a read-back is wrong. All six runs
+pass on the RTL of both levels. The design files hold all six, so the
 sign-off's ``gatesim`` check of a power configuration runs them on the
-synthesized and final netlists, and their results there are measured in the
-run record Release 3.0.
+synthesized and final netlists. The results of the first five there are
+measured in the run record Release 3.0. ``+test=inject_pairs`` has not yet
+been run on a netlist.
 
-Two negative checks were seen to fail. ``+test=history_gap`` fails on a
-copy of the RTL whose history slots move only with an operation merging.
-There the pair whose second update reads its counter with two empty read
-slots between comes back one update short (finding P4). ``+test=quarter``
-fails on its rate check when a copy of the bench offers a descriptor every
-third cycle. ``+test=fail_index`` fails on a copy of the RTL with bit 4 of
+Negative checks were seen to fail as follows. ``+test=history_gap`` fails
+on a copy of the RTL whose history slots move only with an operation
+merging. There the pair whose second update reads its counter with two
+empty read slots between comes back one update short (finding P4).
+``+test=quarter`` fails on its rate check when a copy of the bench offers a
+descriptor every third cycle. ``+test=fail_index`` fails on a copy of the RTL with bit 4 of
 bank 1's failing address forced high (counter 3268 read as ``0x80000dc5``
 for ``0x80000cc5``), and ``+test=bad_forward`` on a copy in which bank 2
 drops the uncorrectable flag of a state forwarded from the third slot
-(``ECC_UNCORR_COUNT`` 80 for 96).
+(``ECC_UNCORR_COUNT`` 80 for 96). ``+test=inject_pairs`` fails on a copy
+with the compare of the two injection bit fields inverted, in every bank
+or in bank 1 of ``u_part0`` alone. With the latter only that bank fails.
+Its distinct pair reads ``CMD_STATUS`` ``0x02`` for ``0x12``, and its same-bit
+pair ``0x0a`` for ``0x02``.
 
 Macro power check
 -----------------
@@ -608,13 +626,16 @@ The sign-off command draws mutants from the RTL of each level and runs them
 on this testbench. In the draws of release 3.0 with the default seed, the
 top keeps the three survivors of release 2.0 and 2.1 below, and the
 partition two new ones in the history ring and the failing-address
-selection. The command-address survivor of earlier releases is no longer
+selection. Since the injection mask cancels a same-bit pair with one
+compare of the two bit fields, the top's draw also keeps that compare
+inverted. The command-address survivor of earlier releases is no longer
 drawn. Each survivor stays listed until a better test catches it. The bench
 is locked, so the better tests of release 3.0 are runs of the power bench
 (section Power bench). The sign-off's own draw on the power bench's design
 file of the partition catches both new survivors, but the partition's
 sign-off configuration draws with the locked bench alone, so they stay on
-its list.
+its list. The top's configuration also draws with the locked bench alone,
+so its new survivor stays listed too.
 
 .. list-table::
    :header-rows: 1
@@ -636,6 +657,16 @@ its list.
        forwarding window, but not often enough to reach every slot of the
        ring. ``+test=bad_forward`` of the power bench turns the ring so the
        bad state lands in each slot, and catches it.
+   * - ``acct_bank_rmw.sv:136``: the compare of the two injection bit
+       fields inverted, so a pair of distinct bits with flip-both set is
+       cancelled and a same-bit pair flips its bit (top, main draw, number
+       26)
+     - The mutation is in bank 1 of ``u_part0``. The locked bench arms its
+       pairs with ``INJ_BITS[16]`` set, the same-bit pair in bank 2 of
+       ``u_part1`` among them, only in other banks. Bank 1 of ``u_part0``
+       takes single flips alone, which the compare does not touch.
+       ``+test=inject_pairs`` of the power bench arms both kinds of pair in
+       every bank, and catches it with the mutation applied by hand.
    * - ``acct_clock_gate.sv:8``: the clock of one queue entry's gate inverted
        (top, main draw, number 15)
      - The entry then loads on the falling edge, half a cycle early, with

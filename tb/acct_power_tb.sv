@@ -671,11 +671,11 @@ module acct_power_tb;
     return bits;
   endfunction
 
-  task automatic arm_flip(input int n, input int position);
+  task automatic arm_flip(input int n, input logic [31:0] bits);
     logic [31:0] data;
     int polls;
     reg_write(INJ_TARGET_ADDR, 32'(n));
-    reg_write(INJ_BITS_ADDR, 32'(position));
+    reg_write(INJ_BITS_ADDR, bits);
     reg_write(INJ_CTRL_ADDR, 32'd1);
     polls = 0;
     do begin
@@ -960,6 +960,94 @@ module acct_power_tb;
     $display("FIGURE fail_index_cases %0d", cases.size());
   endtask
 
+  // two-bit injections in every bank
+  // Each bank takes one pair of distinct bits with INJ_BITS[16] set, which
+  // must leave an uncorrectable word, and one pair that names the same bit
+  // twice, whose flips cancel. The distinct pairs cover byte, packet,
+  // reserved and check bits, with the higher bit first in some of them.
+  function automatic logic [31:0] pair_bits(input int first, input int second);
+    return {15'd0, 1'b1, 1'b0, 7'(second), 1'b0, 7'(first)};
+  endfunction
+
+  function automatic int idle_counter(input int bank);
+    int n;
+    do begin
+      n = 256 * random_below(16) + 16 * random_below(16) + bank;
+    end while (touched[n]);
+    return n;
+  endfunction
+
+  task automatic update_once(input int n);
+    offer(256'd1 << (n % 256), n / 256, random_len());
+    drain(40);
+  endtask
+
+  task automatic check_taken(input int n);
+    logic [31:0] data;
+    reg_read(STATUS_ADDR, data);
+    if (data[2] !== 1'b0) fail($sformatf("injection into counter %0d still armed after its update", n));
+  endtask
+
+  // A count that differs is reported once and then followed, so that one
+  // bad bank does not fail every later bank.
+  task automatic check_count(input logic [11:0] addr, inout int expected, input string what);
+    logic [31:0] data;
+    reg_read(addr, data);
+    if (data !== 32'(expected)) begin
+      fail($sformatf("%s: 0x%03h reads %0d, expected %0d", what, addr, data, expected));
+      expected = int'(data);
+    end
+  endtask
+
+  task automatic test_inject_pairs();
+    localparam int BANKS = 16;
+    int pairs [BANKS][2];
+    int same [BANKS];
+    int corrected;
+    int n;
+    string place;
+    logic [127:0] mask;
+
+    pairs = '{'{0, 1}, '{63, 64}, '{64, 111}, '{120, 127}, '{5, 70}, '{100, 121}, '{30, 119}, '{124, 47},
+              '{88, 89}, '{112, 126}, '{40, 17}, '{75, 122}, '{2, 125}, '{97, 55}, '{123, 106}, '{9, 120}};
+    same = '{0, 63, 64, 111, 120, 127, 33, 70, 115, 90, 12, 123, 47, 100, 5, 126};
+    corrected = 0;
+    check_count(ECC_UNCORR_COUNT_ADDR, expect_detections, "before the first injection");
+
+    for (int b = 0; b < BANKS; b++) begin
+      place = $sformatf("partition %0d bank %0d", b % 4, b / 4);
+
+      // distinct bits, read as an uncorrectable word
+      n = idle_counter(b);
+      update_once(n);
+      arm_flip(n, pair_bits(pairs[b][0], pairs[b][1]));
+      update_once(n);
+      check_taken(n);
+      mask = (128'd1 << pairs[b][0]) | (128'd1 << pairs[b][1]);
+      expect_bytes[n] ^= mask[63:0];
+      expect_packets[n] ^= longint'(mask[111:64]);
+      bad[n] = 1'b1;
+      check_counter(n, $sformatf("%s, bits %0d and %0d", place, pairs[b][0], pairs[b][1]));
+      check_count(ECC_UNCORR_COUNT_ADDR, expect_detections, $sformatf("%s, read of the bad word", place));
+      check_counter(n, $sformatf("%s, clear of the bad word", place), 1'b1);
+      check_count(ECC_UNCORR_COUNT_ADDR, expect_detections, $sformatf("%s, clear of the bad word", place));
+
+      // the same bit twice, read clean
+      n = idle_counter(b);
+      update_once(n);
+      arm_flip(n, pair_bits(same[b], same[b]));
+      update_once(n);
+      check_taken(n);
+      check_counter(n, $sformatf("%s, bit %0d twice", place, same[b]));
+      check_count(ECC_CORR_COUNT_ADDR, corrected, $sformatf("%s, read after the same-bit pair", place));
+    end
+
+    check_touched("read after the injections");
+    check_count(ECC_UNCORR_COUNT_ADDR, expect_detections, "at the end");
+    check_count(ECC_CORR_COUNT_ADDR, corrected, "at the end");
+    $display("FIGURE inject_pairs_banks %0d", BANKS);
+  endtask
+
   // test selection
   event test_go;
   event test_done;
@@ -1024,7 +1112,15 @@ module acct_power_tb;
 
   initial begin
     @(test_go);
-    if (!(test_name inside {"idle", "quarter", "history_gap", "bad_forward", "fail_index"})) begin
+    if (test_name == "inject_pairs") begin
+      test_inject_pairs();
+      ->test_done;
+    end
+  end
+
+  initial begin
+    @(test_go);
+    if (!(test_name inside {"idle", "quarter", "history_gap", "bad_forward", "fail_index", "inject_pairs"})) begin
       fail($sformatf("no test named %s", test_name));
       ->test_done;
     end
