@@ -11,10 +11,12 @@ single-port 256x128 SRAMs, four in each of four identical hardened partitions
 distributor and the AXI4-Lite control port.
 
 The block is built on ASAP7 with the approved cell list and runs at 1.2 GHz
-(833 ps) at the SS corner. This is release 3.1. Release 3.0 was a new
-implementation of both levels from synthesis to GDS, and release 3.1 keeps
-its partition and L top and adds a rectangular top. The design keeps the
-function of release 2.1, its register map and its ``ID`` value
+(833 ps) at the SS corner. This is release 3.2. Release 3.0 was a new
+implementation of both levels from synthesis to GDS, release 3.1 kept its
+partition and L top and added a rectangular top, and release 3.2 corrects
+the injection of a same-bit pair in the partition's RTL and lays out all
+three levels again. The design keeps the function of release 2.1, with that
+correction, its register map and its ``ID`` value
 (``0x4143_0101``), and it closes at the same 833 ps, but it draws less power at idle, at a quarter of line rate and at full
 load (section Power and IR drop). Release 2.1, and release 1.2 at 1.1 GHz
 (909 ps), are built at their own commits. The block has about
@@ -967,7 +969,11 @@ the builder's balance costs hold buffers or cycle time:
   slower than the buffer, which was fed two levels up, and the third level
   keeps the SRAM's edge ahead of the registers that drive its inputs. In
   release 3.0 the routed partition holds 2,191 hold buffers, 1,454 of them at
-  the SRAM inputs, against 3,476 and 2,637 in release 2.1. The gate stands on the first M5 strap at least a
+  the SRAM inputs, against 3,476 and 2,637 in release 2.1. The depth of the
+  tree above the leaf differs from one layout to the next, and in release
+  3.2 the lead at FF is 19 to 33 ps against 31 to 47 ps in release 3.0, so
+  the partition holds 3,489 hold buffers, 2,278 of them at the SRAM inputs
+  (run record Release 3.2). The gate stands on the first M5 strap at least a
   micron inward of the pin, because it carries the SRAM's clock current in
   every busy cycle, and a cell at the end of a row beside the SRAM drew the
   partition's deepest IR drop.

@@ -623,19 +623,17 @@ Mutants that survive
 --------------------
 
 The sign-off command draws mutants from the RTL of each level and runs them
-on this testbench. In the draws of release 3.0 with the default seed, the
-top keeps the three survivors of release 2.0 and 2.1 below, and the
-partition two new ones in the history ring and the failing-address
-selection. Since the injection mask cancels a same-bit pair with one
-compare of the two bit fields, the top's draw also keeps that compare
-inverted. The command-address survivor of earlier releases is no longer
-drawn. Each survivor stays listed until a better test catches it. The bench
-is locked, so the better tests of release 3.0 are runs of the power bench
-(section Power bench). The sign-off's own draw on the power bench's design
-file of the partition catches both new survivors, but the partition's
-sign-off configuration draws with the locked bench alone, so they stay on
-its list. The top's configuration also draws with the locked bench alone,
-so its new survivor stays listed too.
+on this testbench. In the draws of release 3.2 with the default seed, the
+top keeps the three survivors of releases 2.0 to 3.1 below and one in the
+compare that cancels a same-bit injection pair, and the partition the two
+of release 3.0 in the history ring and the failing-address selection. The
+command-address survivor of earlier releases is no longer drawn. Each
+survivor stays listed until a better test catches it. The bench is locked,
+so the better tests are runs of the power bench (section Power bench). The
+sign-off's own draw on the power bench's design file of the partition
+caught the partition's two survivors in release 3.0, but each level's sign-off
+configuration draws with the locked bench alone, so they stay on its list,
+and so does the top's survivor in the compare.
 
 .. list-table::
    :header-rows: 1
@@ -650,7 +648,7 @@ so its new survivor stays listed too.
        that bit clear and reads ``ECC_LAST_FAIL`` after it.
        ``+test=fail_index`` of the power bench does, in every bank, and
        catches it.
-   * - ``acct_bank_rmw.sv:283``: the uncorrectable flag of a state that bank 2
+   * - ``acct_bank_rmw.sv:292``: the uncorrectable flag of a state that bank 2
        forwards from the history's third slot lost (partition, main draw,
        number 24)
      - The locked bench updates an uncorrectable word again inside the
