@@ -91,6 +91,15 @@ rect-trial-1           c7134c1    ambleside_acct_rect eco            0         0
 rect-trial-2           c7134c1    ambleside_acct_rect finish         +0.5      0        +10.1  0        0     78,573     `Rectangular top: first trials`_
 rect-record            ecc5f6d    ambleside_acct_rect sign-off PASS  +17.4     0        +9.2   0        0     78,573     `Release 3.1`_
 release-3.1            6a92140    all three levels    release PASS   +17.4     0        +7.5   0        0     \-         `Release 3.1`_
+inj-before             991fbef    all three levels    gatesim OPEN   \-        \-       \-     \-       \-    \-         `Release 3.2`_
+inj-xor                1212d23    acct_partition      sign-off PASS  +55.4     0        +8.6   0        0     10,077     `Release 3.2`_
+inj-cancel-1           8d729b3    acct_partition      eco            0 (+76.4) 0        +10.1  0        0     \-         `Release 3.2`_
+inj-record             f9536d1    acct_partition      sign-off PASS  +58.8     0        +8.8   0        0     10,005     `Release 3.2`_
+inj-record             f9536d1    ambleside_acct      sign-off FAIL  +27.0     0        +11.2  0        0     78,653     `Release 3.2`_
+inj-record             f9536d1    ambleside_acct_rect sign-off FAIL  +45.3     0        +7.9   0        0     78,552     `Release 3.2`_
+inj-lead               f9536d1    acct_partition      finish         0         0        +10.0  0        0     \-         `Release 3.2`_
+inj-lead-38            9b44db5    acct_partition      finish         0 (+49.2) 0        +10.1  0        0     9,936      `Release 3.2`_
+release-3.2            9b44db5    all three levels    release PASS   +27.0     0        +7.9   0        0     \-         `Release 3.2`_
 ====================== ========== =================== ============== ========= ======== ====== ======== ===== ========== ===========================
 
 .. _Trial synthesis: trial_synthesis.rst
@@ -117,3 +126,4 @@ release-3.1            6a92140    all three levels    release PASS   +17.4     0
 .. _Release 3.0.1: release_3_0_1.rst
 .. _`Rectangular top: first trials`: rect_first_trial.rst
 .. _Release 3.1: release_3_1.rst
+.. _Release 3.2: release_3_2.rst
