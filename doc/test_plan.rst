@@ -485,8 +485,8 @@ quarter rate outside its band) or if a read-back is wrong. All six runs
 pass on the RTL of both levels. The design files hold all six, so the
 sign-off's ``gatesim`` check of a power configuration runs them on the
 synthesized and final netlists. The results of the first five there are
-measured in the run record Release 3.0. ``+test=inject_pairs`` has not yet
-been run on a netlist.
+measured in the run record Release 3.0. ``+test=inject_pairs`` passed on
+the partition's synthesized and final netlists in run ``release-3.2``.
 
 Negative checks were seen to fail as follows. ``+test=history_gap`` fails
 on a copy of the RTL whose history slots move only with an operation
