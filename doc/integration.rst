@@ -11,8 +11,33 @@ release 3.1 the block also comes as a rectangle for the router's second chip
 (section Rectangular top). The rest of this note describes the L unless it
 says otherwise.
 
-Figures here come from run ``release-3.0.1`` of the run table, the release
-build of both levels, unless a figure names another run.
+Figures here come from run ``release-3.2`` of the run table, the release
+build of the partition and both tops, unless a figure names another run.
+
+Changes in release 3.2
+----------------------
+
+Release 3.2 corrects error injection. An injection that names one bit twice
+with ``INJ_BITS[16]`` set now leaves the word clean, as the Interface
+document states (section ECC errors and injection), where releases up to 3.1
+inverted that bit once. For chip integration:
+
+- The register map and ``ID`` (``0x4143_0101``) are those of release 3.1, so
+  software can't tell the two releases apart by ``ID``. Software that arms a
+  same-bit pair to clear an armed injection gets a clean word from release
+  3.2 and a corrected error from earlier releases.
+- Ports, pins, the outlines and the macro places of both tops are those of
+  release 3.1.
+- The base layers change: the partition was synthesized and laid out anew,
+  and both tops were placed and routed again against its views. Every view
+  of every level is new, and later metal-only changes start from release
+  3.2's spares.
+- In the flow's finish-stage timing, the mean clock insertion at the
+  registers at SS is 240.3 ps in the partition (239.3 ps in release 3.1),
+  and 409.3 ps for ``clk`` at the L's top and 342.7 ps at the rectangle's
+  (421.9 and 358.0 ps).
+- The partition draws 0.08 to 0.23 mW more at the three loads (2.09, 7.50
+  and 20.37 mW), most of it in its clock tree (section Power by load).
 
 Changes in release 3.1
 ----------------------
@@ -297,15 +322,15 @@ left to the chip's package and bumps.
 rail      top        partition      block       left to the chip
 ========= ========== ============== =========== ===================
 ``VDD``   2.49%      0.30%          2.79%       0.21%
-``VSS``   1.41%      0.28%          1.69%       1.31%
+``VSS``   1.44%      0.29%          1.73%       1.27%
 ========= ========== ============== =========== ===================
 
 The drop is taken at the power of the throughput workload's traffic window,
 in which every bank is busy in nearly every slot: each SRAM draws 3.22 to
 3.27 mW from its Liberty, above the specification's 3 mW, and each FIFO
 macro 2.07 mW with 1 mW charged on top, against the specification's 1 mW
-(the macro power check). The block draws 104.45 mW in that window, each
-partition 20.14 mW of it. The top's ``VDD`` drop peaks at the fifth FIFO
+(the macro power check). The block draws 105.41 mW in that window, each
+partition 20.37 mW of it. The top's ``VDD`` drop peaks at the fifth FIFO
 register file in the arm, 17.4 mV. Power and drop rest on the typical-only
 views of the SRAMs and register files and are estimates.
 
@@ -323,16 +348,16 @@ load     workload                     partition   block       block        relea
                                       (each)                  without the  block
                                                               charge
 ======== ============================ =========== =========== ============ ===============
-idle     clocks running, no traffic   2.01 mW     16.11 mW    11.11 mW     75.83 mW
-quarter  one descriptor of 8 set bits 7.36 mW     40.86 mW    35.86 mW     85.07 mW
+idle     clocks running, no traffic   2.09 mW     16.59 mW    11.59 mW     75.83 mW
+quarter  one descriptor of 8 set bits 7.50 mW     41.55 mW    36.55 mW     85.07 mW
          every fourth cycle
-full     the throughput workload      20.14 mW    104.45 mW   99.45 mW     111.07 mW
+full     the throughput workload      20.37 mW    105.41 mW   100.41 mW    111.07 mW
 ======== ============================ =========== =========== ============ ===============
 
 Leakage at TT is about 2.8 mW of each figure, 2.7 mW of it in the macros.
 The block's power at idle is mostly the trunks of the clock trees, the
 register files' charge and leakage, so a chip that stops ``clk`` to an idle
-unit saves most of the rest. The run record Release 3.0.1 gives each level's
+unit saves most of the rest. The run record Release 3.2 gives each level's
 figures by class.
 
 Test mode
@@ -392,35 +417,35 @@ Each island of the partition holds 6 ``DFFHQNx1``, 8 ``NAND2x1``, 8
 ``NOR2x1``, 5 ``AOI21x1``, 5 ``OAI21x1``, 3 ``XOR2x1``, 6 ``INVx2`` and 4
 ``BUFx2`` (the partition mix), and each island of the top 3, 3, 3, 2, 2, 1, 2
 and 1 of the same cells (the top mix), all RVT, with their tie cells
-(``TIELOx1``). The partition's 294 spares are 1.15% of its 25,575 placed
-cells without them, and the top's 266 are 1.18% of its 22,488. The farthest
-standard cell stands 37.8 um from an island in the partition and 48.0 um at
+(``TIELOx1``). The partition's 294 spares are 1.09% of its 26,944 placed
+cells without them, and the top's 266 are 1.17% of its 22,710. The farthest
+standard cell stands 41.5 um from an island in the partition and 48.5 um at
 the top. The top's islands stand in the channels between the partitions, in
 the channel above them and in the upper arm. The table gives each island's
 centre in the level's own coordinates, and its cells with their ties
-(``make check-spares``, run ``release-3.0.1``).
+(``make check-spares``, run ``release-3.2``).
 
 ============= ================ ================== ======== =============
 island        level            centre (um)        cells    mix
 ============= ================ ================== ======== =============
-``spare_0``   acct_partition   38.77, 31.32       45 + 4   partition mix
-``spare_1``   acct_partition   59.29, 32.67       45 + 4   partition mix
+``spare_0``   acct_partition   38.77, 27.27       45 + 4   partition mix
+``spare_1``   acct_partition   59.29, 34.56       45 + 4   partition mix
 ``spare_2``   acct_partition   27.76, 90.18       45 + 4   partition mix
 ``spare_3``   acct_partition   77.65, 92.61       45 + 4   partition mix
-``spare_4``   acct_partition   38.77, 149.31      45 + 4   partition mix
-``spare_5``   acct_partition   59.29, 152.55      45 + 4   partition mix
+``spare_4``   acct_partition   38.77, 145.26      45 + 4   partition mix
+``spare_5``   acct_partition   61.24, 149.31      45 + 4   partition mix
 ``spare_0``   ambleside_acct   219.46, 29.97      17 + 2   top mix
 ``spare_1``   ambleside_acct   332.64, 35.10      17 + 2   top mix
-``spare_2``   ambleside_acct   108.65, 44.28      17 + 2   top mix
+``spare_2``   ambleside_acct   106.70, 46.44      17 + 2   top mix
 ``spare_3``   ambleside_acct   219.46, 92.61      17 + 2   top mix
 ``spare_4``   ambleside_acct   332.21, 102.60     17 + 2   top mix
-``spare_5``   ambleside_acct   106.70, 127.44     17 + 2   top mix
-``spare_6``   ambleside_acct   217.73, 160.11     17 + 2   top mix
+``spare_5``   ambleside_acct   106.70, 128.52     17 + 2   top mix
+``spare_6``   ambleside_acct   217.73, 160.38     17 + 2   top mix
 ``spare_7``   ambleside_acct   334.15, 164.97     17 + 2   top mix
-``spare_8``   ambleside_acct   135.00, 184.95     17 + 2   top mix
-``spare_9``   ambleside_acct   277.13, 192.51     17 + 2   top mix
+``spare_8``   ambleside_acct   142.34, 184.95     17 + 2   top mix
+``spare_9``   ambleside_acct   277.13, 194.40     17 + 2   top mix
 ``spare_10``  ambleside_acct   401.98, 189.81     17 + 2   top mix
-``spare_11``  ambleside_acct   40.61, 201.69      17 + 2   top mix
+``spare_11``  ambleside_acct   38.66, 214.38      17 + 2   top mix
 ``spare_12``  ambleside_acct   83.81, 225.99      17 + 2   top mix
 ``spare_13``  ambleside_acct   22.03, 244.35      17 + 2   top mix
 ============= ================ ================== ======== =============
@@ -429,7 +454,7 @@ In release 2.1 nine of ``spare_12``'s cells carried the first-failure
 change. Release 3.0 has new base layers with that change in its logic, and
 every spare of both levels is unused again: the top keeps its 238 spare
 gates and flops besides 28 ties, and the partition its 270 besides 24
-(``make check-spares`` in runs ``release-3.0`` and ``release-3.0.1``).
+(``make check-spares`` in runs ``release-3.0`` to ``release-3.2``).
 
 A metal-only change keeps the base layers (cells and fill) as they are, and
 rewires only the nets it must change. Incremental routing on the database
@@ -456,8 +481,8 @@ Hand-off views
 
 ``make handoff`` collects the views of each level into ``build/handoff`` after
 ``make signoff``, and ``make release`` runs both from one clean build. The
-manifest gives each level's sign-off verdict. Release 3.0.1 passes at both
-levels with the release bars (run ``release-3.0.1``). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
+manifest gives each level's sign-off verdict. Release 3.2 passes at every
+level with the release bars (run ``release-3.2``). Each level's folder holds a ``MANIFEST.txt`` with the commit, the tool
 versions and a SHA-256 checksum of every file.
 
 ============ ======================================================================
@@ -552,13 +577,12 @@ IR analysis with it.
 
 The 3% of static drop is shared as for the L. In the full-load window the
 top's own drop is 1.38% on ``VDD`` and 1.87% on ``VSS``, both worst at a register
-file's supply pin (run ``rect-record``),
-and the partition adds its own drop, which its one sign-off run gives for
+file's supply pin, and the partition adds its own drop, which its one sign-off run gives for
 both tops (section Power grid and IR drop). The power at the three loads is
 measured as for the L (``make power``, with
 ``signoff/power/ambleside_acct_rect_LOAD.toml``), each partition charged its
-figure at the same load: 16.13, 40.77 and 104.17 mW at idle, a quarter and
-full load (run ``release-3.1``), against the same targets.
+figure at the same load: 16.50, 41.41 and 105.11 mW at idle, a quarter and
+full load, against the same targets.
 
 Clocks
 ~~~~~~
@@ -567,8 +591,8 @@ The rules of section Clocks hold unchanged, the 20 ps of skew between the
 clock pins included. The derivative's tree is shorter than the L's, because
 its partitions lie closer to the top's logic. In the flow's finish-stage
 report, which is not the sign-off's timing, the mean insertion at the
-registers is 358.0 ps at SS and 209.4 ps at FF for ``clk`` (421.9 and 243.9
-ps in the L) and 389.5 and 220.6 ps for ``ctl_clk``. The chip balances its
+registers is 342.7 ps at SS and 202.6 ps at FF for ``clk`` (409.3 and 240.9
+ps in the L) and 361.1 and 203.4 ps for ``ctl_clk``. The chip balances its
 tree to the Liberty views of the top it takes, which carry the signed-off
 insertion at each clock pin.
 
